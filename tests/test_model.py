@@ -1,0 +1,456 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import stu_model
+from stu_model import StuModel
+
+DA = bytes.fromhex("0a0b0c0d0e0f")
+SA = bytes.fromhex("101112131415")
+PAYLOAD = bytes(range(0xA0, 0xB8))
+
+
+# records from raw bit positions
+
+def entry_word(valid=1, role=0, compound=0, vid=0, pcp=0, action=0,
+               da_enable=0, da_index=0, head=0, length=0):
+    return (valid << 63 | role << 61 | compound << 50 | vid << 38 | pcp << 35
+            | action << 33 | da_enable << 32 | da_index << 24 | head << 15 | length << 11)
+
+
+def path_word(handle=0, port=0, vid=0, pcp=0, action=0, da_enable=0, da_index=0):
+    return (handle << 53 | port << 48 | vid << 36 | pcp << 33 | action << 31
+            | da_enable << 30 | da_index << 22)
+
+
+def out_descriptor(handle, port, in_length, out_length, sequence=0, sequence_valid=0,
+                   role=0, copy_index=0, last=1, kept=0):
+    return (handle | port << 11 | in_length << 16 | out_length << 21 | sequence << 26
+            | sequence_valid << 42 | role << 43 | copy_index << 45 | last << 49 | kept << 50)
+
+
+def vlan_tag(pcp=0, dei=0, vid=0):
+    return bytes.fromhex("8100") + (pcp << 13 | dei << 12 | vid).to_bytes(2, "big")
+
+
+def rtag(sequence):
+    return bytes.fromhex("f1c10000") + sequence.to_bytes(2, "big")
+
+
+def window(*tags, ethertype=0x0800):
+    head = DA + SA + b"".join(tags) + ethertype.to_bytes(2, "big")
+    return head + PAYLOAD[: 24 - len(head)]
+
+
+def rebuilt(*tags, ethertype=0x0800, da=DA):
+    head = da + SA + b"".join(tags) + ethertype.to_bytes(2, "big")
+    return head + bytes(24 - len(head))
+
+
+def header(frame, handle, port=5, kept=0, ignored=0):
+    return (int.from_bytes(frame, "big") << 64 | kept << 50 | ignored << 16
+            | port << 11 | handle)
+
+
+def word(frame, descriptor):
+    return int.from_bytes(frame, "big") << 64 | descriptor
+
+
+def configure_entry(model, handle, value):
+    model.table_write(handle & 3, 0, handle >> 2, value)
+
+
+def configure_paths(model, slice_number, paths):
+    words = {}
+    for index, value in paths.items():
+        words.setdefault(index >> 1, 0)
+        words[index >> 1] |= value << (64 * (index & 1))
+    for address, value in words.items():
+        model.table_write(slice_number, 1, address, value)
+
+
+def configure_counter(model, handle, value):
+    model.table_write(handle & 3, 2, handle >> 4, value << (16 * ((handle >> 2) & 3)))
+
+
+def words_of(copies):
+    return [(copy.link, copy.word) for copy in copies]
+
+
+# pass, invalid and reserved roles
+
+def test_pass_leaves_window_and_input_fields():
+    model = StuModel()
+    frame = window()
+    configure_entry(model, 9, entry_word(role=0, da_enable=1, da_index=3))
+    copies = model.translate(header(frame, 9, port=7, kept=0x2ABC, ignored=0x3FFFF))
+    expected = word(frame, out_descriptor(9, 7, 14, 14, role=0, kept=0x2ABC))
+    assert words_of(copies) == [("A", expected)]
+
+
+def test_pass_with_rtag_reports_its_sequence_number():
+    model = StuModel()
+    frame = window(vlan_tag(vid=3), rtag(0xBEEF))
+    configure_entry(model, 9, entry_word(role=0))
+    copies = model.translate(header(frame, 9, port=12))
+    expected = word(frame, out_descriptor(9, 12, 24, 24, 0xBEEF, 1, role=0))
+    assert words_of(copies) == [("B", expected)]
+
+
+@pytest.mark.parametrize("value", [
+    entry_word(valid=0, role=1, head=4, length=3),
+    entry_word(valid=0, role=2, compound=77),
+    entry_word(valid=1, role=3, head=4, length=3),
+])
+def test_invalid_and_reserved_entries_pass_with_role_3(value):
+    model = StuModel()
+    frame = window(rtag(41))
+    configure_entry(model, 6, value)
+    configure_counter(model, 6, 100)
+    copies = model.translate(header(frame, 6, port=2))
+    expected = word(frame, out_descriptor(6, 2, 20, 20, 41, 1, role=3))
+    assert words_of(copies) == [("A", expected)]
+    assert model.counter(6) == 100
+
+
+# tag recognition
+
+@pytest.mark.parametrize("tags, length, tci, sequence, ethertype", [
+    ((), 14, None, None, 0x0800),
+    ((vlan_tag(5, 1, 0x123),), 18, 0xB123, None, 0x0800),
+    ((rtag(7),), 20, None, 7, 0x0800),
+    ((vlan_tag(vid=9), rtag(8)), 24, 9, 8, 0x0800),
+    ((vlan_tag(vid=9), vlan_tag(vid=10)), 18, 9, None, 0x8100),
+])
+def test_tag_recognition(tags, length, tci, sequence, ethertype):
+    parsed = stu_model.parse_header(window(*tags))
+    assert (parsed.length, parsed.tci, parsed.sequence, parsed.ethertype) == (
+        length, tci, sequence, ethertype)
+
+
+def test_rtag_ahead_of_vlan_hides_the_vlan_tag():
+    frame = DA + SA + rtag(0x55) + vlan_tag(vid=4) + bytes(2)
+    parsed = stu_model.parse_header(frame)
+    assert (parsed.length, parsed.tci, parsed.sequence, parsed.ethertype) == (
+        20, None, 0x55, 0x8100)
+
+
+def test_merge_of_rtag_ahead_of_vlan_keeps_the_tpid_as_ethertype():
+    model = StuModel()
+    frame = DA + SA + rtag(0x55) + vlan_tag(vid=4) + bytes(2)
+    configure_entry(model, 1, entry_word(role=2, compound=2, action=2, pcp=1, vid=6))
+    copies = model.translate(header(frame, 1, port=0))
+    expected_window = rebuilt(vlan_tag(pcp=1, vid=6), ethertype=0x8100)
+    expected = word(expected_window, out_descriptor(2, 0, 20, 18, 0x55, 1, role=2))
+    assert words_of(copies) == [("A", expected)]
+
+
+# merge
+
+MERGE_CASES = [
+    ("keep, no tags", (), 0, (), 14),
+    ("keep, vlan", (vlan_tag(6, 1, 0x44),), 0, (vlan_tag(6, 1, 0x44),), 18),
+    ("keep code 3", (vlan_tag(6, 1, 0x44), rtag(3)), 3, (vlan_tag(6, 1, 0x44),), 18),
+    ("strip", (vlan_tag(6, 1, 0x44), rtag(3)), 1, (), 14),
+    ("strip, no tag", (rtag(3),), 1, (), 14),
+    ("set over tag", (vlan_tag(6, 1, 0x44), rtag(3)), 2, (vlan_tag(2, 1, 0x321),), 18),
+    ("set, no tag", (rtag(3),), 2, (vlan_tag(2, 0, 0x321),), 18),
+]
+
+
+@pytest.mark.parametrize("name, tags, action, out_tags, out_length", MERGE_CASES,
+                         ids=[case[0] for case in MERGE_CASES])
+def test_merge_vlan_actions(name, tags, action, out_tags, out_length):
+    model = StuModel()
+    frame = window(*tags)
+    configure_entry(model, 0x7FE, entry_word(role=2, compound=0x555, vid=0x321, pcp=2,
+                                             action=action))
+    copies = model.translate(header(frame, 0x7FE, port=23, kept=1))
+    parsed = stu_model.parse_header(frame)
+    sequence = parsed.sequence or 0
+    expected = word(rebuilt(*out_tags), out_descriptor(
+        0x555, 23, parsed.length, out_length, sequence, int(parsed.sequence is not None),
+        role=2, kept=1))
+    assert words_of(copies) == [("B", expected)]
+
+
+def test_merge_overlays_da_from_its_link():
+    model = StuModel()
+    configure_entry(model, 3, entry_word(role=2, compound=30, da_enable=1, da_index=0x80))
+    model.table_write(4, 0, 0x80, 0xFFFF_A1A2A3A4A5A6)
+    model.table_write(4, 1, 0x80, 0xFFFF_B1B2B3B4B5B6)
+    copies = model.translate(header(window(rtag(1)), 3, port=11))
+    expected_window = rebuilt(da=bytes.fromhex("a1a2a3a4a5a6"))
+    assert copies[0].link == "A"
+    assert copies[0].window == expected_window
+    assert copies[0].slice_window == rebuilt()
+
+
+# split
+
+def split_setup(model, handle=0x21, head=8, paths=None):
+    paths = paths or {
+        8: path_word(handle=0x100, port=1, action=0),
+        9: path_word(handle=0x101, port=13, vid=0x0AB, pcp=7, action=2),
+        10: path_word(handle=0x102, port=22, action=1),
+    }
+    configure_entry(model, handle, entry_word(role=1, head=head, length=len(paths)))
+    configure_paths(model, handle & 3, paths)
+    configure_counter(model, handle, 0x1234)
+
+
+def test_split_gives_one_copy_per_path_in_order():
+    model = StuModel()
+    split_setup(model)
+    frame = window(vlan_tag(3, 1, 0x00F))
+    copies = model.translate(header(frame, 0x21, port=4, kept=0x1111))
+    assert words_of(copies) == [
+        ("A", word(rebuilt(vlan_tag(3, 1, 0x00F), rtag(0x1234)),
+                   out_descriptor(0x100, 1, 18, 24, 0x1234, 1, 1, 0, 0, 0x1111))),
+        ("B", word(rebuilt(vlan_tag(7, 1, 0x0AB), rtag(0x1234)),
+                   out_descriptor(0x101, 13, 18, 24, 0x1234, 1, 1, 1, 0, 0x1111))),
+        ("B", word(rebuilt(rtag(0x1234)),
+                   out_descriptor(0x102, 22, 18, 20, 0x1234, 1, 1, 2, 1, 0x1111))),
+    ]
+    assert model.counter(0x21) == 0x1235
+
+
+def test_split_replaces_an_input_rtag():
+    model = StuModel()
+    split_setup(model, paths={8: path_word(handle=5, port=0)})
+    copies = model.translate(header(window(rtag(0x9999)), 0x21))
+    assert words_of(copies) == [
+        ("A", word(rebuilt(rtag(0x1234)), out_descriptor(5, 0, 20, 20, 0x1234, 1, 1, 0, 1)))]
+
+
+def test_split_set_without_input_tag_has_dei_zero():
+    model = StuModel()
+    split_setup(model, paths={8: path_word(handle=5, port=0, vid=0xFFF, pcp=7, action=2)})
+    copies = model.translate(header(window(), 0x21))
+    assert copies[0].window == rebuilt(vlan_tag(7, 0, 0xFFF), rtag(0x1234))
+    assert copies[0].descriptor.out_length == 24
+
+
+def test_split_of_length_0_is_discarded():
+    model = StuModel()
+    configure_entry(model, 0x21, entry_word(role=1, head=8, length=0))
+    configure_counter(model, 0x21, 0x1234)
+    assert model.translate(header(window(), 0x21)) == []
+    assert model.counter(0x21) == 0x1234
+
+
+def test_split_list_wraps_at_path_512():
+    model = StuModel()
+    paths = {index: path_word(handle=index, port=index % 24) for index in (510, 511, 0, 1)}
+    split_setup(model, head=510, paths=paths)
+    model.table_write(1, 1, 1, path_word(handle=0x7FF))
+    copies = model.translate(header(window(), 0x21))
+    assert [copy.descriptor.handle for copy in copies] == [510, 511, 0, 1]
+    assert [copy.descriptor.copy_index for copy in copies] == [0, 1, 2, 3]
+    assert [copy.descriptor.last for copy in copies] == [0, 0, 0, 1]
+
+
+def test_split_of_15_paths():
+    model = StuModel()
+    paths = {index: path_word(handle=index, port=index - 20) for index in range(20, 35)}
+    split_setup(model, head=20, paths=paths)
+    copies = model.translate(header(window(), 0x21))
+    assert len(copies) == 15
+    assert [copy.link for copy in copies] == ["A"] * 12 + ["B"] * 3
+    assert copies[-1].descriptor.copy_index == 14
+
+
+def test_counter_wraps_at_16_bits():
+    model = StuModel()
+    split_setup(model, paths={8: path_word(handle=5, port=0)})
+    configure_counter(model, 0x21, 0xFFFF)
+    first = model.translate(header(window(), 0x21))
+    second = model.translate(header(window(), 0x21))
+    assert first[0].descriptor.sequence == 0xFFFF
+    assert second[0].descriptor.sequence == 0
+    assert model.counter(0x21) == 1
+
+
+def test_two_handles_in_one_counter_word():
+    model = StuModel()
+    handles = [0x12, 0x16, 0x1A, 0x1E]
+    paths = {40: path_word(handle=1, port=0)}
+    configure_paths(model, 2, paths)
+    model.table_write(2, 2, 1, 0x4000_3000_2000_1000)
+    for handle in handles:
+        configure_entry(model, handle, entry_word(role=1, head=40, length=1))
+    sequences = []
+    for handle in [0x12, 0x16, 0x12, 0x1E, 0x16]:
+        sequences.append(model.translate(header(window(), handle))[0].descriptor.sequence)
+    assert sequences == [0x1000, 0x2000, 0x1001, 0x4000, 0x2001]
+    assert model.table_read(2, 2, 1) == 0x4001_3000_2002_1002
+
+
+def test_split_overlays_da_from_each_copy_link():
+    model = StuModel()
+    paths = {
+        8: path_word(handle=1, port=11, da_enable=1, da_index=7),
+        9: path_word(handle=2, port=12, da_enable=1, da_index=7),
+        10: path_word(handle=3, port=31, da_enable=0, da_index=7),
+    }
+    split_setup(model, paths=paths)
+    model.table_write(4, 0, 7, 0x0000_AAAAAAAAAA01)
+    model.table_write(4, 1, 7, 0x1234_BBBBBBBBBB02)
+    copies = model.translate(header(window(), 0x21))
+    assert [copy.link for copy in copies] == ["A", "B", "B"]
+    assert [copy.window[:6].hex() for copy in copies] == [
+        "aaaaaaaaaa01", "bbbbbbbbbb02", DA.hex()]
+    assert all(copy.slice_window[:6] == DA for copy in copies)
+
+
+@pytest.mark.parametrize("port, link", [(0, "A"), (11, "A"), (12, "B"), (23, "B"), (31, "B")])
+def test_link_by_port(port, link):
+    model = StuModel()
+    configure_entry(model, 0, entry_word(role=0))
+    assert model.translate(header(window(), 0, port=port))[0].link == link
+
+
+def test_entry_index_is_handle_shifted_by_two():
+    model = StuModel()
+    for slice_number in range(4):
+        model.table_write(slice_number, 0, 0x1FF, entry_word(role=2, compound=slice_number))
+        model.table_write(slice_number, 0, 0x1FE, entry_word(role=0))
+    for slice_number in range(4):
+        handle = 0x7FC | slice_number
+        assert model.translate(header(window(), handle))[0].descriptor.handle == slice_number
+        assert model.translate(header(window(), handle ^ 4))[0].descriptor.role == 0
+
+
+# register port
+
+def reg(target, register, ignored=0):
+    return target << 12 | ignored << 4 | register
+
+
+def command(table, index, write):
+    return write << 16 | table << 12 | index
+
+
+def test_register_table_write_and_read():
+    model = StuModel()
+    value = entry_word(role=1, head=300, length=2)
+    model.register_write(reg(1, 0), value & 0xFFFFFFFF)
+    model.register_write(reg(1, 1), value >> 32)
+    model.register_write(reg(1, 2), 0xDEAD)
+    model.register_write(reg(1, 3), 0xBEEF)
+    model.register_write(reg(1, 8), command(0, 0x123, 1))
+    assert model.entry(0x123 << 2 | 1).list_head == 300
+
+    model.register_write(reg(1, 4), 0x5555)
+    model.register_write(reg(1, 8), command(0, 0x123, 0))
+    reads = [model.register_read(reg(1, 4 + number)) for number in range(4)]
+    assert reads == [value & 0xFFFFFFFF, value >> 32, 0, 0]
+    assert model.register_read(reg(1, 2)) == 0xDEAD
+
+
+def test_path_word_read_is_128_bits():
+    model = StuModel()
+    model.table_write(3, 1, 0x42, path_word(handle=1) | path_word(handle=2) << 64)
+    model.register_write(reg(3, 8), command(1, 0x142, 0))
+    reads = [model.register_read(reg(3, 4 + number)) for number in range(4)]
+    assert reads == [0, 1 << 21, 0, 2 << 21]
+    assert model.path(3, 0x84).handle == 1
+    assert model.path(3, 0x85).handle == 2
+
+
+def test_counter_write_replaces_all_lanes():
+    model = StuModel()
+    model.table_write(0, 2, 5, 0x0004_0003_0002_0001)
+    assert [model.counter(0x50 | lane << 2) for lane in range(4)] == [1, 2, 3, 4]
+    model.table_write(0, 2, 5, 0x0008_0000_0000_0000)
+    assert [model.counter(0x50 | lane << 2) for lane in range(4)] == [0, 0, 0, 8]
+
+
+def test_ignored_index_bits():
+    model = StuModel()
+    for number in range(4):
+        model.register_write(reg(0, number), 0x11111111 * (number + 1))
+    model.register_write(reg(0, 8), command(1, 0x105, 1))
+    model.register_write(reg(0, 8), command(2, 0x185, 1))
+    assert model.table_read(0, 1, 0x05) == 0x44444444_33333333_22222222_11111111
+    assert model.table_read(0, 2, 0x05) == 0x22222222_11111111
+    model.register_write(reg(4, 0), 0x9)
+    model.register_write(reg(4, 1), 0x0)
+    model.register_write(reg(4, 8), command(1, 0x1FF, 1) | 0xFFFE0E00)
+    assert model.template("B", 0xFF) == 0x9
+
+
+def test_address_bits_11_to_4_are_ignored():
+    model = StuModel()
+    model.register_write(reg(2, 0, ignored=0xFF), 0xCAFE)
+    assert model.register_read(reg(2, 0, ignored=0x5A)) == 0xCAFE
+
+
+def test_command_info_and_unused_registers():
+    model = StuModel(input_queue_depth=4, egress_buffer_depth=4)
+    model.register_write(reg(0, 0), 0x77)
+    for register in range(10, 16):
+        model.register_write(reg(0, register), 0xFFFFFFFF)
+        assert model.register_read(reg(0, register)) == 0
+    assert model.register_read(reg(0, 8)) == 0
+    assert model.register_read(reg(0, 9)) == 0x44
+    assert model.register_read(reg(4, 9)) == 0x44
+    assert model.register_read(reg(0, 0)) == 0x77
+
+
+def test_result_registers_are_read_only():
+    model = StuModel()
+    model.table_write(0, 0, 0, 0x1_0000_0002)
+    model.register_write(reg(0, 8), command(0, 0, 0))
+    model.register_write(reg(0, 4), 0xFFFF)
+    assert model.register_read(reg(0, 4)) == 2
+    assert model.register_read(reg(0, 5)) == 1
+
+
+@pytest.mark.parametrize("target", range(5, 16))
+def test_unknown_target(target):
+    model = StuModel()
+    model.register_write(reg(target, 0), 0x1234)
+    model.register_write(reg(target, 8), command(0, 0, 1))
+    assert model.register_read(reg(target, 0)) == 0
+    assert model.register_read(reg(target, 9)) == 0
+    assert all(slice_.entry_banks == [[None] * 256] * 2 for slice_ in model.slices)
+
+
+@pytest.mark.parametrize("target, table", [(0, 3), (3, 3), (4, 2), (4, 3)])
+def test_missing_table_clears_results(target, table):
+    model = StuModel()
+    model.table_write(target, 1 if target < 4 else 0, 0, (1 << 128) - 1)
+    model.register_write(reg(target, 8), command(1 if target < 4 else 0, 0, 0))
+    assert model.register_read(reg(target, 4)) == 0xFFFFFFFF
+    for number in range(4):
+        model.register_write(reg(target, number), 0xFFFFFFFF)
+    model.register_write(reg(target, 8), command(table, 0, 1))
+    assert [model.register_read(reg(target, 4 + number)) for number in range(4)] == [0] * 4
+    model.register_write(reg(target, 8), command(table, 0, 0))
+    assert [model.register_read(reg(target, 4 + number)) for number in range(4)] == [0] * 4
+
+
+def test_64_bit_write_uses_stage1_and_stage0():
+    model = StuModel()
+    for number in range(4):
+        model.register_write(reg(4, number), number + 1)
+    model.register_write(reg(4, 8), command(0, 3, 1))
+    assert model.template("A", 3) == 2 << 32 | 1
+
+
+def test_strict_model_refuses_unknown_state():
+    model = StuModel(strict=True)
+    with pytest.raises(stu_model.UnwrittenRead):
+        model.translate(header(window(), 5))
+    with pytest.raises(stu_model.UnwrittenRead):
+        model.register_read(reg(0, 4))
+    configure_entry(model, 5, entry_word(role=1, head=0, length=1))
+    configure_counter(model, 5, 9)
+    with pytest.raises(stu_model.UnwrittenRead):
+        model.translate(header(window(), 5))
+    assert model.counter(5) == 9
