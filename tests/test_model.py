@@ -1,12 +1,15 @@
+import subprocess
 import sys
 from pathlib import Path
 
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
 import stu_model
+import trace_check
 from stu_model import StuModel
 
 DA = bytes.fromhex("0a0b0c0d0e0f")
@@ -454,3 +457,173 @@ def test_strict_model_refuses_unknown_state():
     with pytest.raises(stu_model.UnwrittenRead):
         model.translate(header(window(), 5))
     assert model.counter(5) == 9
+
+
+# trace checker
+
+def run_check(path, *options):
+    return subprocess.run(
+        [sys.executable, str(ROOT / "model" / "trace_check.py"), str(path), *options],
+        capture_output=True, text=True)
+
+
+def test_good_trace_passes():
+    result = run_check(CASES / "trace_good.log")
+    assert result.returncode == 0, result.stderr
+    assert "match" in result.stdout
+
+
+@pytest.mark.parametrize("name, message", [
+    ("trace_bad_order.log", "out of order"),
+    ("trace_bad_sequence.log", "sequence"),
+])
+def test_bad_traces_fail(name, message):
+    result = run_check(CASES / name)
+    assert result.returncode == 1
+    assert message in result.stderr
+
+
+def test_committed_traces_are_current(tmp_path):
+    subprocess.run([sys.executable, str(CASES / "make_traces.py"), str(tmp_path)], check=True)
+    for name in ("trace_good.log", "trace_bad_order.log", "trace_bad_sequence.log"):
+        assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
+
+
+def good_lines():
+    return (CASES / "trace_good.log").read_text().splitlines()
+
+
+def write_lines(tmp_path, lines):
+    path = tmp_path / "trace.log"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def out_indexes(lines, link=None):
+    return [number for number, line in enumerate(lines)
+            if line.startswith("TRACE OUT") and (link is None or line.split()[2] == link)]
+
+
+def test_missing_copy_fails(tmp_path):
+    lines = good_lines()
+    del lines[out_indexes(lines)[-1]]
+    result = run_check(write_lines(tmp_path, lines))
+    assert result.returncode == 1
+    assert "missing" in result.stderr
+
+
+def test_duplicate_copy_fails(tmp_path):
+    lines = good_lines()
+    last = out_indexes(lines, "A")[-1]
+    parts = lines[last].split()
+    parts[3] = str(int(parts[3]) + 5)
+    lines.append(" ".join(parts))
+    result = run_check(write_lines(tmp_path, lines))
+    assert result.returncode == 1
+    assert "duplicate" in result.stderr
+
+
+def test_copy_on_wrong_link_fails(tmp_path):
+    lines = good_lines()
+    busy_b = {lines[index].split()[3] for index in out_indexes(lines, "B")}
+    index = next(index for index in out_indexes(lines, "A")
+                 if lines[index].split()[3] not in busy_b)
+    lines[index] = lines[index].replace("TRACE OUT A", "TRACE OUT B")
+    result = run_check(write_lines(tmp_path, lines))
+    assert result.returncode == 1
+    assert "belongs on link A" in result.stderr
+
+
+def test_copy_before_its_header_fails(tmp_path):
+    lines = good_lines()
+    first_in = next(line for line in lines if line.startswith("TRACE IN"))
+    index = out_indexes(lines)[0]
+    parts = lines[index].split()
+    parts[3] = str(int(first_in.split()[2]) - 1)
+    lines[index] = " ".join(parts)
+    result = run_check(write_lines(tmp_path, lines))
+    assert result.returncode == 1
+    assert "leaves before its header" in result.stderr
+
+
+def swap_payloads(lines, first, second):
+    first_parts = lines[first].split()
+    second_parts = lines[second].split()
+    first_parts[4], second_parts[4] = second_parts[4], first_parts[4]
+    lines[first] = " ".join(first_parts)
+    lines[second] = " ".join(second_parts)
+
+
+def test_other_handles_may_interleave(tmp_path):
+    lines = good_lines()
+    queues, _ = trace_check.expected_copies(trace_check.parse_trace("\n".join(lines)), True)
+    owners = {}
+    for handle, queue in queues["A"].items():
+        for item in queue:
+            owners.setdefault(item.word, set()).add(handle)
+    link_a = out_indexes(lines, "A")
+    for first, second in zip(link_a, link_a[1:]):
+        words = [int(lines[index].split()[4], 16) for index in (first, second)]
+        cycles = [int(lines[index].split()[3]) for index in (first, second)]
+        if not owners[words[0]] & owners[words[1]] and cycles[1] - cycles[0] <= 3:
+            break
+    else:
+        pytest.fail("no two neighbouring copies of different handles on link A")
+    swap_payloads(lines, first, second)
+    result = run_check(write_lines(tmp_path, lines))
+    assert result.returncode == 0, result.stderr
+
+
+def merge_trace(order):
+    model_lines = [trace_check.format_cfg(handle, 0, 0, entry_word(role=2, compound=9))
+                   for handle in (1, 2)]
+    frames = {number: window(rtag(number)) for number in (1, 2, 3)}
+    headers = [(1, 1), (2, 1), (1, 2), (2, 3)]
+    model_lines += [trace_check.format_in(10 + number, header(frames[frame], handle, port=0))
+                    for number, (handle, frame) in enumerate(headers)]
+    outputs = {number: word(rebuilt(), out_descriptor(9, 0, 20, 14, number, 1, role=2))
+               for number in (1, 2, 3)}
+    model_lines += [trace_check.format_out("A", 30 + number, outputs[frame])
+                    for number, frame in enumerate(order)]
+    return model_lines
+
+
+def test_equal_copies_of_two_handles_match_either_way(tmp_path):
+    assert run_check(write_lines(tmp_path, merge_trace([1, 2, 1, 3]))).returncode == 0
+    assert run_check(write_lines(tmp_path, merge_trace([1, 3, 1, 2]))).returncode == 0
+    result = run_check(write_lines(tmp_path, merge_trace([1, 3, 2, 1])))
+    assert result.returncode == 1
+    assert "out of order" in result.stderr
+
+
+@pytest.mark.parametrize("bad_line", [
+    "TRACE OUT C 5 " + "0" * 64,
+    "TRACE IN 5 " + "0" * 63,
+    "TRACE IN 5 " + "x" * 64,
+    "TRACE CFG 0 0 1 " + "0" * 16,
+    "TRACE",
+    "# TRACE IN 5 " + "0" * 64,
+])
+def test_unparsed_trace_line_fails(tmp_path, bad_line):
+    result = run_check(write_lines(tmp_path, good_lines() + [bad_line]))
+    assert result.returncode == 1
+    assert "unparsed" in result.stderr
+
+
+def test_empty_trace_fails(tmp_path):
+    assert run_check(write_lines(tmp_path, [])).returncode == 1
+    result = run_check(write_lines(tmp_path, ["bench started", "bench done"]))
+    assert result.returncode == 1
+    assert "no TRACE" in result.stderr
+
+
+def test_headers_without_tables_fail(tmp_path):
+    lines = [line for line in good_lines() if not line.startswith("TRACE CFG")]
+    result = run_check(write_lines(tmp_path, lines))
+    assert result.returncode == 1
+    assert "never written" in result.stderr
+    assert run_check(write_lines(tmp_path, lines), "--unwritten-zero").returncode == 1
+
+
+def test_missing_file_fails(tmp_path):
+    assert run_check(tmp_path / "absent.log").returncode == 1
