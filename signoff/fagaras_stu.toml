@@ -1,0 +1,48 @@
+include = "signoff/fagaras_stu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/fagaras_stu/fagaras_stu.v"
+def = "build/fagaras_stu/final/fagaras_stu.def"
+gds = "build/fagaras_stu/final/fagaras_stu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fagaras_stu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fagaras_stu.sdc"]
+
+# the hardened slice, placed four times
+[[macro]]
+name = "stu_slice"
+lef = "build/stu_slice/final/stu_slice.lef"
+gds = "build/stu_slice/final/stu_slice.gds"
+lib = { slow = "build/stu_slice/final/stu_slice_slow.lib", typical = "build/stu_slice/final/stu_slice_typical.lib", fast = "build/stu_slice/final/stu_slice_fast.lib" }
+
+# memories, in the top and inside the slices
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through their own synchronizers"
