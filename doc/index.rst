@@ -1,0 +1,14 @@
+FAGARAS-STU documents
+=====================
+
+FAGARAS-STU is the 802.1CB stream split and merge translation unit between the parser and the queue manager of a 24-port bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Document
+     - Content
+   * - `Interface <interface.rst>`_
+     - ports, link word, tables, translation, register map, order and rate, resets, slice ports
+   * - `Plan <plan.rst>`_
+     - levels and macros, units, pipeline, flow control, counter pipeline, table access ordering, register port crossing, resets, clocking and test, floorplan, budgets, verification

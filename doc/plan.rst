@@ -1,0 +1,685 @@
+Plan
+====
+
+FAGARAS-STU sits between the parser and the queue manager of a 24-port bridge. Headers arrive on the ingress link and go to one of four identical slices by the low bits of their stream handle. A slice looks the handle up in its stream entry table, takes a sequence number from its counter file for a split stream, walks the path list of the split and rewrites one copy per cycle. The top merges the copies of the four slices onto the two egress links, overlays the destination address from a template table of each link, and loads all tables through the register port, which runs on its own clock. What the ports and registers show is fixed in the Interface and is not repeated here.
+
+Levels
+------
+
+The block has two levels. ``stu_slice`` is a hardened partition placed four times, as ``u_slice0`` to ``u_slice3``, and slice k takes the handles that select k (Interface, section Tables). ``fagaras_stu`` is the top. Slices 0 and 2 form the west column and slices 1 and 3 the east column. Slices 0 and 1 are the near slices, beside the top's logic at the south. Slices 2 and 3 are the far slices, and their buses pass through the near slice of their column. The top instantiates ``stu_slice`` with no parameter override, so one netlist, one abstract and one set of port budgets serve all four placements.
+
+.. list-table:: Sizing parameters (package ``stu_pkg``)
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Sets
+   * - ``INPUT_QUEUE_DEPTH``
+     - 4, and 2 to 8 accepted
+     - entries of each slice input queue, and the header credits that the top holds for each slice
+   * - ``EGRESS_BUFFER_DEPTH``
+     - 4
+     - entries of each egress buffer in the top, and the copy credits of each slice
+   * - ``WALK_QUEUE_DEPTH``
+     - 3
+     - entries of each walk queue, and the issue limit of each slice
+
+Macros
+------
+
+The block holds 18 SRAM macros of the kit. Each macro is reached through a wrapper module, which instantiates it as ``u_macro`` and is the only place that names it.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Wrapper and instance
+     - Per slice
+     - Top
+     - Total
+   * - stream entry table, banks 0 and 1
+     - ``fakeram_256x64``
+     - ``stu_ram_256x64``, ``u_translate.g_bank[b].u_entries``
+     - 2
+     -
+     - 8
+   * - path table
+     - ``fakeram_256x128``
+     - ``stu_ram_256x128``, ``u_walker.u_paths``
+     - 1
+     -
+     - 4
+   * - sequence counter file, one read and one write port
+     - ``fakeregfile_128x64``
+     - ``stu_counter_file``, ``u_translate.u_counters``
+     - 1
+     -
+     - 4
+   * - DA templates, link A and link B
+     - ``fakeram_256x64``
+     - ``stu_ram_256x64``, ``u_link_a.u_template`` and ``u_link_b.u_template``
+     -
+     - 2
+     - 2
+   * - all
+     -
+     -
+     - 4
+     - 2
+     - 18
+
+The kit has only typical Liberty for these macros, so the timing, power and IR figures that involve them are estimates and are marked as such.
+
+The project keeps its own behavioural models of the three macros in ``models/``. The RAM models of the kit OR a write into the stored word, and its model of ``fakeregfile_128x64`` has other ports than the LEF and Liberty of the macro. In the project models a write replaces the word, or for the register file the bits selected by the write mask. A RAM output is unknown after a cycle without chip enable, so each reader registers the word in the cycle after its read.
+
+The read and write ports of the register file share ``clk``. A read of the word that is written at the same edge returns an unknown word in the model, and the design does not depend on that read, because forwarding supplies the word for that edge (section Counter pipeline).
+
+Units
+-----
+
+.. list-table:: Slice units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instance
+     - Content
+     - Cycle
+   * - input queue
+     - ``stu_input_queue``
+     - ``u_queue``
+     - ``INPUT_QUEUE_DEPTH`` headers, a clock gate on each entry, a header credit for each issue
+     - 3
+   * - translation
+     - ``stu_translate``
+     - ``u_translate``
+     - issue, entry banks, counter file with forwarding, stages S4 and S5, tag recognition
+     - 4, 5
+   * - walker
+     - ``stu_walker``
+     - ``u_walker``
+     - walk queue, copy credits, path table, stage S6 and the path register S7
+     - 6, 7
+   * - rewriter
+     - ``stu_rewriter``
+     - ``u_rewriter``
+     - rebuilt window, tags, output descriptor, copy output register S8
+     - 7, 8
+   * - configuration target
+     - ``stu_slice_config``
+     - ``u_config``
+     - ``STAGE``, ``RESULT``, ``COMMAND`` and ``INFO``, hold of issue, table access
+     -
+   * - stations
+     - ``stu_station``
+     - ``u_header_station``, ``u_copy_station``, ``u_config_station``
+     - one register on each forward feedthrough
+     -
+   * - return registers
+     - ``stu_slice``
+     -
+     - one register each on ``hdr_credit[1]``, ``north_copy_credit`` and the configuration answer of the far slice
+     -
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instance
+     - Content
+     - Cycle
+   * - reset control
+     - ``stu_reset_control``
+     - ``u_reset_control``
+     - reset synchronizers, distribution registers, port gates
+     -
+   * - ingress
+     - ``stu_ingress``
+     - ``u_ingress``
+     - two-entry skid buffer with a registered ready
+     - 1
+   * - dispatch
+     - ``stu_dispatch``
+     - ``u_dispatch``
+     - header credit counters, one column register for each column
+     - 2
+   * - egress buffers
+     - ``stu_egress_buffer``
+     - ``g_buffer[s].u_buffer``
+     - ``EGRESS_BUFFER_DEPTH`` copies for each slice, a copy credit for each grant
+     - 9
+   * - egress links
+     - ``stu_egress_link``
+     - ``u_link_a``, ``u_link_b``
+     - round-robin arbiter, template stage G with the DA table, overlay, output buffer of three entries
+     - 9 to 11
+   * - register port
+     - ``stu_register_port``
+     - ``u_register_port``
+     - ``reg_clk`` side of the handshake
+     -
+   * - configuration master
+     - ``stu_config_master``
+     - ``u_config_master``
+     - ``clk`` side of the handshake, target decode, configuration buses to the slices
+     -
+   * - top target
+     - ``stu_top_config``
+     - ``u_top_config``
+     - ``STAGE``, ``RESULT``, ``COMMAND`` and ``INFO`` of the top, DA table access
+     -
+
+Pipeline
+--------
+
+Cycles are counted from the ingress transfer. Edge k ends cycle k, the transfer takes place at edge 0, and a register loaded at edge k holds its stage in cycle k+1. The table follows the first copy of a header through slice 0 or 1. For slices 2 and 3 the header station adds a cycle from the input queue on, and the copy station a second one from the egress buffer on.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Unit
+     - Where
+   * - 0
+     - ``ingress_valid`` and ``ingress_data`` at the pins
+     -
+     - top, south edge
+   * - 1
+     - skid buffer head, credit check and choice of column
+     - ``u_ingress``, ``u_dispatch``
+     - top band
+   * - 2
+     - column register, driving ``hdr_valid`` and ``hdr_data``
+     - ``u_dispatch``
+     - top band, below the column
+   * - (+1)
+     - header station, for slices 2 and 3
+     - ``u_header_station`` of the near slice
+     - near slice, south edge
+   * - 3
+     - input queue, issue at the end of the cycle
+     - ``u_queue``, ``u_translate``
+     - slice
+   * - 4
+     - S4, entry and counter words at the macro outputs, tag recognition
+     - ``u_translate``
+     - slice
+   * - 5
+     - S5, role decode, counter forwarding and increment, counter write and first launch at the end of the cycle
+     - ``u_translate``, ``u_walker``
+     - slice
+   * - 6
+     - S6, path word at the macro output
+     - ``u_walker``
+     - slice
+   * - 7
+     - S7, path register and rewriter logic
+     - ``u_walker``, ``u_rewriter``
+     - slice
+   * - 8
+     - S8, copy output register, driving ``copy_*``
+     - ``u_rewriter``
+     - slice, south edge
+   * - (+1)
+     - copy station for slices 2 and 3, driving ``pass_*``
+     - ``u_copy_station`` of the near slice
+     - near slice, south edge
+   * - 9
+     - egress buffer head, arbitration of the link
+     - ``g_buffer[s].u_buffer``, ``u_link_a``, ``u_link_b``
+     - top band, below the column
+   * - 10
+     - template stage G, template word at the macro output, DA overlay
+     - ``u_link_a``, ``u_link_b``
+     - top band
+   * - 11
+     - egress register, driving ``egress_a_*`` or ``egress_b_*``
+     - ``u_link_a``, ``u_link_b``
+     - top, south edge
+
+The walk queue is bypassed when it is empty, and no other stage can be skipped. With the egress links ready and the block idle, each stage therefore holds the first copy for one cycle. The copy is in the egress register in cycle 11 and is transferred at edge 11 for slices 0 and 1, and at edge 13 for slices 2 and 3, which is the count given in Interface, section Order and rate. Against the specification's limit of 15 cycles this leaves a margin of 4 cycles for the near slices and 2 for the far ones.
+
+Flow control
+------------
+
+The header and copy buses move at most one item a cycle, each only against a credit, and no stage between a credit check and the buffer that the credit stands for can stall. A station or return register delays a credit by one cycle, as it delays the data. The configuration buses carry one access at a time and need no credit.
+
+.. list-table:: Credit loops
+   :header-rows: 1
+
+   * - Loop
+     - Counter
+     - Start value
+     - Taken
+     - Returned
+   * - header credit
+     - ``u_dispatch``, one for each slice
+     - ``INPUT_QUEUE_DEPTH``
+     - when a header enters the column register
+     - ``hdr_credit[0]`` of the near slice for itself, ``hdr_credit[1]`` for the far slice
+   * - copy credit
+     - ``u_walker`` of each slice
+     - ``EGRESS_BUFFER_DEPTH``
+     - at each launch
+     - ``copy_credit`` for a near slice, ``pass_credit`` through ``north_copy_credit`` for a far slice
+
+Input queues
+~~~~~~~~~~~~
+
+A header credit is taken at edge 1, when the header enters the column register. The header is written into the input queue at edge 2 and can issue at edge 3, which also loads the credit register of the queue. The dispatcher counts the credit at edge 4 and can send a header against it at edge 5. The round trip is therefore 4 cycles for a near slice, and 6 for a far slice, whose credit passes the header station and the return register.
+
+With handles spread evenly, each slice receives one header every four cycles. D credits with a round trip of R cycles carry D/R headers a cycle, so the rate needs D to be at least R/4, which is one credit for a near slice and two for a far one. The smallest accepted depth of 2 holds the full rate while issue goes on. A header that waits for a full slice holds up the headers behind it, so the depth also sets how long a slice can stop issue, for long split lists or a table access, before the ingress stops. While issue is stopped the queue fills at one header every four cycles, so a depth of D covers a stop of up to about 4D cycles, 16 at the planned depth.
+
+Walk queue
+~~~~~~~~~~
+
+The walk queue holds up to ``WALK_QUEUE_DEPTH`` decoded headers, each with its sequence number. The walker works on the queue head, or directly on the header in S5 when the queue is empty, so a single-copy header launches at the end of cycle 5. It launches at most one copy a cycle, and only against a copy credit, so S6 to S8 never stall. A split header with an empty list leaves the walker without a launch and without taking a credit.
+
+A header issues at the end of cycle 3 when the input queue holds one, no configuration access holds issue, and the headers in S4, in S5 and in the walk queue together number fewer than three. S4 and S5 never stall, so the rule keeps a walk queue entry free for each header that issues. With single-copy headers back to back, S4 and S5 hold one header each and the walk queue stays empty through the bypass. The count is then two and a header issues every cycle. A limit of two would halve that rate, which is why the walk queue has three entries.
+
+Egress buffers
+~~~~~~~~~~~~~~
+
+A copy credit is taken at the launch edge, which is edge 5 for the first copy. The copy reaches the egress buffer at edge 8 and can be granted at edge 9, which also loads the credit register of the buffer. The walker counts the credit at edge 10 and can launch against it at edge 11. The round trip is therefore 6 cycles for a near slice, and 8 for a far slice, whose copy and credit pass the copy station and the return register.
+
+Four credits carry 4/6 = 0.67 copies a cycle from a near slice and 4/8 = 0.5 from a far one. Under the workload a slice sends 1.5 copies for each of its headers, one header every four cycles, which is 0.375 copies a cycle. The depth of 4 holds that rate in each slice with 0.125 copies a cycle to spare in the far ones. The four slices together send 1.5 copies a cycle, which is 0.75 copies a cycle on each link when the egress ports are spread evenly over the two links. Each link grants at most one copy a cycle, so it runs at three quarters of its capacity.
+
+Egress output buffer
+~~~~~~~~~~~~~~~~~~~~
+
+The output buffer of each link holds three copies: the egress register, which drives ``egress_x_data`` and, through the reset gate, ``egress_x_valid`` (x is a or b), and two skid entries behind it. In cycle 9 the arbiter of the link picks a buffer head by round robin among those for its link. It grants when the occupancy of the output buffer plus a copy in G is below three and no template access is pending on the link. The count comes from registers only, and ``egress_x_ready`` reaches only the pop of the egress register and the registered state, because it arrives late in the cycle (section Budgets).
+
+A copy granted at edge t is in G in cycle t+1 and enters the output buffer at edge t+1. The count at the grant includes the egress register, which may empty at edge t, and a copy in G, which arrives at edge t, so the granted copy needs a third entry. With ready high, one copy leaves at each edge, the count stays at two and the link grants every cycle. Three entries are therefore the fewest that give one copy a cycle on each link without a path from ready to the grant.
+
+Counter pipeline
+----------------
+
+Each handle owns one lane of a counter word (Interface, section Tables). The counter file is read at each issue, and a split header with a non-empty list writes its incremented lane at the end of S5. The next header can use the same word in the following cycle. For a header H issued at edge e:
+
+#. At edge e the counter file is read at H's word address, at the same edge as the entry bank.
+#. At edge e+1 the read word is registered into S5 with H and its entry word.
+#. In S5 the read word is replaced by a forwarded word where one matches. H takes its lane as its sequence number, and at edge e+2 the lane plus one is written back through a write mask that covers only that lane. The write data is the whole forwarded word with the lane updated.
+
+Two writes can be missing from the word that H read. The write at edge e+1 comes from the header issued one cycle before H and falls after H's read. The write at edge e comes from the header issued two cycles before H and falls on the edge of H's read, where the counter file gives an unknown word. A write at edge e-1 or earlier is in the word read. Two registers therefore keep the write history, each with a valid bit, a word address and a word, and shift at each edge. fwd1 (``recent_*`` in ``stu_translate``) holds the write of the last edge, which is edge e+1 while H is in S5, and fwd2 (``older_*``) holds the write of the edge before. H takes the fwd1 word when its address matches, else the fwd2 word when that address matches, else the word it read. fwd1 has priority because its write is the later one.
+
+The compare uses the word address, not the handle. The handles that share a word write into it in turn. A header that compared handles would miss the write of another handle in its word and take a stale or unknown word, and writing that word back would restore the old lane of the other handle, which repeats a sequence number (Design review, finding R1). As an example, handles 0x010 and 0x014 of slice 0 share word 1, in lanes 0 and 1. Forwarding the whole word and writing one lane through the mask keeps the other lanes intact.
+
+A counter write from the register port is performed with S4 and S5 empty (section Table access ordering). It writes the whole word with a full mask and enters the write history like a header's write, so the forwarding holds however soon the next header issues. A counter read from the register port finds no write pending, because the write of the last header took place at an earlier edge.
+
+Model check
+~~~~~~~~~~~
+
+The results of the Murphi model of this pipeline will be added here.
+
+Table access ordering
+---------------------
+
+A header reads its entry and counter words at issue and each path word at its launch, and each copy reads its template word at its grant. Two rules give the outcomes of Interface, section Requests that meet, one for the slice tables and one for the template tables.
+
+Slice tables
+~~~~~~~~~~~~
+
+A ``COMMAND`` write to a slice sets ``hold``, which stops issue in that slice. The access is performed at one edge once S4, S5, the walk queue and the walker hold no header. A read word is loaded into the ``RESULT`` registers at the next edge, where ``cfg_ack`` is sent and ``hold`` is released. Each header issued before the access has made all its table reads by then, and a header issued after it has made none, so each header sees the three tables entirely before or entirely after the access. Copies in S6 to S8 have already read their paths and go on unchanged.
+
+The wait is bounded by the headers already issued. With issue stopped, S4 and S5 are empty within two cycles, and the issue rule leaves at most three headers in the walker, so at most three full split lists remain to launch. Each launch needs a copy credit, so the access is performed once the links have taken those copies. The wait depends on egress traffic alone, not on new headers, and lasts as long as the links hold those copies back.
+
+Template tables
+~~~~~~~~~~~~~~~
+
+A ``COMMAND`` write to a template table sets a pending access on its link, which stops new grants there. The access is performed at the first edge where G is empty, at most one cycle later, because G never stalls. A read word is loaded into ``RESULT`` at the next edge and the acknowledge follows. The wait does not depend on ``egress_x_ready``, because the grant rule has already reserved an output buffer entry for the copy in G, so the access completes under any load.
+
+Each copy reads its template word once, at its grant, and the overlaid window travels in registers from G on, so a copy that waits in the output buffer keeps the version it read. The order is therefore kept per copy. An order per header would have to hold the access until no copy of an earlier header could still be granted, which has no bound under backpressure.
+
+Register port and clock crossing
+--------------------------------
+
+The register port is the only crossing between ``reg_clk`` and ``clk``. The register side (``u_register_port``) and the core side (``u_config_master``) exchange three levels, each through a two-flop synchronizer (``stu_sync``) in the receiving domain.
+
+.. list-table:: Handshake levels
+   :header-rows: 1
+
+   * - Level
+     - From
+     - Rises
+     - Falls
+   * - ``request``
+     - register side
+     - when the register side starts an access
+     - when the master drops ``reg_req`` after ``reg_ack``
+   * - ``busy``
+     - core side
+     - when the core accepts the request
+     - with ``ack``
+   * - ``ack``
+     - core side
+     - when the target has answered and ``rdata`` is loaded
+     - when the core sees ``request`` low
+
+An access takes these steps.
+
+#. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``. When the register side may start (below), it loads the write bit, the target and register fields of the address, and the write data into its own registers, and raises ``request``.
+#. When the core sees ``request`` high and ``busy`` low, it captures the request into ``clk`` registers, raises ``busy`` and passes the access to its target. A slice gets a one-cycle ``cfg_valid`` on its column's configuration bus, the top's target gets ``top_request``, and any other target is answered at once with zero.
+#. When the target answers, the core loads ``rdata``, which has no reset, and raises ``ack``. ``rdata`` stays unchanged while ``ack`` is high.
+#. The register side sees ``ack``, loads ``reg_rdata`` and raises ``reg_ack``.
+#. The master drops ``reg_req``, and the register side drops ``request`` and ``reg_ack``. The core sees ``request`` low and drops ``ack`` and ``busy`` together.
+
+The address, write and data registers of the register side change only when a request starts and stay unchanged while ``request`` is high. The core captures them two ``clk`` edges after the first stage of its synchronizer has taken ``request`` high, so these wires need a bounded delay and no synchronizer, and the constraints hold them below one ``clk`` period. ``rdata`` crosses back under the same rule, held while ``ack`` is high.
+
+The register side starts a request only when its synchronized ``busy`` and ``ack`` are both low and a settle count of three ``reg_clk`` cycles has run out. The count is reloaded by the reset of the register side and while ``request`` is high, so it runs after each access and after each reset of the register side. Its length follows from the case where the core accepts a request again just after it fell. After ``request`` falls, the synchronizer in the core can show it high for two more ``clk`` cycles, and a core that has just left reset accepts it and raises ``busy`` within three ``clk`` cycles, less than one ``reg_clk`` cycle. The register side samples that ``busy`` at its next edge, or at the one after if the first sample resolves low, and the second stage passes it one edge later. Three cycles after ``request`` falls, any such ``busy`` is therefore visible.
+
+The ``busy`` level is what lets the register side be reset alone. An access held in the core, such as a slice access behind egress backpressure, can outlast any reset length. Without ``busy``, a register side that left reset could start a new request while the core was still finishing the old one, and take the old acknowledge for the new access (Design review, finding R2). The synchronizers have no reset and keep sampling through a reset, so they show the current levels of the core when the register side leaves reset.
+
+Resets
+------
+
+Each reset takes two paths into its domain. An asynchronously asserted reset synchronizer (``stu_reset_sync``) drives only the gates on the handshake outputs, so each gated output drops as soon as its reset asserts. A plain two-flop synchronizer (``stu_sync``) drives the synchronous resets, so all other registers with a reset can be scan flops.
+
+.. list-table:: Reset structure
+   :header-rows: 1
+
+   * - Path
+     - ``clk`` domain, from ``rst_n``
+     - ``reg_clk`` domain, from ``reg_rst_n``
+   * - gate synchronizer
+     - ``u_core_gate``
+     - ``u_reg_gate``
+   * - gated outputs
+     - ``egress_a_valid`` and ``egress_b_valid`` by the gate, ``ingress_ready`` by the gate or the core reset
+     - ``reg_ack`` by the gate
+   * - reset synchronizer
+     - ``u_core_sync``
+     - ``u_reg_sync``
+   * - distribution
+     - one stage, ``core_reset`` for the top and ``slice_reset[0]`` to ``slice_reset[3]`` for the slices' ``rst`` pins
+     - none, the synchronizer output is the reset
+
+The distribution stage is one register for the top and one for each slice, all loaded from the same synchronizer output, so the top and the four slices enter and leave reset at the same edge. A header, copy or credit therefore cannot pass between a part in reset and a part out of it. The egress valids reset low, so their gate needs only the gate synchronizer. ``ingress_ready`` resets high, so its gate also spans the core reset, which is released one edge after the gate synchronizer. The register side has no partition to reach, and its synchronous reset comes straight from its synchronizer.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+A reset held low for the minimum length of Interface, section Resets, contains four rising edges of its clock, or five when it starts on one. Only an edge that falls on one of its two transitions can resolve either way, and two such edges occur only among five, so the first synchronizer stage samples the reset low at three edges in a row or more, whatever its phase. The synchronous reset is then asserted at as many consecutive edges, also from an unknown start, since the two stages and the distribution register are loaded from those samples alone. One edge clears all synchronous registers, because each reset clears its register directly and the top and the slices take their reset at the same edges. The gates need no length, because they assert with the reset itself. The register side needs to clear only its own registers, since the ``busy`` level and the settle count guard the core side of an access, so the same length holds on ``reg_clk``.
+
+What each reset clears
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Reset contents
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - valid bits of all stages, stations and buffers, queue and buffer pointers, header and copy credit counters (loaded with their depths), arbiter pointers, forwarding valid bits, ``hold`` and pending template accesses, the core side of the handshake (``busy``, ``ack`` and the configuration valids)
+     - table contents in the macros, ``STAGE`` and ``RESULT`` registers, the captured request and ``rdata`` of the core, data registers, the synchronizers
+   * - ``reg_rst_n``
+     - ``request``, the ``reg_ack`` register, the settle count (loaded with three)
+     - the captured request, ``reg_rdata``, all ``clk`` registers
+
+The outcomes at the ports are given in Interface, section Resets. They follow from this structure. The register side keeps ``request`` high through a core reset, so the core accepts the same request again when it leaves reset and performs it a second time with the same staged data. A register side reset leaves the core's access to finish on its own, and ``busy`` holds off the next request until it has.
+
+Clocking and test
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Enters
+     - Reaches
+   * - ``clk``
+     - middle of the south edge, beside ``rst_n``
+     - the registers of the top, and the ``clk`` pins on the inner sides of the four slices through the centre channel
+   * - ``reg_clk``
+     - west edge
+     - ``u_register_port``, ``u_reg_gate`` and ``u_reg_sync`` only
+
+The ``clk`` tree of the top is built to the slices' ``clk`` pins and balances the registers of the top against the insertion delay inside the slices. Port budgets count from the mean clock arrival at the registers of a level, and sign-off holds each port register within 44 ps (5% of the ``clk`` period) of that mean. The top's port registers are therefore balanced with its other registers and are not moved to an early branch of the tree. The insertion delay then appears on both sides of each budget and takes nothing from it.
+
+Each clock gate is an instance of ``stu_clock_gate``, which wraps the ``ICGx1_ASAP7_75t_L`` cell of the kit. Its test enable is ``test_mode``, so the gates are open in shift mode. They sit on wide data registers whose load enable is their valid: the skid entries, column registers, input queue entries, S4 and S5, walk queue entries, S6 and S7, station data, egress buffer entries, the output buffer, and the configuration input, ``STAGE`` and ``RESULT`` registers. Valid bits, pointers and counters stay on the free-running clock with their synchronous reset.
+
+A database script swaps the flops for scan flops after the floorplan and stitches the chains by location after a first global placement. The RTL therefore ties ``scan_out`` low in the slice and leaves ``scan_en`` unread. The flops of ``stu_reset_sync``, which have an asynchronous set, stay out of the chains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Path of chain i
+   * - ``stu_slice``
+     - 8
+     - ``scan_in[i]``, the registers of the slice, ``scan_out[i]``
+   * - ``fagaras_stu``
+     - 8
+     - ``scan_in[i]``, the top's own registers, then ``u_slice0`` to ``u_slice3`` in turn, ``scan_out[i]``
+
+The ``reg_clk`` registers form a segment of their own, followed by a lockup latch, so that the shift passes from ``reg_clk`` to ``clk`` without a hold race.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` and ``reg_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - as in Interface, section Clocks and ports
+     - 0
+     - 0
+   * - ``shift``
+     - both 100 MHz
+     - 1
+     - 1
+
+Floorplan
+---------
+
+The outline is a 1:2 rectangle whose short south edge abuts the switch core. The sizes below are a first estimate. They are resized from the first synthesis so that the slice reaches 53% and the top 48% utilization, keeping the ratio of the outline and the channel widths. Utilization is standard cells and macros over the placeable core, and for the top the placeable core excludes the slices and the channels.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Content
+   * - outline
+     - 172 by 344
+     -
+   * - top band, at the south
+     - 172 by 54
+     - ingress and egress registers at the pins, column registers and egress buffers below each column, arbiters, both DA tables and the register port at the west end
+   * - slices, two columns of two
+     - 80 by 138 each
+     - ``u_slice0`` south-west, ``u_slice1`` south-east, ``u_slice2`` north-west, ``u_slice3`` north-east
+   * - centre channel
+     - 12 wide
+     - clock, reset and scan repeaters of the top, tie cells, routing
+   * - row channel
+     - 10 high
+     - the straight hops between near and far slices, tie cells for the far slices' south inputs
+   * - north strip
+     - 172 by 4
+     - tie cells for the far slices' north inputs
+
+The height is 54 + 138 + 10 + 138 + 4 = 344 um and the width 80 + 12 + 80 = 172 um. The slices take 44,160 um² of the 59,168 um² outline and the channels 5,032 um². The top's placeable core, the top band and the north strip, is 9,976 um². At 48% it holds 4,790 um² of cells and macros, and with 1,404 um² for the two DA tables about 3,380 um² remain for the top's standard cells.
+
+Slice
+~~~~~
+
+.. list-table:: Slice macro columns
+   :header-rows: 1
+
+   * - Column
+     - Macros, height (um)
+     - Stack (um)
+   * - outer
+     - path table 84, entry bank 42
+     - 126
+   * - inner
+     - entry bank 42, counter file 33.6
+     - 75.6
+
+The four macros would stack to 201.6 um in one column, more than the slice's 138 um, so they stand in two columns at the outer side edge with a pin channel of about 4 um between them (Design review, finding R4). The RAMs are 16.72 um wide and the register file 8.36 um, so both columns and the channel take about 37.4 um of the 80 um width. The macros cover 3,090 um² (two banks of 702 um², a path table of 1,404 um² and a counter file of 281 um²), and with about 2,800 um² of cells the slice is at 53% of 80 by 138 um. Each macro is turned so that its pin edge faces the logic toward the inner side, and the port registers lie along the south edge.
+
+The west column is placed R0 and the east column MY, so the inner side of each slice, with ``clk``, ``rst`` and the scan pins, faces the centre channel and its macros stand along the outline's side edges. MY mirrors only the x axis, so the north and south edges keep their meaning in both columns.
+
+Pins
+~~~~
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+     - Count
+   * - ``stu_slice``
+     - south
+     - header bus, own copies, passed copies, configuration
+     - 868
+   * - ``stu_slice``
+     - north
+     - header, copy and configuration feedthroughs
+     - 597
+   * - ``stu_slice``
+     - inner side
+     - ``clk``, ``rst``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 20
+   * - ``fagaras_stu``
+     - south
+     - ingress link, egress links A and B, ``clk``, ``rst_n``
+     - 776
+   * - ``fagaras_stu``
+     - west
+     - ``reg_clk``, ``reg_rst_n`` and the register port
+     - 85
+   * - ``fagaras_stu``
+     - east
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+
+The slice's south edge holds 868 pins on 80 um, a mean pitch of 92 nm, which is close to two M5 tracks a pin. The top's south edge holds 776 pins on 172 um, a mean pitch of 222 nm.
+
+From west to east the top's south edge carries byte 0 of the ingress link, egress link A and egress link B, then byte 1 of each, and so on to byte 31, with bytes numbered as in Interface, section Link word. Valid and ready lie beside the descriptor bytes at the east end, and ``clk`` and ``rst_n`` at the middle. Each bus therefore spans the whole edge in the neighbours' order, and byte k of the three links lies in one group of 24 pins. The pin file is written by a script from this order and committed with it.
+
+Each north pin of a slice lies at the x of the south pin that it meets on the slice beyond. ``north_hdr_valid`` and ``north_hdr_data[i]`` lie over ``hdr_valid[0]`` and ``hdr_data[i]``, ``north_copy_*`` over ``copy_*``, ``north_cfg_*`` over the matching ``cfg_*`` pins, ``north_hdr_credit`` over ``hdr_credit[0]`` and ``north_copy_credit`` over ``copy_credit``. Both slices of a column have the same orientation, so each hop across the row channel is a straight wire of 10 um. The far slices' unused inputs are tied low, in the north strip for the north edge and in the row channel for ``hdr_valid[1]``, ``cfg_valid[1]`` and ``pass_credit``, and their unused outputs stay open.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Layers and power grid
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid
+     - Supply pins
+     - Static IR drop
+   * - ``stu_slice``
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps
+     - M6
+     - 1.0%
+   * - ``fagaras_stu``
+     - M1 to M7
+     - M8 and M9 mesh over the whole outline, down to the slices' M6 pins
+     - M9, at points that stand for the chip grid above
+     - 2.0%
+
+The drops of the two levels add, and 1.0% and 2.0% together meet the specification's 3% per rail. The top's IR run counts each slice with the power of its own run, which includes the slice's SRAMs, so the top's drop is computed under the full load. The run records say where the top's supply points were placed.
+
+.. list-table:: SRAM power for IR (estimates)
+   :header-rows: 1
+
+   * - Macro
+     - Power (mW)
+     - Count
+     - Total (mW)
+   * - ``fakeram_256x64``
+     - 3
+     - 10
+     - 30
+   * - ``fakeram_256x128``
+     - 5
+     - 4
+     - 20
+   * - ``fakeregfile_128x64``
+     - 3
+     - 4
+     - 12
+   * - all
+     -
+     - 18
+     - 62
+
+Each slice draws 14 mW of this and the top 6 mW.
+
+Budgets
+-------
+
+.. list-table:: Top port budgets (the specification's)
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside, setup
+     - Driver
+     - Load
+   * - ``ingress_*``, both directions
+     - 355 ps
+     - 509 ps
+     - ``BUFx2_ASAP7_75t_L``
+     - 4 fF
+   * - ``egress_a_*`` and ``egress_b_*``, both directions
+     - 400 ps
+     - 464 ps
+     - ``BUFx2_ASAP7_75t_L``
+     - 4 fF
+   * - register port, both directions
+     - 2.5 ns
+     - 2,475 ps
+     - ``BUFx2_ASAP7_75t_L``
+     - 10 fF
+
+.. list-table:: Timing limits (the specification's)
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - uncertainty
+     - 25 ps setup and 8 ps hold, every clock and mode
+   * - derate
+     - 5% early and late on cells and nets, 10% on macros with a typical view only
+
+The inside share is the clock period less the outside budget and the setup uncertainty. It covers the path from the mean clock arrival to an output pin, or from an input pin to the setup of its register. Each top port is registered beside its pin. ``egress_x_ready`` leaves only 464 ps inside the cycle, which is why it drives only the pop of the egress register and the output buffer's registered state.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice is one design in four placements, so it has one set of port budgets, which must hold whether the top or a neighbouring slice drives a pin. Each south-edge port is registered within a few microns of its pin. Each feedthrough has its one register near the south edge, so its long leg, the wire across the slice to or from the north pin, lies inside the slice and is timed with it. A north-edge port therefore has a short outside budget, covering the straight hop across the row channel, and a long inside one.
+
+The budget figures and their derivation will be added here with the slice constraints.
+
+Verification
+------------
+
+The Interface and a Python reference model came before the RTL. The top-level testbench is written from the Interface by an author other than the RTL's, checks each copy on both links against its own scoreboard, and runs in Verilator under the sign-off command. It tests the slices where they stand, as ``dut.u_slice0`` to ``dut.u_slice3``. Its workload run offers a header every cycle, visits the slices in turn and averages 1.5 copies a header, and its latency run sends one header to each slice of an idle block. A run with ``+trace`` prints its table writes and link transfers, which the model's trace checker replays. Two Murphi models check the counter pipeline with forwarding and register port writes, and the register port handshake across the two clocks with each reset. A short four-state simulation checks that no control output is unknown after reset.
+
+.. list-table:: Bench figures
+   :header-rows: 1
+
+   * - FIGURE line
+     - Meaning
+     - Goal
+   * - ``headers_per_kcycle``
+     - headers accepted per 1,000 cycles in the workload's measurement window
+     - at least 1000
+   * - ``copies_per_kcycle``
+     - copies sent on both links per 1,000 cycles in that window
+     - at least 1500
+   * - ``first_copy_latency_slice0`` to ``first_copy_latency_slice3``
+     - cycles from the ingress transfer to the first copy's egress transfer, with the block idle
+     - at most 15
