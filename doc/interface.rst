@@ -416,7 +416,7 @@ Requests that meet
    * - Case
      - Outcome
    * - header against a slice table access
-     - The access stops issue in its slice, waits until every header already issued has sent its last copy to the slice output, is performed, and lets issue resume. Each header sees the slice's three tables as a whole, either entirely before or entirely after the access. A header transferred after ``reg_ack`` of the command rose sees the access. A header whose last copy left before ``reg_req`` of the command rose does not. For headers in between, the order is free.
+     - The access stops issue in its slice, waits until every header already issued has made its last table read, is performed, and lets issue resume. Each header sees the slice's three tables as a whole, either entirely before or entirely after the access. A header transferred after ``reg_ack`` of the command rose sees the access. A header whose last copy left before ``reg_req`` of the command rose does not. For headers in between, the order is free.
    * - split increment against a counter write
      - As above, with the counter file as one of the three tables. The write replaces all four lanes of its word.
    * - two handles in one counter word
@@ -451,7 +451,7 @@ Both resets are active low and may assert at any time, unrelated to any clock. T
 
 ``rst_n`` reaches the core registers through a two-stage synchronizer and one distribution register, so the core logic enters reset three edges of ``clk`` after ``rst_n`` falls and leaves it three edges after ``rst_n`` rises. ``ingress_ready``, ``egress_a_valid`` and ``egress_b_valid`` fall as soon as ``rst_n`` falls and stay low until the core logic has left reset. A header can be offered in the first cycle after that and is taken. Headers and copies inside the block when the reset takes effect are lost. A split header among them may have advanced its counter, which leaves a gap in the stream's sequence numbers and never a repeat.
 
-``reg_rst_n`` works the same way on ``reg_clk``. ``reg_ack`` falls as soon as ``reg_rst_n`` falls and stays low during the reset.
+``reg_rst_n`` reaches the register port side through a two-stage synchronizer, so that side enters reset two edges of ``reg_clk`` after ``reg_rst_n`` falls and leaves it two edges after ``reg_rst_n`` rises. ``reg_ack`` falls as soon as ``reg_rst_n`` falls and stays low during the reset.
 
 .. list-table:: A register access that meets a reset
    :header-rows: 1
