@@ -14,6 +14,44 @@ sdc = ["constraints/fagaras_stu.sdc"]
 name = "shift"
 sdc = ["constraints/fagaras_stu.sdc"]
 
+# the link and register port budgets hold in shift mode too
+[[timing.port]]
+name = ["ingress_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["egress_a_*", "egress_b_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+# scan ports, budgeted like the register port
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in", "scan_out"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# clocks and asynchronous resets
+[[timing.port]]
+name = ["clk", "reg_clk", "rst_n", "reg_rst_n"]
+driver = "BUFx2_ASAP7_75t_L"
+
 # the hardened slice, placed four times
 [[macro]]
 name = "stu_slice"

@@ -17,7 +17,6 @@ sdc = ["constraints/stu_slice.sdc"]
 # port budgets, one set for all four placements
 [[timing.port]]
 name = ["hdr_*", "copy_*", "pass_*", "cfg_*"]
-modes = ["func"]
 input_ns = [0.0, 0.59]
 output_ns = [0.0, 0.59]
 driver = "BUFx2_ASAP7_75t_L"
@@ -25,11 +24,26 @@ load_ff = 4.0
 
 [[timing.port]]
 name = ["north_*"]
-modes = ["func"]
 input_ns = [0.0, 0.30]
 output_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+[[timing.port]]
+name = ["rst"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in", "scan_out"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx2_ASAP7_75t_L"
 
 # macros, with the project's own models
 [[macro]]
