@@ -1,0 +1,26 @@
+# threads of every tool run, pinned so that runs repeat
+THREADS ?= 4
+
+# tools and the versions these scripts were written for
+SYNTH := gatesyn
+SYNTH_VERSION := 0.19.0
+PNR := laypnr
+PNR_VERSION := 0.25.0
+SIM := poppy
+EQUIV := eqcheck
+EQUIV_VERSION := 0.14.0
+VIEWER := openroad
+SIGNOFF := signoff
+
+# synthesis at the slow corner
+# $(call synthesize,top,folder,constraints,macros,black boxes)
+synthesize = THREADS=$(THREADS) MACROS="$(4)" SYNTH_BLACKBOXES="$(5)" \
+  $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(RTL_SOURCES) > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; false; }
+
+# equivalence of a netlist with the RTL, guided by the stages of its synthesis
+# $(call prove_equal,top,netlist,stages,macros,folder)
+prove_equal = THREADS=$(THREADS) MACROS="$(4)" tools/equivalence.sh $(1) $(2) $(3) $(5) $(RTL_SOURCES)
+
+SYNTH_SCRIPTS := tools/tools.mk tools/synth.tcl
+EQUIV_SCRIPTS := tools/tools.mk tools/equivalence.sh tools/eqcheck.yaml tools/strip_netlist.py
