@@ -1,0 +1,72 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth-top
+
+include tools/tools.mk
+
+RTL_PACKAGES := rtl/stu_pkg.sv rtl/stu_record_pkg.sv
+RTL_SOURCES := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv)))
+
+SLICE_MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+TOP_MACROS := fakeram_256x64
+
+SLICE_SYNTH := build/synth/stu_slice
+TOP_SYNTH := build/synth/fagaras_stu
+SLICE_NETLIST := $(SLICE_SYNTH)/stu_slice.v
+TOP_NETLIST := $(TOP_SYNTH)/fagaras_stu.v
+
+include flow/layout.mk
+
+# a step runs again only when the content of its inputs changes; its folder keeps their hash
+# $(call when_changed,folder,inputs,command)
+define when_changed
+@mkdir -p $(1)
+@hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+if [ "$$(cat $(1)/inputs.sha256 2>/dev/null)" = "$$hash" ]; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  rm -f $(1)/inputs.sha256 && $(3) && echo "$$hash" > $(1)/inputs.sha256; \
+fi
+endef
+
+.PHONY: synth-slice synth-top eqcheck-slice early-slice early-top model check
+
+# synthesis
+synth-slice:
+	$(call when_changed,$(SLICE_SYNTH),$(RTL_SOURCES) constraints/stu_slice.sdc $(SYNTH_SCRIPTS),\
+	  $(call synthesize,stu_slice,$(SLICE_SYNTH),constraints/stu_slice.sdc,$(SLICE_MACROS),))
+
+synth-top:
+	$(call when_changed,$(TOP_SYNTH),$(RTL_SOURCES) constraints/fagaras_stu.sdc $(SYNTH_SCRIPTS),\
+	  $(call synthesize,fagaras_stu,$(TOP_SYNTH),constraints/fagaras_stu.sdc,$(TOP_MACROS),stu_slice))
+
+# equivalence with the RTL, of the synthesized netlist unless another is named
+EQUIV_NETLIST ?= $(SLICE_NETLIST)
+
+eqcheck-slice: synth-slice
+	$(call when_changed,build/eqcheck/stu_slice,$(EQUIV_NETLIST) $(SLICE_SYNTH)/inputs.sha256 $(EQUIV_SCRIPTS),\
+	  $(call prove_equal,stu_slice,$(EQUIV_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_MACROS),build/eqcheck/stu_slice))
+
+# constraints and taps before routing, on a placed layout where one is named
+EARLY_SLICE ?= $(SLICE_NETLIST)
+EARLY_TOP ?= $(TOP_NETLIST)
+
+early-slice:
+	$(if $(filter $(SLICE_NETLIST),$(EARLY_SLICE)),$(MAKE) synth-slice)
+	$(SIGNOFF) run signoff/stu_slice.toml --early $(EARLY_SLICE)
+
+early-top:
+	$(if $(filter $(TOP_NETLIST),$(EARLY_TOP)),$(MAKE) synth-top)
+	$(SIGNOFF) run signoff/fagaras_stu.toml --early $(EARLY_TOP)
+
+model:
+	$(MAKE) -C model
+
+# continuous integration
+check:
+	$(SIGNOFF) run signoff/fagaras_stu.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/stu_slice.toml --only lock,design,bench
+	$(MAKE) place-slice
+	$(MAKE) eqcheck-slice EQUIV_NETLIST=$(SLICE_PLACED_NETLIST)
+	$(MAKE) early-slice EARLY_SLICE=$(SLICE_PLACED_DEF)
+	$(MAKE) early-top
+	$(MAKE) check-floorplan
