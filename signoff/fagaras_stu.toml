@@ -84,3 +84,20 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through their own synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers are never scanned, and shift holds the scanned two-flop stages on their scan inputs"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request*", "u_config_master.busy*", "u_config_master.ack*"]
+reason = "request, busy and acknowledge are levels that pass two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.write*", "u_register_port.address*", "u_register_port.wdata*", "u_config_master.rdata*"]
+reason = "address, data and result are held while they cross and are captured on the synchronized request or acknowledge"
