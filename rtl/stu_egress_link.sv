@@ -30,7 +30,7 @@ module stu_egress_link
   localparam int OUTPUT_DEPTH = 3;
   localparam int DA_WIDTH = 48;
 
-  logic [3:0]                above;
+  logic [3:1]                above;
   logic [3:0]                masked;
   logic [3:0]                candidates;
   logic [3:0]                first;
@@ -67,16 +67,16 @@ module stu_egress_link
   assign allow = (occupancy < 3'(OUTPUT_DEPTH)) & !access_valid;
 
   // round robin, starting above the last grant
-  assign masked = request & above;
+  assign masked = request & {above, 1'b0};
   assign candidates = (masked != 4'b0000) ? masked : request;
   assign first = candidates & (~candidates + 4'b0001);
   assign grant = allow ? first : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      above <= 4'b0000;
+      above <= 3'b000;
     end else if (grant != 4'b0000) begin
-      above <= ~(grant | (grant - 4'b0001));
+      above <= {|grant[2:0], |grant[1:0], grant[0]};
     end
   end
 
