@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/sizes.tcl
+
+set design stu_slice
+set macro_lefs {}
+set macro_libs {}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
+  lappend macro_lefs $platform_dir/lef/$macro.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$macro.lib
+}
+
+# the outer rails would stick out of the die, which the grid cannot repair
+set core_margin_x 0.216
+set core_margin_y 0.27
+
+# partitions placed in this level
+set partitions {}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_vertical M3
+set pin_layer_horizontal M4
+
+# macros
+set macro_halo 2.0
+set pin_channel 4.0
+set pin_keepout 4.0
+set south_margin 8.64
+set inner_gap 2.16
+
+# scan
+set scan_chains 8
+set scan_band 10.0
+set synchronizer_pattern *first_stage*
+
+# placement
+set place_density 0.62
