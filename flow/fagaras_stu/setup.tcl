@@ -1,0 +1,35 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/sizes.tcl
+
+set design fagaras_stu
+set slice_views $::env(SLICE_VIEWS)
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $slice_views/stu_slice.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $slice_views/stu_slice_%corner%.lib]
+
+# rows stop short of the south and north edges, where the grid could not reach their rails
+set core_margin_y 0.27
+
+# partitions placed in this level
+set partitions stu_slice
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M3
+set pin_layer_horizontal M4
+
+# slices and template tables
+set slice_halo 1.0
+set macro_halo 2.0
+set pin_channel 4.0
+set pin_keepout 4.0
+set table_clearance 8.64
+
+# scan
+set scan_chains 8
+set scan_band 10.0
+set synchronizer_pattern *first_stage*
+
+# placement
+set place_density 0.60
+set tie_group 1
