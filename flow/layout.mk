@@ -1,0 +1,97 @@
+LAYOUT_THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+SLICE_LAYOUT := build/stu_slice
+TOP_LAYOUT := build/fagaras_stu
+SLICE_VIEWS := $(SLICE_LAYOUT)/abstract
+SLICE_PLACED_DEF := $(SLICE_LAYOUT)/3_place/stu_slice.def
+SLICE_PLACED_NETLIST := $(SLICE_LAYOUT)/3_place/stu_slice.v
+TOP_PLACED_DEF := $(TOP_LAYOUT)/3_place/fagaras_stu.def
+TOP_PLACED_NETLIST := $(TOP_LAYOUT)/3_place/fagaras_stu.v
+
+LAYOUT_LIBRARY := flow/common.tcl flow/sizes.tcl flow/pins.tcl flow/scan.tcl
+SLICE_SETUP := $(LAYOUT_LIBRARY) flow/stu_slice/setup.tcl
+TOP_SETUP := $(LAYOUT_LIBRARY) flow/fagaras_stu/setup.tcl
+
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) THREADS=$(LAYOUT_THREADS)
+slice_env = $(layout_env) BUILD_DIR=$(abspath $(SLICE_LAYOUT)) NETLIST=$(abspath $(SLICE_NETLIST)) \
+  SDC_FILES=$(abspath constraints/stu_slice.sdc)
+top_env = $(layout_env) BUILD_DIR=$(abspath $(TOP_LAYOUT)) NETLIST=$(abspath $(TOP_NETLIST)) \
+  SDC_FILES=$(abspath constraints/fagaras_stu.sdc) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+
+# $(call layout_step,environment,script,log)
+layout_step = $(1) $(PNR) -no_splash -exit $(2) > $(3) 2>&1 || { grep -E '^\[ERROR|^Error' $(3) | tail -5; false; }
+
+# $(call layout_picture,design,def,png)
+layout_picture = QT_QPA_PLATFORM=offscreen $(layout_env) DESIGN=$(1) DEF=$(abspath $(2)) IMAGE=$(abspath $(3)) \
+  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) RESOLUTION=0.1 $(VIEWER) -no_splash -exit flow/image.tcl > $(3).log 2>&1
+
+.PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice
+.PHONY: floorplan-top grid-top place-top picture-top
+.PHONY: check-floorplan check-floorplan-top layout-sizes pin-order
+
+# slice
+floorplan-slice: synth-slice
+	$(call when_changed,$(SLICE_LAYOUT)/1_floorplan,$(SLICE_NETLIST) constraints/stu_slice.sdc \
+	  $(SLICE_SETUP) flow/stu_slice/floorplan.tcl flow/stu_slice/pin_order.tcl,\
+	  $(call layout_step,$(slice_env),flow/stu_slice/floorplan.tcl,$(SLICE_LAYOUT)/1_floorplan/stage.log))
+
+grid-slice: floorplan-slice
+	$(call when_changed,$(SLICE_LAYOUT)/2_grid,$(SLICE_LAYOUT)/1_floorplan/stu_slice.odb \
+	  $(SLICE_SETUP) flow/stu_slice/grid.tcl,\
+	  $(call layout_step,$(slice_env),flow/stu_slice/grid.tcl,$(SLICE_LAYOUT)/2_grid/stage.log))
+
+place-slice: grid-slice
+	$(call when_changed,$(SLICE_LAYOUT)/3_place,$(SLICE_LAYOUT)/2_grid/stu_slice.odb \
+	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/stu_slice/place.tcl,\
+	  $(call layout_step,$(slice_env),flow/stu_slice/place.tcl,$(SLICE_LAYOUT)/3_place/stage.log))
+
+# each corner's timing view comes from a session of its own
+abstract-slice: place-slice
+	$(call when_changed,$(SLICE_VIEWS),$(SLICE_LAYOUT)/3_place/stu_slice.odb \
+	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/stu_slice/abstract.tcl,\
+	  for corner in slow fast typical; do \
+	    $(call layout_step,$(slice_env) CORNER=$$corner,flow/stu_slice/abstract.tcl,$(SLICE_VIEWS)/$$corner.log) \
+	    || exit 1; \
+	  done)
+
+picture-slice: place-slice
+	$(call layout_picture,stu_slice,$(SLICE_PLACED_DEF),$(SLICE_LAYOUT)/3_place/stu_slice.png)
+
+# top
+floorplan-top: synth-top abstract-slice
+	$(call when_changed,$(TOP_LAYOUT)/1_floorplan,$(TOP_NETLIST) constraints/fagaras_stu.sdc \
+	  $(SLICE_VIEWS)/stu_slice.lef $(SLICE_VIEWS)/stu_slice_slow.lib \
+	  $(TOP_SETUP) flow/fagaras_stu/floorplan.tcl flow/fagaras_stu/pin_order.tcl,\
+	  $(call layout_step,$(top_env),flow/fagaras_stu/floorplan.tcl,$(TOP_LAYOUT)/1_floorplan/stage.log))
+
+grid-top: floorplan-top
+	$(call when_changed,$(TOP_LAYOUT)/2_grid,$(TOP_LAYOUT)/1_floorplan/fagaras_stu.odb \
+	  $(TOP_SETUP) flow/fagaras_stu/grid.tcl,\
+	  $(call layout_step,$(top_env),flow/fagaras_stu/grid.tcl,$(TOP_LAYOUT)/2_grid/stage.log))
+
+place-top: grid-top
+	$(call when_changed,$(TOP_LAYOUT)/3_place,$(TOP_LAYOUT)/2_grid/fagaras_stu.odb \
+	  constraints/fagaras_stu.sdc $(TOP_SETUP) flow/fagaras_stu/place.tcl,\
+	  $(call layout_step,$(top_env),flow/fagaras_stu/place.tcl,$(TOP_LAYOUT)/3_place/stage.log))
+
+picture-top: place-top
+	$(call layout_picture,fagaras_stu,$(TOP_PLACED_DEF),$(TOP_LAYOUT)/3_place/fagaras_stu.png)
+
+# floorplan and scan targets; the bad case must fail before the design is judged
+check-floorplan: place-slice
+	python3 flow/check_layout.py --expect-failure tests/cases/layout_bad/check.json
+	python3 flow/check_layout.py stu_slice \
+	  --floorplan $(SLICE_LAYOUT)/1_floorplan/stu_slice.def --placed $(SLICE_PLACED_DEF)
+
+check-floorplan-top: place-top
+	python3 flow/check_layout.py fagaras_stu --slice-lef $(SLICE_VIEWS)/stu_slice.lef \
+	  --floorplan $(TOP_LAYOUT)/1_floorplan/fagaras_stu.def --placed $(TOP_PLACED_DEF)
+
+# sizes from the synthesized netlists, and the pin order from the port lists; both write
+# files that are committed
+layout-sizes: synth-slice synth-top
+	python3 flow/sizes.py --netlists $(SLICE_NETLIST) $(TOP_NETLIST)
+
+pin-order:
+	python3 flow/pin_order.py
