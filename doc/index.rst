@@ -12,3 +12,5 @@ FAGARAS-STU is the 802.1CB stream split and merge translation unit between the p
      - ports, link word, tables, translation, register map, order and rate, resets, slice ports
    * - `Plan <plan.rst>`_
      - levels and macros, units, pipeline, flow control, counter pipeline, table access ordering, register port crossing, resets, clocking and test, floorplan, budgets, verification
+   * - `Design review <design_review.rst>`_
+     - faults found in the plan, their fixes and the runs that cover them
