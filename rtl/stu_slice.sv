@@ -91,6 +91,8 @@ module stu_slice
   logic [63:0] counter_read_data;
   logic own_ack;
   logic [31:0] own_rdata;
+  logic own_credit;
+  logic far_credit;
   logic north_ack;
   logic [31:0] north_rdata;
 
@@ -115,7 +117,7 @@ module stu_slice
     .pop(issue),
     .filled(queue_filled),
     .head(queue_head),
-    .credit(hdr_credit[0])
+    .credit(own_credit)
   );
 
   // lookup and sequence numbers
@@ -240,18 +242,19 @@ module stu_slice
   // returns from the slice beyond
   always_ff @(posedge clk) begin
     if (rst) begin
-      hdr_credit[1] <= 1'b0;
+      far_credit <= 1'b0;
       north_copy_credit <= 1'b0;
       north_ack <= 1'b0;
       north_rdata <= '0;
     end else begin
-      hdr_credit[1] <= north_hdr_credit;
+      far_credit <= north_hdr_credit;
       north_copy_credit <= pass_credit;
       north_ack <= north_cfg_ack;
       north_rdata <= north_cfg_rdata;
     end
   end
 
+  assign hdr_credit = {far_credit, own_credit};
   assign cfg_ack = own_ack || north_ack;
   assign cfg_rdata = own_rdata | north_rdata;
 
