@@ -15,6 +15,9 @@ foreach flavour {LVT RVT SLVT} {
 foreach macro $::env(MACROS) {
   read_liberty $cell_dir/$macro.lib
 }
+foreach view $::env(SYNTH_BLOCK_VIEWS) {
+  read_liberty $view
+}
 
 # every flop must have a scan twin; the asynchronous flop stays for the reset synchronizers
 set_dont_use {*/DFFHQx4_ASAP7_75t_* */DFFLQx4_ASAP7_75t_*}

@@ -13,8 +13,8 @@ VIEWER := openroad
 SIGNOFF := signoff
 
 # synthesis at the slow corner
-# $(call synthesize,top,folder,constraints,macros,black boxes)
-synthesize = THREADS=$(THREADS) MACROS="$(4)" SYNTH_BLACKBOXES="$(5)" \
+# $(call synthesize,top,folder,constraints,macros,black boxes,their timing views)
+synthesize = THREADS=$(THREADS) MACROS="$(4)" SYNTH_BLACKBOXES="$(5)" SYNTH_BLOCK_VIEWS="$(6)" \
   $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(RTL_SOURCES) > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; false; }
 
