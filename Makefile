@@ -24,6 +24,7 @@ define when_changed
 if [ "$$(cat $(1)/inputs.sha256 2>/dev/null)" = "$$hash" ]; then \
   echo "$(1): inputs unchanged"; \
 else \
+  echo "$(1): inputs changed, running"; \
   rm -f $(1)/inputs.sha256 && $(3) && echo "$$hash" > $(1)/inputs.sha256; \
 fi
 endef
@@ -35,9 +36,12 @@ synth-slice:
 	$(call when_changed,$(SLICE_SYNTH),$(RTL_SOURCES) constraints/stu_slice.sdc $(SYNTH_SCRIPTS),\
 	  $(call synthesize,stu_slice,$(SLICE_SYNTH),constraints/stu_slice.sdc,$(SLICE_MACROS),))
 
+# the top times its paths into the slices by the slice's slow view once the layout has written it
+SLICE_SLOW_VIEW := $(wildcard build/stu_slice/final/stu_slice_slow.lib)
+
 synth-top:
-	$(call when_changed,$(TOP_SYNTH),$(RTL_SOURCES) constraints/fagaras_stu.sdc $(SYNTH_SCRIPTS),\
-	  $(call synthesize,fagaras_stu,$(TOP_SYNTH),constraints/fagaras_stu.sdc,$(TOP_MACROS),stu_slice))
+	$(call when_changed,$(TOP_SYNTH),$(RTL_SOURCES) constraints/fagaras_stu.sdc $(SLICE_SLOW_VIEW) $(SYNTH_SCRIPTS),\
+	  $(call synthesize,fagaras_stu,$(TOP_SYNTH),constraints/fagaras_stu.sdc,$(TOP_MACROS),stu_slice,$(SLICE_SLOW_VIEW)))
 
 # equivalence with the RTL, of the synthesized netlist unless another is named
 EQUIV_NETLIST ?= $(SLICE_NETLIST)
