@@ -67,7 +67,7 @@ scan_swap
 
 # pins
 source $::env(FLOW_DIR)/fagaras_stu/pin_order.tcl
-place_edge_pins south $pin_layer_vertical $south_pins 0 $top_width
+place_edge_pins south $pin_layer_vertical $south_pins $pin_margin [expr {$top_width - $pin_margin}]
 # the register port's pins pass below and above the tables, half on each side
 set half [expr {[llength $west_pins] / 2}]
 place_edge_pins west $pin_layer_horizontal [lrange $west_pins 0 [expr {$half - 1}]] \

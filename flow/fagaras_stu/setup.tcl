@@ -17,6 +17,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layer_vertical M3
 set pin_layer_horizontal M4
+set pin_margin 0.5
 
 # slices and template tables
 set slice_halo 1.0

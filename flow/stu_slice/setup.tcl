@@ -21,6 +21,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer_vertical M3
 set pin_layer_horizontal M4
+set pin_margin 0.5
 
 # macros
 set macro_halo 2.0
