@@ -17,6 +17,7 @@ TARGETS = {
 UTILIZATION_TOLERANCE = 1.5
 ROW_HEIGHT = 0.27
 MAXIMUM_CHANNEL = 12.0
+PENDING = Path(__file__).resolve().parents[1] / "signoff" / "pending"
 PARTITION = "stu_slice"
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 
@@ -388,6 +389,16 @@ def check(level, floorplan, placed, setup, extra_lefs):
     return checker.results
 
 
+def pending_rows(level):
+    rows = {}
+    if PENDING.exists():
+        for line in PENDING.read_text().splitlines():
+            words = line.split(None, 1)
+            if words and words[0].startswith(f"layout/{level}/"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", nargs="?", choices=sorted(TARGETS))
@@ -416,8 +427,31 @@ def main():
         parser.error("give a level, --floorplan and --placed")
     setup = args.setup or Path(__file__).parent / args.level / "setup.tcl"
     results = check(args.level, args.floorplan, args.placed, setup, args.slice_lef)
-    failed = [name for name, passed, _ in results if not passed]
-    print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+
+    # a known miss stands in the pending list with its reason, and a row that no longer
+    # covers a failure must go
+    pending = pending_rows(args.level)
+    failed = []
+    opened = []
+    for name, passed, _ in results:
+        key = f"layout/{args.level}/{name.replace(' ', '_')}"
+        if key in pending:
+            reason = pending.pop(key)
+            if passed:
+                print(f"FAIL {key} is pending but passes: remove the row")
+                failed.append(name)
+            else:
+                print(f"OPEN {key}: {reason}")
+                opened.append(name)
+        elif not passed:
+            failed.append(name)
+    for key in pending:
+        print(f"FAIL {key} is pending but no such check exists")
+        failed.append(key)
+    if opened:
+        print(f"{len(opened)} open, listed as pending")
+    passed = sum(1 for name, ok, _ in results if ok and name not in failed)
+    print(f"{passed} passed, {len(failed)} failed")
     return 1 if failed else 0
 
 

@@ -136,13 +136,11 @@ proc report_stage {file} {
   puts $out [format "utilization_pct %.1f" [expr {100.0 * ($cells + $macros) / $placeable}]]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set worst 0.0
+    set worst [get_property [find_timing_paths -path_delay max -path_group $name] slack]
     set total 0.0
     foreach path [find_timing_paths -path_delay max -path_group $name -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max 0.0] {
-      set slack [get_property $path slack]
-      set worst [expr {min($worst, $slack)}]
-      set total [expr {$total + $slack}]
+      set total [expr {$total + [get_property $path slack]}]
     }
     puts $out [format "wns_%s_ps %.1f" $name $worst]
     puts $out [format "tns_%s_ps %.1f" $name $total]

@@ -1,6 +1,6 @@
 # written by flow/sizes.py from the synthesized netlists: 1866 um2 of cells
-# a slice and 3492 um2 in the top, for 46.3% and
-# 48.2%; rerun it after a new synthesis
+# a slice and 3470 um2 in the top, for 46.3% and
+# 48.0%; rerun it after a new synthesis
 
 set slice_width 80.352
 set slice_height 138.24
