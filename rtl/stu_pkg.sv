@@ -1,7 +1,7 @@
 package stu_pkg;
 
   // sizing
-  parameter int INPUT_QUEUE_DEPTH = 4;
+  parameter int INPUT_QUEUE_DEPTH = 8;
   parameter int EGRESS_BUFFER_DEPTH = 4;
   parameter int WALK_QUEUE_DEPTH = 3;
 
