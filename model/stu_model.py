@@ -262,7 +262,7 @@ class Slice:
 
 
 class StuModel:
-    def __init__(self, strict=False, input_queue_depth=4, egress_buffer_depth=4):
+    def __init__(self, strict=False, input_queue_depth=8, egress_buffer_depth=4):
         self.strict = strict
         self.info = (input_queue_depth & 0xF) | (egress_buffer_depth & 0xF) << 4
         self.slices = [Slice() for _ in range(SLICE_COUNT)]
