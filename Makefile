@@ -37,7 +37,7 @@ synth-slice:
 	  $(call synthesize,stu_slice,$(SLICE_SYNTH),constraints/stu_slice.sdc,$(SLICE_MACROS),))
 
 # the top times its paths into the slices by the slice's slow view once the layout has written it
-SLICE_SLOW_VIEW := $(wildcard build/stu_slice/final/stu_slice_slow.lib)
+SLICE_SLOW_VIEW := $(wildcard $(SLICE_VIEWS)/stu_slice_slow.lib)
 
 synth-top:
 	$(call when_changed,$(TOP_SYNTH),$(RTL_SOURCES) constraints/fagaras_stu.sdc $(SLICE_SLOW_VIEW) $(SYNTH_SCRIPTS),\

@@ -55,9 +55,9 @@ driver = "BUFx2_ASAP7_75t_L"
 # the hardened slice, placed four times
 [[macro]]
 name = "stu_slice"
-lef = "build/stu_slice/final/stu_slice.lef"
+lef = "build/stu_slice/abstract/stu_slice.lef"
 gds = "build/stu_slice/final/stu_slice.gds"
-lib = { slow = "build/stu_slice/final/stu_slice_slow.lib", typical = "build/stu_slice/final/stu_slice_typical.lib", fast = "build/stu_slice/final/stu_slice_fast.lib" }
+lib = { slow = "build/stu_slice/abstract/stu_slice_slow.lib", typical = "build/stu_slice/abstract/stu_slice_typical.lib", fast = "build/stu_slice/abstract/stu_slice_fast.lib" }
 
 # memories, in the top and inside the slices
 [[macro]]
