@@ -313,6 +313,43 @@ class Checker:
                     nets.append(design.net_of.get((inst, "Y")))
         return found
 
+    def clock_root(self, design, inst):
+        """The port that clocks an instance, traced back through clock gates and buffers."""
+        net = design.net_of.get((inst, "CLK"))
+        for _ in range(32):
+            if net is None:
+                return None
+            driver = None
+            for member, pin in design.nets[net]:
+                if member == "PIN":
+                    port = design.pins.get(pin)
+                    if port is not None and pin in ("clk", "reg_clk"):
+                        return pin
+                    continue
+                master = self.masters[design.components[member][0]]
+                if master.pins.get(pin, {}).get("direction") == "OUTPUT":
+                    driver = member
+            if driver is None:
+                return None
+            master_name = design.components[driver][0]
+            net = design.net_of.get((driver, "CLK" if master_name.startswith("ICG") else "A"))
+        return None
+
+    def lockups(self, design, elements):
+        """Each change of clock along a chain must pass a lockup latch of the clock it leaves."""
+        problems = []
+        previous = None
+        for before, element in zip([None] + elements, elements):
+            if design.components[element][0].startswith("DLL"):
+                continue
+            clock = self.clock_root(design, element)
+            if previous is not None and clock != previous:
+                if before is None or not design.components[before][0].startswith("DLL") or \
+                        self.clock_root(design, before) != previous:
+                    problems.append(f"{previous} to {clock} at {element} without a lockup latch")
+            previous = clock
+        return problems
+
     def chains(self, design, count, pattern):
         flops = {name for name, item in design.components.items() if item[0].startswith("SDF")}
         seen = set()
@@ -345,6 +382,7 @@ class Checker:
             seen.update(elements)
             if self.level == "fagaras_stu" and partitions != SLICES:
                 problems.append(f"chain {index} passes {partitions}")
+            problems += self.lockups(design, elements)
             flop_elements = [element for element in elements if element in flops]
             if flop_elements and re.search(pattern, flop_elements[-1]):
                 problems.append(f"chain {index} ends on {flop_elements[-1]}")

@@ -22,9 +22,10 @@ top_env = $(layout_env) BUILD_DIR=$(abspath $(TOP_LAYOUT)) NETLIST=$(abspath $(T
 # $(call layout_step,environment,script,log)
 layout_step = $(1) $(PNR) -no_splash -exit $(2) > $(3) 2>&1 || { grep -E '^\[ERROR|^Error' $(3) | tail -5; false; }
 
-# $(call layout_picture,design,def,png)
-layout_picture = QT_QPA_PLATFORM=offscreen $(layout_env) DESIGN=$(1) DEF=$(abspath $(2)) IMAGE=$(abspath $(3)) \
-  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) RESOLUTION=0.1 $(VIEWER) -no_splash -exit flow/image.tcl > $(3).log 2>&1
+# $(call layout_picture,design,def,png,microns per pixel)
+layout_picture = QT_QPA_PLATFORM=offscreen $(layout_env) DESIGN=$(1) BUILD_DIR=$(abspath build/$(1)) \
+  DEF=$(abspath $(2)) IMAGE=$(abspath $(3)) \
+  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) RESOLUTION=$(4) $(VIEWER) -no_splash -exit flow/image.tcl > $(3).log 2>&1
 
 .PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice
 .PHONY: floorplan-top grid-top place-top picture-top
@@ -56,7 +57,7 @@ abstract-slice: place-slice
 	  done)
 
 picture-slice: place-slice
-	$(call layout_picture,stu_slice,$(SLICE_PLACED_DEF),$(SLICE_LAYOUT)/3_place/stu_slice.png)
+	$(call layout_picture,stu_slice,$(SLICE_PLACED_DEF),$(SLICE_LAYOUT)/3_place/stu_slice.png,0.2)
 
 # top
 floorplan-top: synth-top abstract-slice
@@ -76,7 +77,7 @@ place-top: grid-top
 	  $(call layout_step,$(top_env),flow/fagaras_stu/place.tcl,$(TOP_LAYOUT)/3_place/stage.log))
 
 picture-top: place-top
-	$(call layout_picture,fagaras_stu,$(TOP_PLACED_DEF),$(TOP_LAYOUT)/3_place/fagaras_stu.png)
+	$(call layout_picture,fagaras_stu,$(TOP_PLACED_DEF),$(TOP_LAYOUT)/3_place/fagaras_stu.png,0.3)
 
 # floorplan and scan targets; the bad case must fail before the design is judged
 check-floorplan: place-slice

@@ -20,9 +20,21 @@ NORTH_STRIP = 4.0
 MACRO_MARGIN = 12.24
 WIDTH_STEP = 0.108
 TRACK_Y = 0.048
-TAP_AREA = 0.0729
+TAP_AREA = 0.108 * 0.27
+TIE_AREA = 0.162 * 0.27
 TAP_PITCH = 25.0
 ROW_HEIGHT = 0.27
+SLICE_RTL = Path(__file__).resolve().parents[1] / "rtl" / "stu_slice.sv"
+
+
+# the two far slices' unused inputs are tied one by one: every north input, and on the south
+# edge the valid bits for a slice beyond and the credit of passed copies
+def far_slice_ties():
+    north = 0
+    ports = re.findall(r"^\s*input\s+logic\s*(?:\[(\d+):0\])?\s*(north_\w+)", SLICE_RTL.read_text(), re.M)
+    for msb, name in ports:
+        north += int(msb) + 1 if msb else 1
+    return 2 * (north + 3)
 
 
 def lef_sizes():
@@ -51,9 +63,15 @@ def netlist_cell_area(path, sizes):
     return area
 
 
+# an end cap at each end of every row, and taps every other pitch along it
 def taps(width, height):
-    rows = height / ROW_HEIGHT
-    return rows * (2 + width / TAP_PITCH / 2) * TAP_AREA
+    return height / ROW_HEIGHT * (2.5 + width / TAP_PITCH / 2) * TAP_AREA
+
+
+# rows of the band and the north strip, end caps in the channels beside the slices, and ties
+def top_extras(width, band_and_strip, slice_height, row_channel):
+    beside = (2 * slice_height + row_channel) / ROW_HEIGHT * 2 + row_channel / ROW_HEIGHT * 4
+    return taps(width, band_and_strip) + beside * TAP_AREA + far_slice_ties() * TIE_AREA
 
 
 def snap_up(value, step):
@@ -92,7 +110,8 @@ def solve(slice_cells, top_cells, sizes):
                 continue
             band_height = round(math.floor(free / TRACK_Y) * TRACK_Y, 4)
             north_strip = round(top_height - band_height - 2 * slice_height - row_channel, 4)
-            top_utilization = (top_cells + top_macros) / (top_width * (band_height + north_strip))
+            extras = top_extras(top_width, band_height + north_strip, slice_height, row_channel)
+            top_utilization = (top_cells + top_macros + extras) / (top_width * (band_height + north_strip))
             error = abs(top_utilization - TOP_UTILIZATION) + abs(slice_utilization - SLICE_UTILIZATION)
             if best is None or error < best[0]:
                 best = (error, {

@@ -14,7 +14,7 @@ COMPONENTS 6 ;
     - crowded_q$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 38000 60000 ) N ;
     - lonely_q$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 60000 20000 ) N ;
 END COMPONENTS
-PINS 6 ;
+PINS 7 ;
     - hdr_data[0] + NET hdr_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M3 ( -9 -72 ) ( 9 72 )
@@ -27,6 +27,10 @@ PINS 6 ;
       + PORT
         + LAYER M3 ( -9 -72 ) ( 9 72 )
         + FIXED ( 50013 72 ) N ;
+    - reg_clk + NET reg_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M3 ( -9 -72 ) ( 9 72 )
+        + FIXED ( 60021 72 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -96 -12 ) ( 96 12 )
@@ -40,11 +44,13 @@ PINS 6 ;
         + LAYER M7 ( -16 -100 ) ( 16 100 )
         + FIXED ( 40000 137000 ) N ;
 END PINS
-NETS 5 ;
+NETS 7 ;
     - hdr_data[0] ( PIN hdr_data[0] ) ( crowded_q$_DFF_P_ D ) + USE SIGNAL ;
-    - north_hdr_data[0] ( PIN north_hdr_data[0] ) ( crowded_q$_DFF_P_ QN ) + USE SIGNAL ;
-    - clk ( PIN clk ) ( crowded_q$_DFF_P_ CLK ) ( lonely_q$_DFF_P_ CLK ) + USE CLOCK ;
+    - north_hdr_data[0] ( PIN north_hdr_data[0] ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( crowded_q$_DFF_P_ CLK ) + USE CLOCK ;
+    - reg_clk ( PIN reg_clk ) ( lonely_q$_DFF_P_ CLK ) + USE CLOCK ;
     - scan_in[0] ( PIN scan_in[0] ) ( crowded_q$_DFF_P_ SI ) + USE SIGNAL ;
-    - scan_out[0] ( PIN scan_out[0] ) ( crowded_q$_DFF_P_ QN ) + USE SIGNAL ;
+    - crowded_scan ( crowded_q$_DFF_P_ QN ) ( lonely_q$_DFF_P_ SI ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) ( lonely_q$_DFF_P_ QN ) + USE SIGNAL ;
 END NETS
 END DESIGN
