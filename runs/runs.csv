@@ -1,0 +1,7 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+slice_place_1,stu_slice,global placement,-7.2,-7.2,not run,0,not routed,2512.5,48.6,slice_place_1.rst
+top_grid_1,fagaras_stu,power grid (cut off),not run,not run,not run,not run,not routed,not run,not run,top_grid_1.rst
+top_place_1,fagaras_stu,global placement,-311.2,not split,not run,3874,not routed,4426.7,not run,top_place_1.rst
+top_place_2,fagaras_stu,global placement,82.9,0.0,not run,308,not routed,4158.0,not run,top_place_1.rst
+top_place_3,fagaras_stu,global placement,not read,not read,not run,127,not routed,not read,not run,top_place_1.rst
+top_place_4,fagaras_stu,global placement,110.5,0.0,not run,55,not routed,4124.3,47.8,top_place_1.rst
