@@ -78,3 +78,4 @@ place_edge_pins east $pin_layer_horizontal $east_pins 1 [expr {$band_height - 1}
 
 report_design_area
 save_stage 1_floorplan
+write_pin_placement $build_dir/1_floorplan/$design.pins.tcl

@@ -36,6 +36,10 @@ define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeram_256x64 
 add_pdn_connect -grid tables -layers {M4 M5}
 
 pdngen
+
+# the kit gives M8 and M9 no resistance, which a drop analysis of this mesh would stop on
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -65,3 +65,4 @@ place_edge_pins east $pin_layer_horizontal $east_pins [expr {$middle - 5}] [expr
 
 report_design_area
 save_stage 1_floorplan
+write_pin_placement $build_dir/1_floorplan/$design.pins.tcl
