@@ -4,6 +4,7 @@ set_thread_count $::env(THREADS)
 
 # kit views
 set vt_flavors {L R SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set corner_files {slow SS fast FF typical TT}
 
 proc read_lefs {} {
@@ -92,7 +93,6 @@ proc dbu {microns} {
   return [ord::microns_to_dbu $microns]
 }
 
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # utilization counts cells and macros over the core, less the partitions and the channels between them
 proc report_stage {file} {

@@ -15,59 +15,46 @@ file mkdir $build_dir/3_place
 scan_stitch $scan_chains clk $scan_band $synchronizer_pattern [lmap inst [instances_of stu_slice] {$inst getName}] \
   $build_dir/3_place/scan_chains.txt
 
-# synthesis ties all the far slices' unused inputs to one cell; each group of such pins
-# gets a tie of its own beside it, in the north strip for the north edge and in the row
-# channel for the south edge
+# synthesis ties all the far slices' unused inputs to one cell; each such pin gets a tie
+# of its own beside it, in the north strip for the north edge and in the row channel for
+# the south edge
 set block [ord::get_db_block]
-set split 0
+set placed_ties 0
 foreach tie [$block getInsts] {
   set master [$tie getMaster]
   if {![regexp {^TIE(LO|HI)} [$master getName] -> level]} {
     continue
   }
-  set output [$tie findITerm [expr {$level eq "LO" ? "L" : "H"}]]
-  set net [$output getNet]
-  set groups {}
+  set output [[$tie findITerm [expr {$level eq "LO" ? "L" : "H"}]] getMTerm]
+  set net [[$tie findITerm [$output getName]] getNet]
   foreach load [$net getITerms] {
-    set inst [$load getInst]
-    if {[[$inst getMaster] getName] ne "stu_slice"} {
+    set slice [$load getInst]
+    if {[[$slice getMaster] getName] ne "stu_slice"} {
       continue
     }
     set pin [$load getBBox]
-    set box [$inst getBBox]
-    set edge [expr {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2 ? "north" : "south"}]
-    dict lappend groups "[$inst getName]_$edge" [list [$pin xMin] $load]
-  }
-  dict for {key loads} $groups {
-    set loads [lsort -integer -index 0 $loads]
-    set box [[[lindex $loads 0 1] getInst] getBBox]
-    if {[string match *north $key]} {
+    set box [$slice getBBox]
+    if {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2} {
       set y [expr {[$box yMax] + [dbu [expr {$north_strip / 2}]]}]
     } else {
       set y [expr {[$box yMin] - [dbu [expr {$row_channel / 2}]]}]
     }
-    for {set first 0} {$first < [llength $loads]} {incr first $tie_group} {
-      set chunk [lrange $loads $first [expr {$first + $tie_group - 1}]]
-      set name "tie_${key}_$first"
-      set new_tie [odb::dbInst_create $block $master $name]
-      set new_net [odb::dbNet_create $block $name]
-      [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
-      foreach item $chunk {
-        set load [lindex $item 1]
-        $load disconnect
-        $load connect $new_net
-      }
-      $new_tie setLocation [lindex $chunk [expr {[llength $chunk] / 2}] 0] $y
-      $new_tie setPlacementStatus PLACED
-      incr split
-    }
+    set name "tie_[$slice getName]_$placed_ties"
+    set own_tie [odb::dbInst_create $block $master $name]
+    set own_net [odb::dbNet_create $block $name]
+    [$own_tie findITerm [$output getName]] connect $own_net
+    $load disconnect
+    $load connect $own_net
+    $own_tie setLocation [$pin xMin] $y
+    $own_tie setPlacementStatus PLACED
+    incr placed_ties
   }
   if {[llength [$net getITerms]] == 1} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $net
   }
 }
-puts "ties: $split placed beside the far slices' pins"
+puts "ties: $placed_ties placed beside the far slices' pins"
 
 # electrical repair and legal rows
 estimate_parasitics -placement

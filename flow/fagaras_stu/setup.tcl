@@ -33,4 +33,3 @@ set synchronizer_pattern *first_stage*
 
 # placement
 set place_density 0.60
-set tie_group 1

@@ -61,7 +61,8 @@ source $::env(FLOW_DIR)/stu_slice/pin_order.tcl
 place_edge_pins south $pin_layer_vertical $south_pins $pin_margin [expr {$slice_width - $pin_margin}]
 place_opposite_pins $north_pins
 set middle [expr {$slice_height / 2}]
-place_edge_pins east $pin_layer_horizontal $east_pins [expr {$middle - 5}] [expr {$middle + 5}]
+place_edge_pins east $pin_layer_horizontal $east_pins [expr {$middle - $inner_pin_span / 2}] \
+  [expr {$middle + $inner_pin_span / 2}]
 
 report_design_area
 save_stage 1_floorplan
