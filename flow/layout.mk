@@ -1,5 +1,5 @@
 LAYOUT_THREADS ?= 8
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 SLICE_LAYOUT := build/stu_slice
 TOP_LAYOUT := build/fagaras_stu
