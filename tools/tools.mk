@@ -1,3 +1,6 @@
+# the kit's views come from the flow scripts' platform folder
+export FLOW_HOME ?= /opt/orfs/flow
+
 # threads of every tool run, pinned so that runs repeat
 THREADS ?= 4
 
