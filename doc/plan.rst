@@ -661,7 +661,28 @@ Slice port budgets
 
 The slice is one design in four placements, so it has one set of port budgets, which must hold whether the top or a neighbouring slice drives a pin. Each south-edge port is registered within a few microns of its pin. Each feedthrough has its one register near the south edge, so its long leg, the wire across the slice to or from the north pin, lies inside the slice and is timed with it. A north-edge port therefore has a short outside budget, covering the straight hop across the row channel, and a long inside one.
 
-The budget figures and their derivation will be added here with the slice constraints.
+A path between two slices joins the short leg of one slice's south-edge port to the long leg of the other's north-edge port across the 10 um row channel. With the period T of 888.9 ps and 25 ps of setup uncertainty, the south budget S and the north budget N, both counted outside the slice, must give S + N of at least T - 25 + h, where h is 25 ps for the channel hop and the clock skew between slices.
+
+.. list-table:: Slice port budgets, in ps from the mean clock arrival at the slice's registers
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+   * - south edge (``hdr_*``, ``copy_*``, ``pass_*``, ``cfg_*``), both directions
+     - 590
+     - 273.9
+   * - north edge (``north_*``), both directions
+     - 300
+     - 563.9
+   * - ``rst``
+     - 500
+     - 363.9
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` in shift mode
+     - 5000
+     - 4975
+
+A slice-to-slice path takes 273.9 + 25 + 563.9 = 862.8 ps of the 863.9 ps available. The short leg needs a clock-to-output, a port buffer and a setup, about 120 ps. The long leg needs about 260 ps of repeated wire at the slow corner (about 2 ps per um over 130 um) and about 80 ps for the station register, which leaves about 220 ps for detours around the macro columns. A top path into a south-edge port has the 590 ps outside for its own leg from the dispatch register or to the egress buffer below the column. The reset comes from the top's distribution register for each slice, which is placed beside that slice's ``rst`` pin. Every hold budget is 0 ps, so each side repairs hold without credit from the other. Drivers are ``BUFx2_ASAP7_75t_L`` and loads are 4 fF. Flat timing across both levels checks the budgets in all four placements.
 
 Verification
 ------------
