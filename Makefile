@@ -67,6 +67,7 @@ model:
 
 # continuous integration
 check:
+	python3 -m pytest -q tests/test_model.py
 	$(SIGNOFF) run signoff/fagaras_stu.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/stu_slice.toml --only lock,design,bench
 	$(MAKE) place-slice
