@@ -122,11 +122,16 @@ class Design:
             return []
         return [statement.strip() for statement in match.group(1).split(";") if statement.strip().startswith("-")]
 
-    def core(self):
+    # rows cut by macros no longer show the core's edge, so the macros count toward it
+    def core(self, masters):
         if not self.rows:
             return self.die
-        return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
-                max(row[2] for row in self.rows), max(row[1] for row in self.rows) + ROW_HEIGHT)
+        boxes = [(row[0], row[1], row[2], row[1] + ROW_HEIGHT) for row in self.rows]
+        for name, (master_name, x, y, orient) in self.components.items():
+            if x is not None and masters[master_name].block and master_name != PARTITION:
+                boxes.append(self.bbox(name, masters))
+        return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
 
     def bbox(self, name, masters):
         master_name, x, y, orient = self.components[name]
@@ -162,7 +167,7 @@ class Checker:
         print(f"{'PASS' if passed else 'FAIL'} {self.level} {name}: {detail}")
 
     def utilization(self, design):
-        core = design.core()
+        core = design.core(self.masters)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         cells = macros = 0.0
         hull = None

@@ -5,3 +5,5 @@ top_place_1,fagaras_stu,global placement,-311.2,not split,not run,3874,not route
 top_place_2,fagaras_stu,global placement,82.9,0.0,not run,308,not routed,4158.0,not run,top_place_1.rst
 top_place_3,fagaras_stu,global placement,not read,not read,not run,127,not routed,not read,not run,top_place_1.rst
 top_place_4,fagaras_stu,global placement,110.5,0.0,not run,55,not routed,4124.3,47.8,top_place_1.rst
+slice_place_2,stu_slice,global placement,42.5,0.0,not run,2,not routed,2493.4,53.0,slice_place_2.rst
+top_place_5,fagaras_stu,global placement,109.8,0.0,not run,104,not routed,4155.2,48.0,slice_place_2.rst

@@ -23,12 +23,11 @@ set pin_layer_vertical M3
 set pin_layer_horizontal M4
 set pin_margin 0.5
 
-# macros; below the columns a strip is left for the south port registers, and the
-# inner column starts a halo above the outer entry bank so that its pins face open rows
+# macros; the columns stand on column_base from the sizes, and the inner column starts
+# a halo above the outer entry bank so that its pins face open rows
 set macro_halo 2.0
 set pin_channel 4.0
 set pin_keepout 4.0
-set south_margin 8.64
 set inner_gap 2.16
 set inner_pin_span 10.0
 
