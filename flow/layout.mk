@@ -77,7 +77,7 @@ place-top: grid-top
 	  $(call layout_step,$(top_env),flow/fagaras_stu/place.tcl,$(TOP_LAYOUT)/3_place/stage.log))
 
 picture-top: place-top
-	$(call layout_picture,fagaras_stu,$(TOP_PLACED_DEF),$(TOP_LAYOUT)/3_place/fagaras_stu.png,0.3)
+	$(call layout_picture,fagaras_stu,$(TOP_PLACED_DEF),$(TOP_LAYOUT)/3_place/fagaras_stu.png,0.2)
 
 # floorplan and scan targets; the bad case must fail before the design is judged
 check-floorplan: place-slice

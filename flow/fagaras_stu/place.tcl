@@ -8,7 +8,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density
+set crowd [create_blockage -region [list 0 [expr {$band_height - $pin_crowd_depth}] $top_width $band_height] \
+  -max_density $pin_crowd_density]
+global_placement -timing_driven -routability_driven -density $place_density \
+  -routability_target_rc_metric $routability_target
+odb::dbBlockage_destroy $crowd
 
 # scan chains by location, through the top's registers and then slices 0 to 3
 file mkdir $build_dir/3_place

@@ -24,12 +24,16 @@ set slice_halo 1.0
 set macro_halo 2.0
 set pin_channel 4.0
 set pin_keepout 4.0
-set table_clearance 8.64
+set table_clearance 11.52
 
 # scan
 set scan_chains 8
 set scan_band 10.0
 set synchronizer_pattern *first_stage*
 
-# placement
+# placement; the top rows of the band, where the wires to the slices' south pins turn,
+# are held to a lower density while the cells spread
 set place_density 0.60
+set routability_target 0.6
+set pin_crowd_depth 12.0
+set pin_crowd_density 30
