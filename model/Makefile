@@ -17,14 +17,14 @@ counter_config_write_not_forwarded = counter CONFIG_WRITE_FORWARDS=false fail
 counter_issue_after_config_write = counter CONFIG_WRITE_FORWARDS=false ISSUE_AT_CONFIG_WRITE=false pass
 counter_whole_word = counter LANE_MASK=false pass
 register_port_no_settle = register_port SETTLE_EDGES=0 fail
-register_port_settle_one = register_port SETTLE_EDGES=1 pass
+register_port_settle_one = register_port SETTLE_EDGES=1 fail
 register_port_no_busy = register_port USE_BUSY=false fail
 register_port_request_cleared = register_port KEEP_REQUEST_DATA=false fail
 register_port_short_core_reset = register_port CORE_RESET_MIN_REG_EDGES=1 fail
-register_port_plain_busy = register_port BUSY_FROM_SYNC=false fail
-register_port_plain_busy_equal_clocks = register_port BUSY_FROM_SYNC=false CORE_EDGES_PER_REG_EDGE=1 fail
-register_port_plain_busy_fast_core = register_port BUSY_FROM_SYNC=false CORE_EDGES_PER_REG_EDGE=2 SETTLE_EDGES=2 pass
-register_port_plain_busy_fast_core_settle_one = register_port BUSY_FROM_SYNC=false CORE_EDGES_PER_REG_EDGE=2 SETTLE_EDGES=1 fail
+register_port_any_ratio = register_port CORE_EDGES_PER_REG_EDGE=0 fail
+register_port_equal_clocks = register_port CORE_EDGES_PER_REG_EDGE=1 fail
+register_port_busy_from_sync = register_port BUSY_FROM_SYNC=true CORE_EDGES_PER_REG_EDGE=0 pass
+register_port_busy_from_sync_settle_one = register_port BUSY_FROM_SYNC=true CORE_EDGES_PER_REG_EDGE=0 SETTLE_EDGES=1 pass
 
 VARIANTS = \
   counter_by_handle \
@@ -38,10 +38,10 @@ VARIANTS = \
   register_port_no_busy \
   register_port_request_cleared \
   register_port_short_core_reset \
-  register_port_plain_busy \
-  register_port_plain_busy_equal_clocks \
-  register_port_plain_busy_fast_core \
-  register_port_plain_busy_fast_core_settle_one
+  register_port_any_ratio \
+  register_port_equal_clocks \
+  register_port_busy_from_sync \
+  register_port_busy_from_sync_settle_one
 
 .PHONY: all models variants clean
 

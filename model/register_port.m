@@ -6,13 +6,13 @@ const
   -- design choices, the defaults pass
   SETTLE_EDGES: 3;
   USE_BUSY: true;
-  BUSY_FROM_SYNC: true;
+  BUSY_FROM_SYNC: false;
   KEEP_REQUEST_DATA: true;
 
   -- clocks and resets
   -- CORE_EDGES_PER_REG_EDGE is the fewest clk edges between two reg_clk
   -- edges, and 0 allows any ratio.
-  CORE_EDGES_PER_REG_EDGE: 0;
+  CORE_EDGES_PER_REG_EDGE: 2;
   REG_RESET_MIN_EDGES: 1;
   CORE_RESET_MIN_EDGES: 1;
   CORE_RESET_MIN_REG_EDGES: 2;
