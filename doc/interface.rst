@@ -431,7 +431,7 @@ Requests that meet
 Resets
 ------
 
-Both resets are active low and may assert at any time, unrelated to any clock. The clock of the domain must run during its reset.
+Both resets are active low and may assert at any time, unrelated to any clock. The clock of the domain must run during its reset. ``clk`` must run at least twice as fast as ``reg_clk``.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -441,7 +441,7 @@ Both resets are active low and may assert at any time, unrelated to any clock. T
      - Clears
      - Keeps
    * - ``rst_n``
-     - 4 cycles of ``clk``
+     - 12 cycles of ``clk``, and at least two cycles of ``reg_clk``
      - every header and copy in the block, input queues, egress buffers, credits, the core side of a register access in progress
      - slice tables, counters, DA templates, ``STAGE`` and ``RESULT`` registers
    * - ``reg_rst_n``

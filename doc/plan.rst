@@ -312,7 +312,39 @@ A counter write from the register port is performed with S4 and S5 empty (sectio
 Model check
 ~~~~~~~~~~~
 
-The results of the Murphi model of this pipeline will be added here.
+The Murphi model ``model/counter.m`` follows the counter file of one slice edge by edge, with the forwarding, the lane write mask and register port accesses as described above. Handles 0x010 and 0x014 share counter word 1 in lanes 0 and 1, and 0x020 owns lane 0 of word 2. The model checks that every split header takes the number that follows the previous header of its handle, or the value of the last configuration write of its word, that after every edge the file holds the next number of every lane, that a configuration read returns the word of a sequential model, and that every register port access completes. A read of a word written at the same edge is carried as an unknown value that fails any check it reaches. A header may be issued at the edge of a configuration write, which uses only the write port, but not at the edge of a configuration read, which uses the only read port. ``make model`` also runs each broken variant and expects it to fail.
+
+.. list-table:: Counter model results
+   :header-rows: 1
+
+   * - Variant
+     - Result
+     - First failing sequence
+   * - as built: word address compare, fwd1 before fwd2, lane mask
+     - passes
+     -
+   * - handles compared in place of word addresses
+     - fails
+     - 0x010, one bubble, 0x014
+   * - handles compared and the whole word written
+     - fails
+     - 0x010 and 0x014 back to back
+   * - fwd1 only
+     - fails
+     - 0x010, one bubble, 0x010
+   * - configuration write kept out of the forwarding history
+     - fails
+     - a write of word 1 with 0x010 issued at the same edge
+   * - the same, with issue resuming one edge after the write
+     - passes
+     -
+   * - whole word written, word address compare
+     - passes
+     -
+
+With the lane mask, a handle compare fails only when a header is one bubble behind another of its word, because its read then collides with the earlier write. The lane mask is not needed for correct numbers while forwarding compares word addresses, since the forwarded word is exact in every lane. It is kept so that no write depends on a forwarded lane of another handle. Each failing sequence is a case of the bench's ``counters`` run.
+
+The model has 794,880 states and runs in 9 s on four threads. It leaves out the stream entry and path tables, the walker (taken as empty) and the other slices, and its counters are two bits wide. With three-bit counters it has 44.1 million states, and its liveness check did not finish in ten minutes.
 
 Table access ordering
 ---------------------
@@ -372,6 +404,38 @@ The register side starts a request only when its synchronized ``busy`` and ``ack
 
 The ``busy`` level is what lets the register side be reset alone. An access held in the core, such as a slice access behind egress backpressure, can outlast any reset length. Without ``busy``, a register side that left reset could start a new request while the core was still finishing the old one, and take the old acknowledge for the new access (Design review, finding R2). The synchronizers have no reset and keep sampling through a reset, so they show the current levels of the core when the register side leaves reset.
 
+Model check
+~~~~~~~~~~~
+
+The Murphi model ``model/register_port.m`` holds the master, the register side, the core side and both resets. Every clock edge and every reset assertion or release is a step of its own, so the two clocks take any phase, with at least two ``clk`` edges in each ``reg_clk`` period as the design assumes. It checks that ``reg_ack`` rises only for the master's current request, that a write is performed after it was requested and before ``reg_ack`` rose, that ``reg_rdata`` comes from the request's own access, that no older request is performed after the current one, and that every request is acknowledged once resets stop. A capture across the crossing fails when its source changed less than one destination period earlier. A message that the receiving state does not expect is an error, with the exceptions below, each of which occurs only while a reset is recovering.
+
+.. list-table:: Messages allowed after a reset
+   :header-rows: 1
+
+   * - Message
+     - Receiving state
+     - Handling
+   * - ``ack`` rises
+     - register side, idle
+     - ignored
+   * - ``ack`` falls
+     - register side, acknowledged
+     - ``reg_ack`` is kept
+   * - ``request`` falls
+     - core, not yet acknowledged
+     - the core completes the access
+
+The model gave these rules, which the design keeps.
+
+* ``clk`` must run at least twice as fast as ``reg_clk``. With a ``reg_clk`` period that holds fewer than two ``clk`` edges, a core reset in the acknowledge phase clears ``busy`` while the core's synchronizer still shows the acknowledged request, and the core accepts it again after the register side has started the next one. In ``func`` the ratio is 5.6. A ``busy`` formed from the request synchronizer's stages would pass at any ratio, but it breaks the synchronizer rule that the first stage feeds only the second.
+* The settle count must be at least two ``reg_clk`` edges. One fails and three, as built, passes.
+* ``rst_n`` must last at least two ``reg_clk`` periods. With a shorter core reset the core performs a read again and rewrites ``rdata`` while the register side takes it with an acknowledge launched before the reset.
+* ``reg_rst_n`` must not clear the register side's copy of the request, or the core can capture it while it changes.
+* Without ``busy``, a request started after ``reg_rst_n`` takes the acknowledge of the abandoned access (Design review, finding R2).
+* A write is performed again when ``rst_n`` falls in its acknowledge phase, with the same staged data, and always before the next request's access.
+
+The model has 19,448 states and runs in under a second. It leaves out the address decoding, the content of an access, metastability other than through the order of edges, and a stopped clock. Its settle count runs after a register side reset only, where the design also reloads it after every request. Each counterexample is a case of the bench's ``register_reset`` and ``core_reset`` runs.
+
 Resets
 ------
 
@@ -401,7 +465,7 @@ The distribution stage is one register for the top and one for each slice, all l
 Minimum length
 ~~~~~~~~~~~~~~
 
-A reset held low for the minimum length of Interface, section Resets, contains four rising edges of its clock, or five when it starts on one. Only an edge that falls on one of its two transitions can resolve either way, and two such edges occur only among five, so the first synchronizer stage samples the reset low at three edges in a row or more, whatever its phase. The synchronous reset is then asserted at as many consecutive edges, also from an unknown start, since the two stages and the distribution register are loaded from those samples alone. One edge clears all synchronous registers, because each reset clears its register directly and the top and the slices take their reset at the same edges. The gates need no length, because they assert with the reset itself. The register side needs to clear only its own registers, since the ``busy`` level and the settle count guard the core side of an access, so the same length holds on ``reg_clk``.
+A reset held low for the minimum length of Interface, section Resets, contains four rising edges of its clock, or five when it starts on one. Only an edge that falls on one of its two transitions can resolve either way, and two such edges occur only among five, so the first synchronizer stage samples the reset low at three edges in a row or more, whatever its phase. The synchronous reset is then asserted at as many consecutive edges, also from an unknown start, since the two stages and the distribution register are loaded from those samples alone. One edge clears all synchronous registers, because each reset clears its register directly and the top and the slices take their reset at the same edges. The gates need no length, because they assert with the reset itself. The register side needs to clear only its own registers, since the ``busy`` level and the settle count guard the core side of an access, so the same length holds on ``reg_clk``. The core reset must also last two ``reg_clk`` periods, because the register port model shows that a shorter one lets a repeated read rewrite ``rdata`` while the register side takes it. At the specified clocks that is 10 ns, more than 11 ``clk`` cycles, so Interface, section Resets, sets the minimum of ``rst_n`` at 12 ``clk`` cycles.
 
 What each reset clears
 ~~~~~~~~~~~~~~~~~~~~~~
