@@ -153,3 +153,14 @@ proc report_stage {file} {
   report_tns
   report_wns
 }
+
+# worst and total slack of one corner and check, in time units
+proc corner_slack {corner delay} {
+  set worst [get_property [find_timing_paths -path_delay $delay -scenes $corner] slack]
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0.0] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return [list $worst $total]
+}

@@ -6,6 +6,7 @@ TOP_LAYOUT := build/fagaras_stu
 SLICE_VIEWS := $(SLICE_LAYOUT)/abstract
 SLICE_PLACED_DEF := $(SLICE_LAYOUT)/3_place/stu_slice.def
 SLICE_PLACED_NETLIST := $(SLICE_LAYOUT)/3_place/stu_slice.v
+SLICE_CTS_DEF := $(SLICE_LAYOUT)/4_cts/stu_slice.def
 TOP_PLACED_DEF := $(TOP_LAYOUT)/3_place/fagaras_stu.def
 TOP_PLACED_NETLIST := $(TOP_LAYOUT)/3_place/fagaras_stu.v
 
@@ -27,7 +28,7 @@ layout_picture = QT_QPA_PLATFORM=offscreen $(layout_env) DESIGN=$(1) BUILD_DIR=$
   DEF=$(abspath $(2)) IMAGE=$(abspath $(3)) \
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) RESOLUTION=$(4) $(VIEWER) -no_splash -exit flow/image.tcl > $(3).log 2>&1
 
-.PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice
+.PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice cts-slice picture-cts-slice
 .PHONY: floorplan-top grid-top place-top picture-top
 .PHONY: check-floorplan check-floorplan-top layout-sizes pin-order
 
@@ -58,6 +59,14 @@ abstract-slice: place-slice
 
 picture-slice: place-slice
 	$(call layout_picture,stu_slice,$(SLICE_PLACED_DEF),$(SLICE_LAYOUT)/3_place/stu_slice.png,0.2)
+
+cts-slice: place-slice
+	$(call when_changed,$(SLICE_LAYOUT)/4_cts,$(SLICE_LAYOUT)/3_place/stu_slice.odb \
+	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/clock.tcl flow/stu_slice/cts.tcl,\
+	  $(call layout_step,$(slice_env),flow/stu_slice/cts.tcl,$(SLICE_LAYOUT)/4_cts/stage.log))
+
+picture-cts-slice: cts-slice
+	$(call layout_picture,stu_slice,$(SLICE_CTS_DEF),$(SLICE_LAYOUT)/4_cts/stu_slice.png,0.2)
 
 # top
 floorplan-top: synth-top abstract-slice

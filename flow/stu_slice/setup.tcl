@@ -38,3 +38,14 @@ set synchronizer_pattern *first_stage*
 
 # placement
 set place_density 0.62
+
+# clock tree; clock wires are estimated on M5, where the tree runs, not with the
+# platform's figure for the lower layers
+set clock_tree_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 20
+
+# hold repair keeps a margin for the flat timing of the top, which reads hold inside a
+# block some picoseconds worse than the block alone
+set hold_margin 6

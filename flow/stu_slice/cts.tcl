@@ -1,0 +1,54 @@
+source $::env(FLOW_DIR)/stu_slice/setup.tcl
+source $::env(FLOW_DIR)/clock.tcl
+
+# the slow corner comes first, so the tree is built to it
+open_stage 3_place {slow fast}
+read_constraints
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_tree_layer
+estimate_parasitics -placement
+
+# clock tree of the registers alone
+set detached [detach_macro_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+hang_macro_clocks $detached clk
+
+# port budgets count from the mean arrival at the registers, which the tree has now set
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_tree_layer
+estimate_parasitics -placement
+
+# setup and hold at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+file mkdir $build_dir/4_cts
+set out [open $build_dir/4_cts/report.txt w]
+puts $out "design $design"
+foreach corner {slow fast} {
+  lassign [corner_slack $corner max] worst total
+  puts $out [format "setup_wns_%s_ps %.1f\nsetup_tns_%s_ps %.1f" $corner $worst $corner $total]
+  lassign [corner_slack $corner min] worst total
+  puts $out [format "hold_wns_%s_ps %.1f\nhold_tns_%s_ps %.1f" $corner $worst $corner $total]
+}
+set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"]
+set worst [get_property [find_timing_paths -path_delay min -scenes fast -to $macro_inputs] slack]
+puts $out [format "hold_wns_macro_fast_ps %.1f" $worst]
+report_clock_spread $out
+close $out
+
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner
+  report_clock_skew -hold -scenes $corner
+  report_clock_latency -scenes $corner
+}
+report_checks -path_delay max -scenes slow -format full_clock
+report_checks -path_delay min -scenes fast -format full_clock
+report_design_area
+
+save_stage 4_cts
