@@ -1,0 +1,53 @@
+# top-level testbench in Verilator, and the four-state reset check in Poppy
+# included by the root Makefile, which sets RTL_SOURCES, THREADS and SIM
+
+BENCH_DIR := build/bench
+BENCH_MODELS = models/fakeram_256x64.v models/fakeram_256x128.v models/fakeregfile_128x64.v tb/cells/ICGx1_ASAP7_75t_L.v
+BENCH_RTL = $(RTL_SOURCES) $(BENCH_MODELS)
+BENCH_FILES := tb/stu_tb_pkg.sv tb/fagaras_stu_tb.sv
+BENCH_PERIOD := 0.8889
+VERILATOR := verilator
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY
+RESET_CHECK_PATCH := tests/cases/ingress_ready_without_reset.patch
+
+.PHONY: bench bench-build reset-check reset-check-bad
+
+$(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module fagaras_stu_tb -o bench --Mdir $(BENCH_DIR)/obj -j $(THREADS) \
+	  $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; false; }
+
+bench-build: $(BENCH_DIR)/obj/bench
+
+# every run that design.json lists, with the core clock period added last as the sign-off command does
+bench: bench-build
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@failed=0; while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  $(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/run.$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/run.$$name.log | tail -1); \
+	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BENCH_DIR)/run.$$name.log); \
+	  printf '%-60s %6s s  %s\n' "$$name" "$$seconds" "$${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done < $(BENCH_DIR)/runs.txt; exit $$failed
+
+# no control output may be unknown after both resets, from an all-unknown start
+reset-check:
+	@mkdir -p $(BENCH_DIR)/reset_check
+	$(SIM) sim $(BENCH_RTL) tb/fagaras_stu_reset_tb.sv --top fagaras_stu_reset_tb --seed 1 \
+	  > $(BENCH_DIR)/reset_check/run.log 2>&1 || { tail -5 $(BENCH_DIR)/reset_check/run.log; false; }
+	@tail -1 $(BENCH_DIR)/reset_check/run.log
+
+# the same check must fail on a copy of the RTL in which one control register has no reset
+reset-check-bad:
+	@rm -rf $(BENCH_DIR)/reset_bad && mkdir -p $(BENCH_DIR)/reset_bad && cp -r rtl $(BENCH_DIR)/reset_bad/
+	patch -p1 -s -d $(BENCH_DIR)/reset_bad < $(RESET_CHECK_PATCH)
+	@if $(SIM) sim $(patsubst rtl/%,$(BENCH_DIR)/reset_bad/rtl/%,$(BENCH_RTL)) tb/fagaras_stu_reset_tb.sv \
+	  --top fagaras_stu_reset_tb --seed 1 > $(BENCH_DIR)/reset_bad/run.log 2>&1; then \
+	  echo "reset check passed a design with a control register that has no reset"; false; \
+	elif grep -q "RESET CHECK FAIL" $(BENCH_DIR)/reset_bad/run.log; then \
+	  echo "reset check failed on the patched copy, as it must"; \
+	else \
+	  tail -5 $(BENCH_DIR)/reset_bad/run.log; false; \
+	fi
