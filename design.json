@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

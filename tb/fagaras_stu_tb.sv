@@ -4,6 +4,8 @@ module fagaras_stu_tb;
   import stu_tb_pkg::*;
 
   localparam real REG_PERIOD = 5.0;
+  localparam int CORE_RESET_CYCLES = 12;
+  localparam int REGISTER_RESET_CYCLES = 4;
 
   // run settings
   string test_name = "random";
@@ -565,21 +567,21 @@ module fagaras_stu_tb;
     background += 2;
     fork
       begin
-        #(4 * clk_period - 0.001);
+        #(CORE_RESET_CYCLES * clk_period - 0.001);
         rst_n = 1'b1;
         release_mark = edge_number;
         core_release_watch(expect_header);
         background--;
       end
       begin
-        #(4 * REG_PERIOD - 0.001);
+        #(REGISTER_RESET_CYCLES * REG_PERIOD - 0.001);
         reg_rst_n = 1'b1;
         reg_abandon = 0;
         register_release_watch();
         background--;
       end
     join_none
-    #(4 * REG_PERIOD - 0.002);
+    #(REGISTER_RESET_CYCLES * REG_PERIOD - 0.002);
   endtask
 
   // table access helpers
@@ -1241,7 +1243,7 @@ module fagaras_stu_tb;
       end else begin
         wait_busy_cycle(300);
       end
-      core_reset_now(4 + round * (round % 2), 1);
+      core_reset_now(CORE_RESET_CYCLES + round * (round % 2), 1);
       background++;
       fork
         begin
@@ -1258,7 +1260,7 @@ module fagaras_stu_tb;
     // tables, counters, staging and board.result registers survive a core reset
     table_read(2, 1, 250, data);
     table_read(TOP, 1, 3, data);
-    core_reset_pulse(6, 0.5, 0);
+    core_reset_pulse(CORE_RESET_CYCLES + 2, 0.5, 0);
     wait_cycles(10);
     for (int target = 0; target <= TOP; target++)
       for (int k = 0; k < 4; k++) read_register(target, k, value);
@@ -1280,7 +1282,7 @@ module fagaras_stu_tb;
     join_none
     wait_cycles(200);
     if (board.access_now.acknowledged) $display("NOTE: the slice table command completed before the core reset");
-    core_reset_pulse(4, 0.4, 0);
+    core_reset_pulse(CORE_RESET_CYCLES, 0.4, 0);
     ready_low[1] = 0;
     wait_background();
     drain();
@@ -1300,7 +1302,7 @@ module fagaras_stu_tb;
       join_none
       @(posedge reg_clk);
       #(0.37 + step * 1.31);
-      core_reset_now(4, 0);
+      core_reset_now(CORE_RESET_CYCLES, 0);
       wait_background();
       write_register(int'(target_handle[1:0]), 0, random_word());
       write_register(int'(target_handle[1:0]), 1, random_word());
@@ -1335,7 +1337,7 @@ module fagaras_stu_tb;
       join_none
       wait (reg_ack === 1'b1);
       #(REG_PERIOD * (0.2 + 0.07 * round));
-      register_reset_now(4 + round % 3);
+      register_reset_now(REGISTER_RESET_CYCLES + round % 3);
       probe_read(TOP, 3);
       wait_background();
       known_value = random_word();
@@ -1362,7 +1364,7 @@ module fagaras_stu_tb;
     if (!held_command) $display("NOTE: the slice table command completed before the port reset");
     @(posedge reg_clk);
     #(REG_PERIOD * 0.5);
-    register_reset_now(4);
+    register_reset_now(REGISTER_RESET_CYCLES);
     fork
       probe_read(TOP, 0);
       begin
@@ -1381,7 +1383,7 @@ module fagaras_stu_tb;
     // staging and board.result registers survive a port reset
     table_read(3, 1, 250, data);
     for (int k = 0; k < 4; k++) write_register(3, k, random_word());
-    register_reset_pulse(4, 0.3);
+    register_reset_pulse(REGISTER_RESET_CYCLES, 0.3);
     for (int k = 0; k < 8; k++) read_register(3, k, value);
     read_back_sample(30);
     verify_counters();
@@ -1447,7 +1449,7 @@ module fagaras_stu_tb;
     assert_register_reset();
     fork
       begin
-        if (shortest) #(4 * clk_period - 0.001);
+        if (shortest) #(CORE_RESET_CYCLES * clk_period - 0.001);
         else #(12 * clk_period);
         rst_n = 1'b1;
         release_mark = edge_number;
@@ -1455,7 +1457,7 @@ module fagaras_stu_tb;
         core_release_watch(0);
       end
       begin
-        if (shortest) #(4 * REG_PERIOD - 0.001);
+        if (shortest) #(REGISTER_RESET_CYCLES * REG_PERIOD - 0.001);
         else #(6 * REG_PERIOD);
         reg_rst_n = 1'b1;
         reg_abandon = 0;
@@ -1496,7 +1498,7 @@ module fagaras_stu_tb;
   initial begin : watchdog
     real limit;
     wait (started);
-    limit = (test_name == "latency" || test_name == "workload") ? 200_000 : 2_000_000;
+    limit = (test_name == "latency" || test_name == "workload") ? 100_000 : 400_000;
     #(limit);
     board.report_error($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
     board.finish_run();
@@ -1516,6 +1518,7 @@ module fagaras_stu_tb;
     clk_period = total_ps / 1000.0;
     reg_phase = (1 + 2 * below(2400)) / 1000.0;
     board = new(test_name, seed, trace);
+    void'($value$plusargs("errors=%d", board.error_limit));
     clear_settings();
     started = 1;
 

@@ -161,7 +161,7 @@ package stu_tb_pkg;
   endfunction
 
   // register access in progress
-typedef struct {
+  typedef struct {
     bit active;
     bit write;
     int target;
@@ -224,9 +224,10 @@ typedef struct {
 
   // the bench's model of the tables, and the scoreboard of every copy
   class stu_scoreboard;
-  string test_name;
+    string test_name;
     int seed;
     bit trace;
+    int error_limit = 12;
 
     function new(string name, int number, bit tracing);
       test_name = name;
@@ -290,7 +291,7 @@ typedef struct {
     function void report_error(string message);
       error_count++;
       $display("ERROR at %0.3f ns: %s", $realtime, message);
-      if (error_count >= 12) finish_run();
+      if (error_count >= error_limit) finish_run();
     endfunction
 
     // table models
