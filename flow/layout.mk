@@ -4,9 +4,11 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SLICE_LAYOUT := build/stu_slice
 TOP_LAYOUT := build/fagaras_stu
 SLICE_VIEWS := $(SLICE_LAYOUT)/abstract
+SLICE_REGFILE_LEF := $(SLICE_LAYOUT)/macros/fakeregfile_128x64.lef
 SLICE_PLACED_DEF := $(SLICE_LAYOUT)/3_place/stu_slice.def
 SLICE_PLACED_NETLIST := $(SLICE_LAYOUT)/3_place/stu_slice.v
 SLICE_CTS_DEF := $(SLICE_LAYOUT)/4_cts/stu_slice.def
+SLICE_ROUTED_DEF := $(SLICE_LAYOUT)/5_route/stu_slice.def
 TOP_PLACED_DEF := $(TOP_LAYOUT)/3_place/fagaras_stu.def
 TOP_PLACED_NETLIST := $(TOP_LAYOUT)/3_place/fagaras_stu.v
 
@@ -29,13 +31,17 @@ layout_picture = QT_QPA_PLATFORM=offscreen $(layout_env) DESIGN=$(1) BUILD_DIR=$
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) RESOLUTION=$(4) $(VIEWER) -no_splash -exit flow/image.tcl > $(3).log 2>&1
 
 .PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice cts-slice picture-cts-slice
+.PHONY: route-slice picture-route-slice
 .PHONY: floorplan-top grid-top place-top picture-top
 .PHONY: check-floorplan check-floorplan-top layout-sizes pin-order
 
 # slice
-floorplan-slice: synth-slice
+$(SLICE_REGFILE_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/macro_lef.py
+	python3 flow/macro_lef.py $< $@
+
+floorplan-slice: synth-slice $(SLICE_REGFILE_LEF)
 	$(call when_changed,$(SLICE_LAYOUT)/1_floorplan,$(SLICE_NETLIST) constraints/stu_slice.sdc \
-	  $(SLICE_SETUP) flow/stu_slice/floorplan.tcl flow/stu_slice/pin_order.tcl,\
+	  $(SLICE_REGFILE_LEF) $(SLICE_SETUP) flow/stu_slice/floorplan.tcl flow/stu_slice/pin_order.tcl,\
 	  $(call layout_step,$(slice_env),flow/stu_slice/floorplan.tcl,$(SLICE_LAYOUT)/1_floorplan/stage.log))
 
 grid-slice: floorplan-slice
@@ -67,6 +73,14 @@ cts-slice: place-slice
 
 picture-cts-slice: cts-slice
 	$(call layout_picture,stu_slice,$(SLICE_CTS_DEF),$(SLICE_LAYOUT)/4_cts/stu_slice.png,0.2)
+
+route-slice: cts-slice
+	$(call when_changed,$(SLICE_LAYOUT)/5_route,$(SLICE_LAYOUT)/4_cts/stu_slice.odb \
+	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/stu_slice/route.tcl,\
+	  $(call layout_step,$(slice_env),flow/stu_slice/route.tcl,$(SLICE_LAYOUT)/5_route/stage.log))
+
+picture-route-slice: route-slice
+	$(call layout_picture,stu_slice,$(SLICE_ROUTED_DEF),$(SLICE_LAYOUT)/5_route/stu_slice.png,0.2)
 
 # top
 floorplan-top: synth-top abstract-slice

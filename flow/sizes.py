@@ -39,6 +39,7 @@ COLUMN_CLEARANCE = 0.27
 MACRO_HALO = 2.0
 PIN_CHANNEL = 4.0
 INNER_GAP = 2.16
+STACK_GAP = 0.096
 
 # pins
 PIN_MARGIN = 0.5
@@ -102,8 +103,8 @@ class Slice:
         self.entry = sizes["fakeram_256x64"]
         self.path = sizes["fakeram_256x128"]
         self.counter = sizes["fakeregfile_128x64"]
-        self.outer_column = self.entry[1] + self.path[1]
-        self.inner_column = self.entry[1] + self.counter[1]
+        self.outer_column = self.entry[1] + STACK_GAP + self.path[1]
+        self.inner_column = self.entry[1] + STACK_GAP + self.counter[1]
 
     # the outer column stands as near the middle of the core as the step allows
     def column_base(self):
@@ -203,7 +204,7 @@ def solve(slice_cells, top_cells, sizes, pins):
     slice_macros = sum(area(name) * count for name, count in SLICE_MACROS.items())
     top_macros = sum(area(name) * count for name, count in TOP_MACROS.items())
     table = sizes["fakeram_256x64"]
-    outer_column = sizes["fakeram_256x64"][1] + sizes["fakeram_256x128"][1]
+    outer_column = sizes["fakeram_256x64"][1] + STACK_GAP + sizes["fakeram_256x128"][1]
 
     # the slice height is the free variable; for each height in rows the width that gives
     # the slice its target is tried with a few width steps either side

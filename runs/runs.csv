@@ -9,3 +9,7 @@ slice_place_2,stu_slice,global placement,42.5,0.0,not run,2,not routed,2493.4,53
 top_place_5,fagaras_stu,global placement,109.8,0.0,not run,104,not routed,4155.2,48.0,slice_place_2.rst
 top_place_6,fagaras_stu,global placement,104.4,0.0,not run,0,not routed,4209.3,48.0,top_place_6.rst
 slice_cts_1,stu_slice,clock tree,9.3,0.0,7.1,not run,not routed,2660,not run,slice_cts_1.rst
+slice_place_3,stu_slice,global placement,29.7,0.0,not run,3,not routed,2496.4,53.0,slice_route_1.rst
+slice_cts_2,stu_slice,clock tree,4.8,0.0,7.1,not run,not routed,2724,not run,slice_route_1.rst
+slice_route_1,stu_slice,detailed route,25.7,0.0,8.4,4,0,2800,not run,slice_route_1.rst
+top_place_7,fagaras_stu,global placement,98.1,0.0,not run,0,not routed,4224.5,48.1,slice_route_1.rst

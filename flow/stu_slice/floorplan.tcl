@@ -33,14 +33,14 @@ set inner_right [expr {$inner_x + [width_of $inner_bank]}]
 set y $column_base
 foreach inst [list $outer_bank {*}$path_tables] {
   place_macro -macro_name [$inst getName] -location [list $outer_x $y] -orientation MY
-  set y [expr {$y + [height_of $inst]}]
+  set y [expr {$y + [height_of $inst] + $stack_gap}]
 }
 
 set y [expr {$column_base + [height_of $outer_bank] + $inner_gap}]
 foreach inst [list $inner_bank {*}$counter_files] {
   set x [expr {$inner_right - [width_of $inst]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
-  set y [expr {$y + [height_of $inst]}]
+  set y [expr {$y + [height_of $inst] + $stack_gap}]
 }
 
 # keep-outs: halos cut from the rows, and soft bands at the pin faces

@@ -9,6 +9,9 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
   lappend macro_libs $platform_dir/lib/NLDM/$macro.lib
 }
 
+# the register file's view with its supply bars pulled back from the pins (flow/macro_lef.py)
+set macro_lefs [lreplace $macro_lefs end end $build_dir/macros/fakeregfile_128x64.lef]
+
 # the outer rails would stick out of the die, which the grid cannot repair
 set core_margin_x 0.216
 set core_margin_y 0.27
@@ -24,11 +27,13 @@ set pin_layer_horizontal M4
 set pin_margin 0.5
 
 # macros; the columns stand on column_base from the sizes, and the inner column starts
-# a halo above the outer entry bank so that its pins face open rows
+# a halo above the outer entry bank so that its pins face open rows; macros stacked in a
+# column keep two M4 tracks apart, or the wires to their end pins crowd each other
 set macro_halo 2.0
 set pin_channel 4.0
 set pin_keepout 4.0
 set inner_gap 2.16
+set stack_gap 0.096
 set inner_pin_span 10.0
 
 # scan
@@ -49,3 +54,9 @@ set clock_max_skew 20
 # hold repair keeps a margin for the flat timing of the top, which reads hold inside a
 # block some picoseconds worse than the block alone
 set hold_margin 6
+
+# fill
+set fill_cells {}
+foreach flavor $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
