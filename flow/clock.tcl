@@ -22,7 +22,7 @@ proc detach_macro_clocks {} {
     if {$net eq "NULL"} {
       continue
     }
-    lappend detached [list $iterm [$net getName]]
+    lappend detached $iterm
     $iterm disconnect
   }
   puts "clock: [llength $detached] macro clock pins detached"
@@ -82,8 +82,7 @@ proc hang_macro_clocks {detached port} {
   }
 
   set by_macro {}
-  foreach item $detached {
-    set iterm [lindex $item 0]
+  foreach iterm $detached {
     dict lappend by_macro [[$iterm getInst] getName] $iterm
   }
   set index 0
