@@ -83,7 +83,7 @@ picture-route-slice: route-slice
 	$(call layout_picture,stu_slice,$(SLICE_ROUTED_DEF),$(SLICE_LAYOUT)/5_route/stu_slice.png,0.2)
 
 # top
-floorplan-top: synth-top abstract-slice
+floorplan-top: abstract-slice synth-top
 	$(call when_changed,$(TOP_LAYOUT)/1_floorplan,$(TOP_NETLIST) constraints/fagaras_stu.sdc \
 	  $(SLICE_VIEWS)/stu_slice.lef $(SLICE_VIEWS)/stu_slice_slow.lib \
 	  $(TOP_SETUP) flow/fagaras_stu/floorplan.tcl flow/fagaras_stu/pin_order.tcl,\
