@@ -162,7 +162,7 @@ A link word is 256 bits. The window holds the first 24 bytes of the frame as the
    * - ``[25:21]``
      - output header length in bytes
    * - ``[41:26]``
-     - sequence number
+     - sequence number, zero when bit 42 is clear
    * - ``[42]``
      - sequence number valid
    * - ``[44:43]``
