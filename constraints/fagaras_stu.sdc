@@ -104,4 +104,6 @@ if {$constraint_mode eq "flow"} {
   # the flow leaves the test inputs free so that shift paths get hold repair, and they change only at the shift clock
   set_multicycle_path -setup 11 -from $test_inputs
   set_multicycle_path -hold 10 -from $test_inputs
+  # the test inputs also reach the reg_clk registers, where the clk crossing bound above would apply to them
+  set_max_delay 5000 -from $test_inputs -to [get_clocks reg_clk]
 }
