@@ -541,34 +541,34 @@ The ``reg_clk`` registers form a segment of their own, followed by a lockup latc
 Floorplan
 ---------
 
-The outline is a 1:2 rectangle whose short south edge abuts the switch core. The sizes below are a first estimate. They are resized from the first synthesis so that the slice reaches 53% and the top 48% utilization, keeping the ratio of the outline and the channel widths. Utilization is standard cells and macros over the placeable core, and for the top the placeable core excludes the slices and the channels.
+The outline is a 1:2 rectangle whose short south edge abuts the switch core. Its sizes follow from the synthesized areas, so that the slice reaches 53% and the top 48% utilization with the ratio of the outline and the channel widths kept. Utilization is standard cells and macros over the placeable core, and for the top the placeable core excludes the slices and the channels. ``flow/sizes.py`` solves for the slice height in whole rows, with the slice width from the slice's 53%, and the outline then fixes the band. It writes ``flow/sizes.tcl`` and runs again after each synthesis. The first plan, before any synthesis, was an outline of 172 by 344 um with slices of 80 by 138 um.
 
-.. list-table:: Regions
+.. list-table:: Regions, from the synthesis at input queue depth 8
    :header-rows: 1
 
    * - Region
      - Size (um)
      - Content
    * - outline
-     - 172 by 344
+     - 167.706 by 335.412
      -
    * - top band, at the south
-     - 172 by 54
+     - 167.706 by 58.368
      - ingress and egress registers at the pins, column registers and egress buffers below each column, arbiters, both DA tables and the register port at the west end
    * - slices, two columns of two
-     - 80 by 138 each
+     - 77.868 by 131.49 each
      - ``u_slice0`` south-west, ``u_slice1`` south-east, ``u_slice2`` north-west, ``u_slice3`` north-east
    * - centre channel
-     - 12 wide
+     - 11.97 wide
      - clock, reset and scan repeaters of the top, tie cells, routing
    * - row channel
-     - 10 high
+     - 10.062 high
      - the straight hops between near and far slices, tie cells for the far slices' south inputs
    * - north strip
-     - 172 by 4
+     - 167.706 by 4.002
      - tie cells for the far slices' north inputs
 
-The height is 54 + 138 + 10 + 138 + 4 = 344 um and the width 80 + 12 + 80 = 172 um. The slices take 44,160 um² of the 59,168 um² outline and the channels 5,032 um². The top's placeable core, the top band and the north strip, is 9,976 um². At 48% it holds 4,790 um² of cells and macros, and with 1,404 um² for the two DA tables about 3,380 um² remain for the top's standard cells.
+The centre channel is 11.97 um rather than 12 so that the mirrored east column lands on the top's M3 tracks. The slice holds 2,239 um² of cells with scan flops and 3,090 um² of macros, 53.0% of its core. The top's placeable core holds 3,489 um² of cells and 1,404 um² of DA tables, 48.1%.
 
 Slice
 ~~~~~
@@ -586,7 +586,7 @@ Slice
      - entry bank 42, counter file 33.6
      - 75.6
 
-The four macros would stack to 201.6 um in one column, more than the slice's 138 um, so they stand in two columns at the outer side edge with a pin channel of about 4 um between them (Design review, finding R4). The RAMs are 16.72 um wide and the register file 8.36 um, so both columns and the channel take about 37.4 um of the 80 um width. The macros cover 3,090 um² (two banks of 702 um², a path table of 1,404 um² and a counter file of 281 um²), and with about 2,800 um² of cells the slice is at 53% of 80 by 138 um. Each macro is turned so that its pin edge faces the logic toward the inner side, and the port registers lie along the south edge.
+The four macros would stack to 201.6 um in one column, more than the slice's 131.49 um, so they stand in two columns at the outer side edge with a pin channel of about 4 um between them (Design review, finding R4). The RAMs are 16.72 um wide and the register file 8.36 um, so both columns and the channel take about 37.4 um of the 77.9 um width. The macros cover 3,090 um² (two banks of 702 um², a path table of 1,404 um² and a counter file of 281 um²). The outer column of 126 um sets the least slice height, and the slice's 131.49 um leaves about 2 um above and below it. Each macro is turned so that its pin edge faces the logic toward the inner side, and the port registers lie along the south edge.
 
 The west column is placed R0 and the east column MY, so the inner side of each slice, with ``clk``, ``rst`` and the scan pins, faces the centre channel and its macros stand along the outline's side edges. MY mirrors only the x axis, so the north and south edges keep their meaning in both columns.
 
@@ -625,7 +625,7 @@ Pins
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 18
 
-The slice's south edge holds 868 pins on 80 um, a mean pitch of 92 nm, which is close to two M5 tracks a pin. The top's south edge holds 776 pins on 172 um, a mean pitch of 222 nm.
+The slice's south edge holds 868 pins on 77.9 um, a mean pitch of 90 nm, and they take 868 of its 2,136 M3 tracks. The top's south edge holds 776 pins on 167.7 um, a mean pitch of 216 nm.
 
 From west to east the top's south edge carries byte 0 of the ingress link, egress link A and egress link B, then byte 1 of each, and so on to byte 31, with bytes numbered as in Interface, section Link word. Valid and ready lie beside the descriptor bytes at the east end, and ``clk`` and ``rst_n`` at the middle. Each bus therefore spans the whole edge in the neighbours' order, and byte k of the three links lies in one group of 24 pins. The pin file is written by a script from this order and committed with it.
 
