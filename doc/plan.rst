@@ -643,17 +643,17 @@ Layers and power
      - Supply pins
      - Static IR drop
    * - ``stu_slice``
-     - M1 to M6
+     - M2 to M6 (M1 holds only cell pins and rails)
      - M1 and M2 rails, M5 and M6 straps
      - M6
      - 1.0%
    * - ``fagaras_stu``
-     - M1 to M7
-     - M8 and M9 mesh over the whole outline, down to the slices' M6 pins
+     - M2 to M7
+     - M7 straps under an M8 and M9 mesh over the whole outline, down to the slices' M6 pins
      - M9, at points that stand for the chip grid above
      - 2.0%
 
-The drops of the two levels add, and 1.0% and 2.0% together meet the specification's 3% per rail. The top's IR run counts each slice with the power of its own run, which includes the slice's SRAMs, so the top's drop is computed under the full load. The run records say where the top's supply points were placed.
+The M7 straps were added because M8 vias could not reach the slices' M6 pins directly, which left the mesh cut off from them (runs/top_grid_1.rst). The drops of the two levels add, and 1.0% and 2.0% together meet the specification's 3% per rail. The top's IR run counts each slice with the power of its own run, which includes the slice's SRAMs, so the top's drop is computed under the full load. The run records say where the top's supply points were placed.
 
 .. list-table:: SRAM power for IR (estimates)
    :header-rows: 1
