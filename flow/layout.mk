@@ -9,6 +9,7 @@ SLICE_PLACED_DEF := $(SLICE_LAYOUT)/3_place/stu_slice.def
 SLICE_PLACED_NETLIST := $(SLICE_LAYOUT)/3_place/stu_slice.v
 SLICE_CTS_DEF := $(SLICE_LAYOUT)/4_cts/stu_slice.def
 SLICE_ROUTED_DEF := $(SLICE_LAYOUT)/5_route/stu_slice.def
+SLICE_FINAL := $(SLICE_LAYOUT)/final
 TOP_PLACED_DEF := $(TOP_LAYOUT)/3_place/fagaras_stu.def
 TOP_PLACED_NETLIST := $(TOP_LAYOUT)/3_place/fagaras_stu.v
 
@@ -30,8 +31,20 @@ layout_picture = QT_QPA_PLATFORM=offscreen $(layout_env) DESIGN=$(1) BUILD_DIR=$
   DEF=$(abspath $(2)) IMAGE=$(abspath $(3)) \
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) RESOLUTION=$(4) $(VIEWER) -no_splash -exit flow/image.tcl > $(3).log 2>&1
 
+# the GDS merge keeps the kit's cells as instances, and the memories, which have no layout,
+# as empty cells
+# $(call stream_gds,design,def,gds,macro LEFs,more cell GDS)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_VTS := L R SL
+stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py $(2) $(3) --top $(1) \
+  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(4) \
+  --cells $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(5) \
+  --black-boxes '^fake(ram|regfile)_' > $(3).log 2>&1 || { tail -5 $(3).log; false; }
+
 .PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice cts-slice picture-cts-slice
-.PHONY: route-slice picture-route-slice
+.PHONY: route-slice picture-route-slice final-slice picture-final-slice
 .PHONY: floorplan-top grid-top place-top picture-top
 .PHONY: check-floorplan check-floorplan-top layout-sizes pin-order
 
@@ -81,6 +94,16 @@ route-slice: cts-slice
 
 picture-route-slice: route-slice
 	$(call layout_picture,stu_slice,$(SLICE_ROUTED_DEF),$(SLICE_LAYOUT)/5_route/stu_slice.png,0.2)
+
+final-slice: route-slice
+	$(call when_changed,$(SLICE_FINAL),$(SLICE_LAYOUT)/5_route/stu_slice.odb constraints/stu_slice.sdc \
+	  $(SLICE_REGFILE_LEF) $(SLICE_SETUP) flow/stu_slice/final.tcl flow/stream_gds.py,\
+	  $(call layout_step,$(slice_env) SOURCE_STAGE=5_route,flow/stu_slice/final.tcl,$(SLICE_FINAL)/stage.log) \
+	  && { $(call stream_gds,stu_slice,$(SLICE_FINAL)/stu_slice.def,$(SLICE_FINAL)/stu_slice.gds,\
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_REGFILE_LEF)); })
+
+picture-final-slice: final-slice
+	$(call layout_picture,stu_slice,$(SLICE_FINAL)/stu_slice.def,$(SLICE_FINAL)/stu_slice.png,0.2)
 
 # top
 floorplan-top: abstract-slice synth-top

@@ -54,8 +54,10 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# the layout was made with the copy whose supply bars stop at the obstruction (flow/macro_lef.py)
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/stu_slice/macros/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.v"]
 
 [[inserted]]
