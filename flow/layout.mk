@@ -44,7 +44,7 @@ stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py $(2) $(3) --top $(1) \
   --black-boxes '^fake(ram|regfile)_' > $(3).log 2>&1 || { tail -5 $(3).log; false; }
 
 .PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice cts-slice picture-cts-slice
-.PHONY: route-slice picture-route-slice final-slice picture-final-slice
+.PHONY: route-slice picture-route-slice final-slice picture-final-slice handoff-slice
 .PHONY: floorplan-top grid-top place-top picture-top
 .PHONY: check-floorplan check-floorplan-top layout-sizes pin-order
 
@@ -67,13 +67,16 @@ place-slice: grid-slice
 	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/stu_slice/place.tcl,\
 	  $(call layout_step,$(slice_env),flow/stu_slice/place.tcl,$(SLICE_LAYOUT)/3_place/stage.log))
 
-# each corner's timing view comes from a session of its own
-abstract-slice: place-slice
-	$(call when_changed,$(SLICE_VIEWS),$(SLICE_LAYOUT)/3_place/stu_slice.odb \
+# each corner's timing view comes from a session of its own; the routed slice's views
+# replace the placed one's once the slice has been finished
+SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE_FINAL)/stu_slice.odb),final,3_place)
+
+abstract-slice: $(if $(wildcard $(SLICE_FINAL)/stu_slice.odb),final-slice,place-slice)
+	$(call when_changed,$(SLICE_VIEWS),$(SLICE_LAYOUT)/$(SLICE_VIEW_STAGE)/stu_slice.odb \
 	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/stu_slice/abstract.tcl,\
 	  for corner in slow fast typical; do \
-	    $(call layout_step,$(slice_env) CORNER=$$corner,flow/stu_slice/abstract.tcl,$(SLICE_VIEWS)/$$corner.log) \
-	    || exit 1; \
+	    $(call layout_step,$(slice_env) SOURCE_STAGE=$(SLICE_VIEW_STAGE) CORNER=$$corner,\
+	      flow/stu_slice/abstract.tcl,$(SLICE_VIEWS)/$$corner.log) || exit 1; \
 	  done)
 
 picture-slice: place-slice
@@ -104,6 +107,10 @@ final-slice: route-slice
 
 picture-final-slice: final-slice
 	$(call layout_picture,stu_slice,$(SLICE_FINAL)/stu_slice.def,$(SLICE_FINAL)/stu_slice.png,0.2)
+
+# views, netlist, parasitics and constraints of the finished slice for the level above
+handoff-slice: final-slice
+	$(MAKE) abstract-slice
 
 # top
 floorplan-top: abstract-slice synth-top
