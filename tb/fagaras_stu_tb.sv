@@ -90,12 +90,20 @@ module fagaras_stu_tb;
   // edges and cycles
   longint edge_number = 0;
   longint release_mark = 0;
+  realtime core_rise_at = 0;
+  realtime reg_rise_at = 0;
 
-  always @(posedge clk) edge_number <= edge_number + 1;
-
-  function automatic longint cycle_now();
-    return edge_number - release_mark + 1;
+  // The bench drives every input on the falling edge, and samples outputs there for the next rising edge.
+  // Clock-gated input registers would otherwise capture a value changed at their own edge.
+  function automatic longint next_edge();
+    return edge_number + 1;
   endfunction
+
+  // resets
+  realtime core_reset_at = 0;
+  realtime reg_reset_at = 0;
+  int core_resets = 0;
+  int register_resets = 0;
 
   // ingress link
   bit [13:0] next_tag = '0;
@@ -115,34 +123,6 @@ module fagaras_stu_tb;
     if (ingress_ready !== ready_before && rst_n && !core_reset_window)
       board.report_error("ingress_ready changed inside a cycle when ingress_valid rose");
   endtask
-
-  initial begin : ingress_side
-    bit [255:0] word;
-    wait (started);
-    forever begin
-      @(posedge clk);
-      if (core_checking && ingress_valid && ingress_ready) begin
-        if (core_reset_window) board.report_error("a header was taken while the core was in reset");
-        board.accept_header(ingress_data, edge_number, cycle_now());
-      end
-      if (!ingress_valid || ingress_ready) begin
-        if (offer_queue.size() > 0 && chance(offer_percent)) begin
-          word = offer_queue.pop_front();
-          if (late_valid && chance(50)) begin
-            ingress_valid <= 1'b0;
-            fork
-              offer_late(word);
-            join_none
-          end else begin
-            ingress_data <= word;
-            ingress_valid <= 1'b1;
-          end
-        end else begin
-          ingress_valid <= 1'b0;
-        end
-      end
-    end
-  end
 
   // egress links
   int ready_percent [2];
@@ -166,28 +146,81 @@ module fagaras_stu_tb;
     return chance(ready_percent[link]);
   endfunction
 
-  function automatic void sample_link(bit link, logic valid, logic ready, logic [255:0] data);
-    if (!core_checking) return;
+  // a copy transfers at the next edge when this returns 1
+  function automatic bit sample_link(bit link, logic valid, logic ready, logic [255:0] data);
+    if (!core_checking) return 0;
     if (core_reset_window) begin
       if (valid) board.report_error($sformatf("egress_%s_valid is high while the core is in reset", link ? "b" : "a"));
       held[link] = 0;
-      return;
+      return 0;
     end
     if (held[link] && (!valid || data !== held_data[link]))
       board.report_error($sformatf("link %s %s a copy before its transfer", link ? "B" : "A", valid ? "changed" : "withdrew"));
-    if (valid && ready) board.observe(link, data, edge_number, cycle_now());
     held[link] = valid && !ready;
     held_data[link] = data;
+    return valid && ready;
   endfunction
 
-  initial begin : egress_side
+  // One process drives both links and books their transfers at the edge, egress first, so that the
+  // scoreboard sees them in a fixed order. A core reset between sample and edge cancels the transfer.
+  initial begin : link_agent
+    bit [255:0] offered;
+    bit offering;
+    bit taken = 0;
+    bit take;
+    bit [1:0] leave;
+    bit [255:0] leaving [2];
+    logic [1:0] valid;
+    longint edge_now;
+    int resets_before;
     wait (started);
     forever begin
+      @(negedge clk);
+
+      // ingress offer for the next edge
+      if (!ingress_valid || taken) begin
+        offering = offer_queue.size() > 0 && chance(offer_percent);
+        if (offering) begin
+          offered = offer_queue.pop_front();
+          if (late_valid && chance(50)) begin
+            ingress_valid = 1'b0;
+            fork
+              offer_late(offered);
+            join_none
+          end else begin
+            ingress_data = offered;
+            ingress_valid = 1'b1;
+          end
+        end else begin
+          ingress_valid = 1'b0;
+        end
+      end else begin
+        offering = 1;
+      end
+      if (core_checking && core_reset_window && ingress_ready)
+        board.report_error("ingress_ready is high while the core is in reset");
+      take = offering && ingress_ready === 1'b1;
+
+      // egress ready for the next edge
+      valid = {egress_b_valid, egress_a_valid};
+      leaving[0] = egress_a_data;
+      leaving[1] = egress_b_data;
+      egress_a_ready = next_ready(0);
+      egress_b_ready = next_ready(1);
+      leave[0] = sample_link(0, valid[0], egress_a_ready, leaving[0]);
+      leave[1] = sample_link(1, valid[1], egress_b_ready, leaving[1]);
+
+      edge_now = next_edge();
+      resets_before = core_resets;
       @(posedge clk);
-      sample_link(0, egress_a_valid, egress_a_ready, egress_a_data);
-      sample_link(1, egress_b_valid, egress_b_ready, egress_b_data);
-      egress_a_ready <= next_ready(0);
-      egress_b_ready <= next_ready(1);
+      if (core_resets != resets_before) begin
+        take = 0;
+        leave = '0;
+      end
+      for (int link = 0; link < 2; link++)
+        if (leave[link]) board.observe(link[0], leaving[link], edge_now, edge_now - release_mark);
+      taken = take;
+      if (take && core_checking) board.accept_header(offered, edge_now, edge_now - release_mark);
     end
   end
 
@@ -211,10 +244,6 @@ module fagaras_stu_tb;
   always @(negedge egress_b_valid) b_valid_fell_at = $realtime;
   always @(negedge reg_ack) ack_fell_at = $realtime;
 
-  always @(posedge ingress_ready) if (core_checking && core_reset_window) board.report_error("ingress_ready rose during core reset");
-  always @(posedge egress_a_valid) if (core_checking && core_reset_window) board.report_error("egress_a_valid rose during core reset");
-  always @(posedge egress_b_valid) if (core_checking && core_reset_window) board.report_error("egress_b_valid rose during core reset");
-
   // register port
   bit reg_checking = 0;
   bit reg_reset_window = 0;
@@ -227,21 +256,18 @@ module fagaras_stu_tb;
   bit ack_previous = 0;
   bit [31:0] rdata_previous = '0;
 
-  always @(posedge reg_ack) begin
-    if (reg_checking) begin
-      if (reg_reset_window) board.report_error("reg_ack rose during register port reset");
-      else board.acknowledge(reg_req);
-    end
-  end
+  always @(posedge reg_ack)
+    if (reg_checking && !reg_reset_window) board.acknowledge(reg_req);
 
   always @(negedge reg_ack)
     if (reg_checking && reg_rst_n && reg_req && !reg_reset_window) board.report_error("reg_ack fell while reg_req was still high");
 
-  always @(posedge reg_clk) begin
+  always @(negedge reg_clk) begin
+    if (reg_checking && reg_reset_window && reg_ack) board.report_error("reg_ack is high while the register port is in reset");
     if (reg_checking && reg_rst_n && !reg_reset_window && reg_ack && ack_previous && reg_rdata !== rdata_previous)
       board.report_error("reg_rdata changed while reg_ack was high");
-    ack_previous <= reg_ack && reg_rst_n;
-    rdata_previous <= reg_rdata;
+    ack_previous = reg_ack && reg_rst_n;
+    rdata_previous = reg_rdata;
   end
 
   // one process drives the port and runs whole table operations, so that each call site stays small
@@ -345,16 +371,16 @@ module fagaras_stu_tb;
     bit [7:0] junk = address_junk ? 8'(random_word()) : 8'd0;
     answer_completed = 0;
     answer_rdata = '0;
-    @(posedge reg_clk);
-    while (!reg_rst_n || reg_abandon) @(posedge reg_clk);
+    @(negedge reg_clk);
+    while (!reg_rst_n || reg_abandon) @(negedge reg_clk);
     board.begin_access(write, target, number, wdata);
     last_requested_at = $realtime;
-    reg_write <= write;
-    reg_addr <= {4'(target), junk, 4'(number)};
-    reg_wdata <= wdata;
-    reg_req <= 1'b1;
+    reg_write = write;
+    reg_addr = {4'(target), junk, 4'(number)};
+    reg_wdata = wdata;
+    reg_req = 1'b1;
     forever begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       if (reg_abandon) break;
       if (reg_ack) begin
         answer_rdata = reg_rdata;
@@ -364,17 +390,17 @@ module fagaras_stu_tb;
       if (++waited > access_timeout) begin
         board.report_error($sformatf("register access to target %0d register %0d not acknowledged after %0d reg_clk cycles",
                                      target, number, waited));
-        reg_req <= 1'b0;
+        reg_req = 1'b0;
         break;
       end
     end
     if (answer_completed) begin
       last_acknowledged_at = board.access_now.acknowledged_at;
       board.finish_access(answer_rdata, 1);
-      reg_req <= 1'b0;
+      reg_req = 1'b0;
       waited = 0;
       forever begin
-        @(posedge reg_clk);
+        @(negedge reg_clk);
         if (reg_abandon || !reg_ack) break;
         if (++waited > access_timeout) begin
           board.report_error("reg_ack stayed high after reg_req fell");
@@ -441,11 +467,6 @@ module fagaras_stu_tb;
     wait (background == 0);
   endtask
 
-  // resets
-  realtime core_reset_at = 0;
-  realtime reg_reset_at = 0;
-  int core_resets = 0;
-
   function automatic void assert_core_reset();
     core_reset_at = $realtime;
     rst_n = 1'b0;
@@ -466,6 +487,7 @@ module fagaras_stu_tb;
     reg_reset_at = $realtime;
     reg_rst_n = 1'b0;
     reg_reset_window = 1;
+    register_resets++;
     abandon_access();
   endfunction
 
@@ -483,32 +505,52 @@ module fagaras_stu_tb;
     if (ack_was && ack_fell_at != reg_reset_at) board.report_error("reg_ack did not fall in the time step of reg_rst_n");
   endfunction
 
-  // the core leaves reset at the third edge after release and takes a header offered in the next cycle
+  // the core leaves reset at the third edge after release and takes a header offered in the next cycle;
+  // the link agent checks the handshake outputs on every falling edge before that
   task automatic core_release_watch(bit expect_header);
-    for (int k = 0; k < 3; k++) begin
-      @(posedge clk);
-      if (ingress_ready) board.report_error($sformatf("ingress_ready high at edge %0d after rst_n rose", k + 1));
-    end
+    int resets_before = core_resets;
+    repeat (3) @(posedge clk);
+    if (core_resets != resets_before) return;
     core_reset_window = 0;
-    @(posedge clk);
-    if (expect_header && ingress_valid && !ingress_ready)
+    @(negedge clk);
+    #(clk_period * 0.1);
+    if (expect_header && core_resets == resets_before && ingress_valid && !ingress_ready)
       board.report_error($sformatf("a header offered in the first cycle after core reset was not taken (valid %b, ready %b)",
                              ingress_valid, ingress_ready));
   endtask
 
   task automatic register_release_watch();
-    for (int k = 0; k < 2; k++) begin
-      @(posedge reg_clk);
-      if (reg_ack) board.report_error($sformatf("reg_ack high at reg_clk edge %0d after reg_rst_n rose", k + 1));
-    end
-    reg_reset_window = 0;
+    int resets_before = register_resets;
+    @(posedge reg_clk);
+    @(negedge reg_clk);
+    if (register_resets != resets_before) return;
+    if (reg_ack) board.report_error("reg_ack high after the first reg_clk edge after reg_rst_n rose");
+    @(posedge reg_clk);
+    if (register_resets == resets_before) reg_reset_window = 0;
+  endtask
+
+  // Resets that tests place at arbitrary times are moved off the clock edges, where their
+  // effect on the design would depend on event order.
+  function automatic bit near_edge(realtime rise_at, real period);
+    real phase = $realtime - rise_at;
+    real margin = 0.015;
+    while (phase >= period) phase -= period;
+    return phase < margin || period - phase < margin || (phase > period / 2 - margin && phase < period / 2 + margin);
+  endfunction
+
+  task automatic clear_of_edges(bit core, bit register);
+    while ((core && near_edge(core_rise_at, clk_period)) || (register && near_edge(reg_rise_at, REG_PERIOD))) #0.01;
   endtask
 
   // a reset asserted now and held for whole cycles of its clock
   task automatic core_reset_now(int cycles, bit expect_header);
-    bit ready_was = ingress_ready;
-    bit a_was = egress_a_valid;
-    bit b_was = egress_b_valid;
+    bit ready_was;
+    bit a_was;
+    bit b_was;
+    clear_of_edges(1, 0);
+    ready_was = ingress_ready;
+    a_was = egress_a_valid;
+    b_was = egress_b_valid;
     assert_core_reset();
     #0.001;
     check_core_levels(ready_was, a_was, b_was);
@@ -525,7 +567,9 @@ module fagaras_stu_tb;
   endtask
 
   task automatic register_reset_now(int cycles);
-    bit ack_was = reg_ack;
+    bit ack_was;
+    clear_of_edges(0, 1);
+    ack_was = reg_ack;
     assert_register_reset();
     #0.001;
     check_register_levels(ack_was);
@@ -555,10 +599,15 @@ module fagaras_stu_tb;
 
   // both resets at their minimum lengths, asserted at one instant
   task automatic both_resets_now(bit expect_header);
-    bit ready_was = ingress_ready;
-    bit a_was = egress_a_valid;
-    bit b_was = egress_b_valid;
-    bit ack_was = reg_ack;
+    bit ready_was;
+    bit a_was;
+    bit b_was;
+    bit ack_was;
+    clear_of_edges(1, 1);
+    ready_was = ingress_ready;
+    a_was = egress_a_valid;
+    b_was = egress_b_valid;
+    ack_was = reg_ack;
     assert_core_reset();
     assert_register_reset();
     #0.001;
@@ -718,7 +767,7 @@ module fagaras_stu_tb;
     set_ready(100, 100);
     wait_offered();
     while (quiet < 48) begin
-      @(posedge clk);
+      @(negedge clk);
       quiet = (egress_a_valid || egress_b_valid) ? 0 : quiet + 1;
       if (++waited > 100000) begin
         board.report_error("the egress links did not go quiet");
@@ -1260,7 +1309,7 @@ module fagaras_stu_tb;
     // tables, counters, staging and board.result registers survive a core reset
     table_read(2, 1, 250, data);
     table_read(TOP, 1, 3, data);
-    core_reset_pulse(CORE_RESET_CYCLES + 2, 0.5, 0);
+    core_reset_pulse(CORE_RESET_CYCLES + 2, 0.6, 0);
     wait_cycles(10);
     for (int target = 0; target <= TOP; target++)
       for (int k = 0; k < 4; k++) read_register(target, k, value);
@@ -1359,21 +1408,26 @@ module fagaras_stu_tb;
         background--;
       end
     join_none
-    repeat (60) @(posedge reg_clk);
+    repeat (60) @(negedge reg_clk);
     held_command = !board.access_now.acknowledged;
     if (!held_command) $display("NOTE: the slice table command completed before the port reset");
     @(posedge reg_clk);
-    #(REG_PERIOD * 0.5);
+    #(REG_PERIOD * 0.6);
     register_reset_now(REGISTER_RESET_CYCLES);
+    background += 2;
     fork
-      probe_read(TOP, 0);
       begin
-        repeat (60) @(posedge reg_clk);
+        probe_read(TOP, 0);
+        background--;
+      end
+      begin
+        repeat (60) @(negedge reg_clk);
         if (held_command && board.access_now.acknowledged)
           board.report_error("an access after the port reset was acknowledged while the core still held the abandoned command");
         ready_low[0] = 0;
+        background--;
       end
-    join
+    join_none
     wait_background();
     if (!probe_completed || probe_rdata != 32'h5A5A_0F0F)
       board.report_error($sformatf("the access after the port reset returned %08h", probe_rdata));
@@ -1445,26 +1499,29 @@ module fagaras_stu_tb;
   // start-up
   task automatic initial_reset(bit shortest);
     #(2.0 + below(1000) / 1000.0);
+    clear_of_edges(1, 1);
     assert_core_reset();
     assert_register_reset();
+    background += 2;
     fork
       begin
-        if (shortest) #(CORE_RESET_CYCLES * clk_period - 0.001);
-        else #(12 * clk_period);
+        #(CORE_RESET_CYCLES * clk_period + (shortest ? 0.0 : clk_period));
         rst_n = 1'b1;
         release_mark = edge_number;
         core_checking = 1;
         core_release_watch(0);
+        background--;
       end
       begin
-        if (shortest) #(REGISTER_RESET_CYCLES * REG_PERIOD - 0.001);
-        else #(6 * REG_PERIOD);
+        #(REGISTER_RESET_CYCLES * REG_PERIOD + (shortest ? 0.0 : 2 * REG_PERIOD));
         reg_rst_n = 1'b1;
         reg_abandon = 0;
         reg_checking = 1;
         register_release_watch();
+        background--;
       end
-    join
+    join_none
+    wait_background();
   endtask
 
   task automatic clear_settings();
@@ -1484,7 +1541,10 @@ module fagaras_stu_tb;
   initial begin : core_clock
     wait (started);
     forever begin
-      #(clk_low) clk = 1'b1;
+      #(clk_low);
+      edge_number++;
+      core_rise_at = $realtime;
+      clk = 1'b1;
       #(clk_high) clk = 1'b0;
     end
   end
@@ -1492,7 +1552,11 @@ module fagaras_stu_tb;
   initial begin : register_clock
     wait (started);
     #(reg_phase);
-    forever #(REG_PERIOD / 2) reg_clk = ~reg_clk;
+    forever begin
+      #(REG_PERIOD / 2);
+      if (!reg_clk) reg_rise_at = $realtime;
+      reg_clk = ~reg_clk;
+    end
   end
 
   initial begin : watchdog
