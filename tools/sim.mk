@@ -7,7 +7,7 @@ BENCH_RTL = $(RTL_SOURCES) $(BENCH_MODELS)
 BENCH_FILES := tb/stu_tb_pkg.sv tb/fagaras_stu_tb.sv
 BENCH_PERIOD := 0.8889
 VERILATOR := verilator
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY
 RESET_CHECK_PATCH := tests/cases/ingress_ready_without_reset.patch
 
