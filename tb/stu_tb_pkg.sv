@@ -398,7 +398,7 @@ package stu_tb_pkg;
                                           tags.length, header.data[15:11], header.handle);
       copy.da_enable = 0;
       copy.da_index = '0;
-      copy.sequence_free = !tags.rtag;
+      copy.sequence_free = 0;
       copy.sequence_byte = -1;
       return copy;
     endfunction
@@ -432,7 +432,7 @@ package stu_tb_pkg;
         copy.link = link_of(header.data[15:11]);
         copy.da_enable = entry[32];
         copy.da_index = entry[31:24];
-        copy.sequence_free = !tags.rtag;
+        copy.sequence_free = 0;
         copy.sequence_byte = -1;
         result.copies[copy.link].push_back(copy);
       end else begin
