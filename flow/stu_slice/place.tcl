@@ -18,6 +18,25 @@ global_placement -timing_driven -routability_driven -density $place_density
 file mkdir $build_dir/3_place
 scan_stitch $scan_chains clk $scan_band $synchronizer_pattern {} $build_dir/3_place/scan_chains.txt
 
+# the chains end on flops that also feed logic, and were stitched after the ports were
+# buffered, so each scan output gets a buffer of its own beside its pin
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set chain_end [$port getNet]
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  $port disconnect
+  $port connect $port_net
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $chain_end
+  [$buffer findITerm Y] connect $port_net
+  set pin [$port getBBox]
+  $buffer setLocation [expr {[[$block getCoreArea] xMax] - [$port_buffer getWidth]}] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+}
+set_dont_touch [get_cells scan_out_buffer_*]
+
 # electrical repair and legal rows
 estimate_parasitics -placement
 repair_design
