@@ -18,7 +18,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the macros' supply bars run on M4 under the M5 straps
+# the counter file draws 13 mA through a width that only one strap pair of the core grid
+# crosses, which dropped 1.6% at its centre where the top feeds the slice, so it gets straps
+# of its own four times as dense
+define_pdn_grid -name counter_file -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid counter_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid counter_file -layers {M4 M5}
+add_pdn_connect -grid counter_file -layers {M5 M6}
+
+# the other macros' supply bars run on M4 under the M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
   -halo [lrepeat 4 $macro_halo] -default
 add_pdn_connect -grid macros -layers {M4 M5}
