@@ -20,7 +20,9 @@ save_stage final
 
 # timing on extracted wires, after the database is written, since extraction drops the
 # router's patches
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final/$design.spef
+read_spef $build_dir/final/$design.spef
 set out [open $build_dir/final/report.txt w]
 puts $out "design $design"
 foreach corner {slow fast} {
