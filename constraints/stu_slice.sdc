@@ -76,6 +76,13 @@ if {$constraint_mode ne "shift"} {
   set_multicycle_path -hold 10 -to $test_outputs
 }
 
+if {$constraint_mode eq "func"} {
+  # scan_in reaches only the scan data pins, which capture only while scan_en is high, and scan_en is held low here.
+  # Equivalence with scan_en at 0 proves that no output depends on scan_in, so it gets the shift mode's eleven cycles.
+  set_multicycle_path -setup 11 -from [get_ports scan_in*]
+  set_multicycle_path -hold 10 -from [get_ports scan_in*]
+}
+
 if {$constraint_mode eq "flow"} {
   # the flow leaves the test inputs free so that shift paths get hold repair, and they change only at the shift clock
   set_multicycle_path -setup 11 -from $test_inputs
