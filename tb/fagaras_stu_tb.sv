@@ -255,6 +255,7 @@ module fagaras_stu_tb;
   realtime last_acknowledged_at = 0;
   bit ack_previous = 0;
   bit [31:0] rdata_previous = '0;
+  realtime port_free_at = -1;
 
   always @(posedge reg_ack)
     if (reg_checking && !reg_reset_window) board.acknowledge(reg_req);
@@ -371,7 +372,7 @@ module fagaras_stu_tb;
     bit [7:0] junk = address_junk ? 8'(random_word()) : 8'd0;
     answer_completed = 0;
     answer_rdata = '0;
-    @(negedge reg_clk);
+    if ($realtime != port_free_at) @(negedge reg_clk);
     while (!reg_rst_n || reg_abandon) @(negedge reg_clk);
     board.begin_access(write, target, number, wdata);
     last_requested_at = $realtime;
@@ -407,6 +408,7 @@ module fagaras_stu_tb;
           break;
         end
       end
+      if (!reg_abandon) port_free_at = $realtime;
     end
     board.access_now.active = 0;
   endtask
@@ -414,7 +416,7 @@ module fagaras_stu_tb;
   task automatic drive_stage(int target, bit [127:0] data, int words);
     answer_completed = 1;
     for (int k = 0; k < words && answer_completed; k++)
-      if (!board.stage_known[target][k] || board.stage[target][k] != data[32 * k +: 32])
+      if (!board.stage_known[target][k] || board.stage_either[target][k] || board.stage[target][k] != data[32 * k +: 32])
         drive_access(1, target, k, data[32 * k +: 32]);
   endtask
 
@@ -422,6 +424,7 @@ module fagaras_stu_tb;
     operation_t operation;
     counter_read_t read;
     int words;
+    int resets_before;
     wait (started);
     forever begin
       wait (operations.size() > 0);
@@ -436,6 +439,7 @@ module fagaras_stu_tb;
             drive_access(1, operation.target, 8, command_word(operation.table_id, operation.index, 1));
         end
         default: begin
+          resets_before = core_resets;
           drive_access(1, operation.target, 8, command_word(operation.table_id, operation.index, 0));
           read.requested_at = last_requested_at;
           read.acknowledged_at = last_acknowledged_at;
@@ -449,6 +453,7 @@ module fagaras_stu_tb;
             drive_access(0, operation.target, 7, '0);
           end
           if (operation.target < SLICES && operation.table_id == 2 && answer_completed) begin
+            if (core_resets != resets_before) read.acknowledged_at = last_acknowledged_at;
             read.slice = operation.target;
             read.word = 7'(operation.index);
             read.value = answer_data[63:0];
@@ -1111,6 +1116,87 @@ module fagaras_stu_tb;
     set_counter_word(0, 1, {random_word(), random_word()});
     drain();
     verify_counters();
+    counter_cases(lane_handle[0], lane_handle[1], between);
+  endtask
+
+  function automatic void expect_sequence(bit [13:0] tag, bit [15:0] value, string name);
+    if (board.latency_of_tag[tag] < 0)
+      board.report_error($sformatf("%s: header with tag %04h left no copy", name, tag));
+    else if (board.sequence_of_tag[tag] != {1'b1, value})
+      board.report_error($sformatf("%s: header with tag %04h carries sequence number %04h (valid %b), not %04h", name, tag,
+                                   board.sequence_of_tag[tag][15:0], board.sequence_of_tag[tag][16], value));
+  endfunction
+
+  task automatic offer_in_turn(bit [10:0] handles [$], output bit [13:0] tags [$]);
+    tags.delete();
+    foreach (handles[k]) tags.push_back(offer(make_header(handles[k], 5'(below(32)), random_shape())));
+    wait_offered();
+    drain();
+  endtask
+
+  // Sequences that broke counter forwarding in the model check, in slice 0. Handles 010 and 014 share
+  // counter word 1, their split entries have one path each, and 004 is a pass handle of the slice.
+  task automatic counter_cases(bit [10:0] first, bit [10:0] second, bit [10:0] plain);
+    bit [63:0] start_word = {16'h4444, 16'h3333, 16'd5, 16'd3};
+    bit [63:0] later_word = {16'h4444, 16'h3333, 16'd5, 16'd9};
+    bit [10:0] blocker = 11'h7F0;
+    bit [10:0] handles [$];
+    bit [13:0] tags [$];
+    bit [127:0] data;
+    set_ready(100, 100);
+
+    // back to back, then the first handle again
+    set_counter_word(0, 1, start_word);
+    handles = '{first, second, first};
+    offer_in_turn(handles, tags);
+    expect_sequence(tags[0], 16'd3, "back to back");
+    expect_sequence(tags[1], 16'd5, "back to back");
+    expect_sequence(tags[2], 16'd4, "back to back");
+    table_read(0, 2, 1, data);
+    if (data[31:0] != {16'd6, 16'd5})
+      board.report_error($sformatf("counter word 1 reads %08h in lanes 1 and 0, not 00060005", data[31:0]));
+
+    // one header between
+    set_counter_word(0, 1, start_word);
+    handles = '{first, plain, second, first};
+    offer_in_turn(handles, tags);
+    expect_sequence(tags[0], 16'd3, "one header between");
+    expect_sequence(tags[2], 16'd5, "one header between");
+    expect_sequence(tags[3], 16'd4, "one header between");
+
+    set_counter_word(0, 1, start_word);
+    handles = '{first, plain, first};
+    offer_in_turn(handles, tags);
+    expect_sequence(tags[0], 16'd3, "one handle, one header between");
+    expect_sequence(tags[2], 16'd4, "one handle, one header between");
+
+    // A counter write waits behind a busy walker while a header of its word queues in the slice,
+    // and the header issues as soon as the write is done. The header reaches the slice long after
+    // the command, so it must see the write.
+    set_counter_word(0, 1, start_word);
+    block_slice(0, 0, blocker, 1);
+    background++;
+    fork
+      begin
+        set_counter_word(0, 1, later_word);
+        background--;
+      end
+    join_none
+    while (!board.access_now.active || board.access_now.number != 8) @(negedge clk);
+    wait_cycles(100);
+    tags.delete();
+    tags.push_back(offer(make_header(first, 5'(below(32)), random_shape())));
+    wait_offered();
+    wait_cycles(20);
+    if (!board.access_now.active || board.access_now.number != 8 || board.access_now.acknowledged)
+      $display("NOTE: the counter write completed before its header arrived");
+    ready_low[0] = 0;
+    wait_background();
+    tags.push_back(offer(make_header(first, 5'(below(32)), random_shape())));
+    drain();
+    expect_sequence(tags[0], 16'd9, "queued behind a counter write");
+    expect_sequence(tags[1], 16'd10, "queued behind a counter write");
+    verify_counters();
   endtask
 
   // slice and template writes meeting traffic
@@ -1306,7 +1392,7 @@ module fagaras_stu_tb;
     end
     drain();
 
-    // tables, counters, staging and board.result registers survive a core reset
+    // tables, counters, staging and result registers survive a core reset
     table_read(2, 1, 250, data);
     table_read(TOP, 1, 3, data);
     core_reset_pulse(CORE_RESET_CYCLES + 2, 0.6, 0);
@@ -1337,7 +1423,7 @@ module fagaras_stu_tb;
     drain();
     table_read(1, 0, int'(target_handle[10:2]), data);
 
-    // the core reset swept over a command write, whose board.acknowledge stands for the staged data
+    // the core reset swept over a command write, whose acknowledge stands for the staged data
     for (int step = 0; step < 40; step++) begin
       target_handle = handle_pool[step % 4][2];
       staged = random_entry(8, 0, 0);
@@ -1357,6 +1443,43 @@ module fagaras_stu_tb;
       write_register(int'(target_handle[1:0]), 1, random_word());
       table_read(int'(target_handle[1:0]), 0, int'(target_handle[10:2]), data);
     end
+
+    // the core reset in the reg_clk cycle after reg_ack rose, and the next read raised as soon as reg_ack fell
+    write_register(TOP, 0, 32'h0A0A_0A0A);
+    write_register(TOP, 1, 32'h0B0B_0B0B);
+    for (int step = 0; step < 8; step++) begin
+      background++;
+      fork
+        begin
+          read_register(TOP, 0, value);
+          read_register(TOP, 1, value);
+          background--;
+        end
+      join_none
+      @(posedge reg_ack);
+      @(posedge reg_clk);
+      #(0.3 + 0.6 * step);
+      core_reset_now(CORE_RESET_CYCLES, 0);
+      wait_background();
+    end
+
+    // the core reset swept over a counter read, whose result must not change under the register side
+    for (int step = 0; step < 50; step++) begin
+      target_handle = handle_pool[3 - step % 2][0];
+      repeat (8) @(negedge reg_clk);
+      background++;
+      fork
+        begin
+          read_counter_word(int'(target_handle[1:0]), int'(target_handle[10:4]));
+          background--;
+        end
+      join_none
+      @(posedge reg_req);
+      #(REG_PERIOD / 2 + 0.3 + 0.45 * step);
+      core_reset_now(CORE_RESET_CYCLES, 0);
+      wait_background();
+    end
+
     set_ready(100, 100);
     random_traffic(200);
     drain();
@@ -1364,6 +1487,7 @@ module fagaras_stu_tb;
   endtask
 
   task automatic test_register_reset();
+    int target;
     bit [31:0] value;
     bit [31:0] known_value;
     bit [127:0] data;
@@ -1434,7 +1558,31 @@ module fagaras_stu_tb;
     drain();
     table_read(2, 0, int'(target_handle[10:2]), data);
 
-    // staging and board.result registers survive a port reset
+    // The port reset swept over a request while it crosses to the core, each from an idle port so that the
+    // register side takes it at the next edge. A read abandoned there must not answer the next read, and
+    // an abandoned write leaves its register old or new, never another value.
+    write_register(TOP, 2, 32'h2222_2222);
+    write_register(TOP, 3, 32'h3333_3333);
+    for (int step = 0; step < 24; step++) begin
+      target = step % 5;
+      repeat (8) @(negedge reg_clk);
+      background++;
+      fork
+        begin
+          if (step % 2 == 0) probe_read(TOP, 2);
+          else write_register(target, step % 4, random_word());
+          background--;
+        end
+      join_none
+      @(posedge reg_req);
+      #(REG_PERIOD / 2 + 0.25 + 0.45 * (step / 2));
+      register_reset_now(REGISTER_RESET_CYCLES);
+      wait_background();
+      if (step % 2 == 0) read_register(TOP, 3, value);
+      else for (int k = 0; k < 4; k++) read_register(target, k, value);
+    end
+
+    // staging and result registers survive a port reset
     table_read(3, 1, 250, data);
     for (int k = 0; k < 4; k++) write_register(3, k, random_word());
     register_reset_pulse(REGISTER_RESET_CYCLES, 0.3);

@@ -262,11 +262,14 @@ package stu_tb_pkg;
       for (int tag = 0; tag < TAGS; tag++) begin
         by_tag[tag] = null;
         latency_of_tag[tag] = -1;
+        sequence_of_tag[tag] = '0;
       end
       for (int target = 0; target < 5; target++)
         for (int k = 0; k < 4; k++) begin
           stage[target][k] = '0;
           stage_known[target][k] = 0;
+          stage_either[target][k] = 0;
+          stage_alternative[target][k] = '0;
           result[target][k] = '0;
           result_known[target][k] = 0;
         end
@@ -384,6 +387,7 @@ package stu_tb_pkg;
     header_record by_tag [TAGS];
     header_record pending [HANDLES][$];
     longint latency_of_tag [TAGS];
+    bit [16:0] sequence_of_tag [TAGS];
     int unresolved [SLICES];
     int unresolved_total = 0;
     int serial_count = 0;
@@ -745,6 +749,7 @@ package stu_tb_pkg;
       extend_candidates(header, versions_of(header.slice));
       by_tag[header.tag] = header;
       latency_of_tag[header.tag] = -1;
+      sequence_of_tag[header.tag] = '0;
       pending[header.handle].push_back(header);
       unresolved[header.slice]++;
       unresolved_total++;
@@ -768,7 +773,10 @@ package stu_tb_pkg;
       seen.templates_requested = templates_requested(link);
       seen.edge_number = edge_number;
       seen.at = $realtime;
-      if (seen_count(header) == 0) latency_of_tag[header.tag] = edge_number - header.edge_number;
+      if (seen_count(header) == 0) begin
+        latency_of_tag[header.tag] = edge_number - header.edge_number;
+        sequence_of_tag[header.tag] = data[42:26];
+      end
       header.seen[link].push_back(seen);
       header.last_seen = $realtime;
       extend_candidates(header, versions_of(header.slice));
@@ -875,6 +883,8 @@ package stu_tb_pkg;
     access_t access_now;
     bit [31:0] stage [5][4];
     bit stage_known [5][4];
+    bit stage_either [5][4];
+    bit [31:0] stage_alternative [5][4];
     bit [31:0] result [5][4];
     bit result_known [5][4];
     int table_writes_acknowledged = 0;
@@ -898,7 +908,7 @@ package stu_tb_pkg;
     function bit [127:0] staged_data(int target, int words);
       bit [127:0] data = '0;
       for (int k = 0; k < words; k++) begin
-        if (!stage_known[target][k]) report_error($sformatf("bench fault: STAGE%0d of target %0d is not known", k, target));
+        if (!stage_known[target][k] || stage_either[target][k]) report_error($sformatf("bench fault: STAGE%0d of target %0d is not known", k, target));
         data[32 * k +: 32] = stage[target][k];
       end
       return data;
@@ -993,6 +1003,7 @@ package stu_tb_pkg;
         if (access.target <= TOP && access.number < 4) begin
           stage[access.target][access.number] = access.wdata;
           stage_known[access.target][access.number] = 1;
+          stage_either[access.target][access.number] = 0;
         end
         if (access.target <= TOP && access.number == 8) begin
           if (!table_exists(access.target, table_id)) begin
@@ -1024,12 +1035,20 @@ package stu_tb_pkg;
             rdata[31:8] = '0;
           end
         end
+        if (access.target <= TOP && access.number < 4 && stage_either[access.target][access.number] &&
+            rdata == stage_alternative[access.target][access.number])
+          expected = rdata;
         if (expected_known && rdata != expected)
           report_error($sformatf("read of target %0d register %0d gave %08h, expected %08h", access.target, access.number,
                                  rdata, expected));
         if (access.target <= TOP && access.number >= 4 && access.number < 8 && !expected_known) begin
           result[access.target][access.number - 4] = rdata;
           result_known[access.target][access.number - 4] = 1;
+        end
+        if (access.target <= TOP && access.number < 4) begin
+          stage[access.target][access.number] = rdata;
+          stage_known[access.target][access.number] = 1;
+          stage_either[access.target][access.number] = 0;
         end
       end
     endfunction
@@ -1043,8 +1062,11 @@ package stu_tb_pkg;
       if (access_now.acknowledged) begin
         finish_access('0, 0);
       end else begin
-        if (access_now.write && access_now.number < 4 && access_now.target <= TOP)
-          stage_known[access_now.target][access_now.number] = 0;
+        // the old value or the abandoned write's, never another
+        if (access_now.write && access_now.number < 4 && access_now.target <= TOP) begin
+          stage_either[access_now.target][access_now.number] = stage_known[access_now.target][access_now.number];
+          stage_alternative[access_now.target][access_now.number] = access_now.wdata;
+        end
         if (access_now.number == 8 && access_now.target <= TOP)
           for (int k = 0; k < 4; k++) result_known[access_now.target][k] = 0;
         if (access_now.slot_kind == 1) begin
