@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 12,
+    "seconds": 18,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
