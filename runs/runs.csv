@@ -16,3 +16,4 @@ top_place_7,fagaras_stu,global placement,98.1,0.0,not run,0,not routed,4224.5,48
 slice_signoff_1,stu_slice,sign-off,-4350.0,-34480.0,8.1,not run,0,2754.7,not run,slice_signoff_1.rst
 slice_route_2,stu_slice,detailed route,27.4,0.0,6.5,8,0,2785,not run,slice_signoff_1.rst
 slice_signoff_2,stu_slice,sign-off,-4342.7,-34390.0,4.6,not run,0,2739.4,not run,slice_signoff_1.rst
+slice_signoff_3,stu_slice,sign-off (timing),28.5,0.0,4.6,not run,not run,not run,not run,slice_signoff_1.rst

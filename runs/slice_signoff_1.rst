@@ -75,7 +75,7 @@ flow's setup and hold (extracted)    +25.7 ps, +8.4 ps   +27.4 ps, +6.5 ps
 
 The last whole run ended ``SIGNOFF OPEN stu_slice (not signed off): 25
 passed; open: mutants, slack, record``, with the remaining failures listed in
-the pending list.
+the pending list. Slack has since passed (see below).
 
 .. image:: slice_signoff_1.png
    :width: 300
@@ -83,11 +83,14 @@ the pending list.
 Open items
 ----------
 
-The func mode times ``scan_in[0]`` to ``scan_in[7]`` against ``clk`` with
+The func mode timed ``scan_in[0]`` to ``scan_in[7]`` against ``clk`` with
 their 5 ns shift budget, so the eight paths to the first flop of each chain
-miss by up to 4.34 ns at every corner. Only the flow's own mode gives those
-inputs the shift multicycle. This is a matter of the constraints, not of the
-layout.
+missed by up to 4.34 ns at every corner. The constraints now give those inputs
+the shift mode's cycles in func mode too, and the timing group, run again on
+the same layout, passed all its checks::
+
+    PASS  slack        36 of 36 items passed, 52 s
+    figures: period_ns=0.8889 setup_slack_ns=0.028467 hold_slack_ns=0.004597 timed_endpoints=23032 exceptions=6 excepted_endpoints=32 multicycles=21
 
 With no mutant on, the workload run fails on the RTL as Yosys reads it
 (header #25 of handle 095 carries sequence number 0000 where 9847 is due),
