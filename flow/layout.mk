@@ -33,7 +33,7 @@ layout_picture = QT_QPA_PLATFORM=offscreen $(layout_env) DESIGN=$(1) BUILD_DIR=$
 
 # the GDS merge keeps the kit's cells as instances, and the memories, which have no layout,
 # as empty cells
-# $(call stream_gds,design,def,gds,macro LEFs,more cell GDS)
+# $(call stream_gds,design,def,gds,macro LEFs,more cell GDS,block GDS)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_VTS := L R SL
 stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py $(2) $(3) --top $(1) \
@@ -41,7 +41,7 @@ stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py $(2) $(3) --top $(1) \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(4) \
   --cells $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(5) \
-  --black-boxes '^fake(ram|regfile)_' > $(3).log 2>&1 || { tail -5 $(3).log; false; }
+  --black-boxes '^fake(ram|regfile)_' $(if $(6),--blocks $(6)) > $(3).log 2>&1 || { tail -5 $(3).log; false; }
 
 .PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice cts-slice picture-cts-slice
 .PHONY: route-slice picture-route-slice final-slice picture-final-slice handoff-slice

@@ -16,6 +16,12 @@ def cell_names(path):
     return {cell.name for cell in library.each_cell()}
 
 
+def block_names(path):
+    library = db.Layout()
+    library.read(str(path))
+    return {cell.name for cell in library.top_cells()}
+
+
 def read_def(def_file, technology, lefs):
     tech = db.Technology()
     tech.load(str(technology))
@@ -39,6 +45,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the cells")
     parser.add_argument("--black-boxes", default="^$", help="cells that have no layout")
+    parser.add_argument("--blocks", nargs="*", default=[], help="GDS files of hardened blocks")
     args = parser.parse_args()
 
     layout = read_def(args.def_file, args.technology, args.lef)
@@ -50,6 +57,9 @@ def main():
     drawn = set()
     for gds in args.cells:
         drawn |= cell_names(gds)
+    blocks = set()
+    for gds in args.blocks:
+        blocks |= block_names(gds)
     black_boxes = re.compile(args.black_boxes)
     boxes, missing = set(), set()
     for cell in layout.each_cell():
@@ -57,6 +67,9 @@ def main():
             continue
         if cell.name in drawn:
             cell.clear()
+        elif cell.name in blocks:
+            cell.clear()
+            cell.ghost_cell = True
         elif black_boxes.match(cell.name):
             cell.clear()
             boxes.add(cell.name)
@@ -66,6 +79,16 @@ def main():
         sys.exit(f"{args.def_file}: no layout for {', '.join(sorted(missing))}")
     for gds in args.cells:
         layout.read(gds)
+
+    # a block brings the kit's cells and the vias again, and those already read are kept;
+    # only the block's own empty cell takes the new layout
+    skip = db.LoadLayoutOptions()
+    skip.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for gds in args.blocks:
+        layout.read(gds, skip)
+    empty = [cell.name for cell in layout.each_cell() if cell.name in blocks and cell.is_empty()]
+    if empty:
+        sys.exit(f"{args.def_file}: the block layouts left {', '.join(sorted(empty))} empty")
 
     # the libraries' cells that the design does not use
     for cell in list(layout.top_cells()):
