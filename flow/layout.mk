@@ -12,6 +12,8 @@ SLICE_ROUTED_DEF := $(SLICE_LAYOUT)/5_route/stu_slice.def
 SLICE_FINAL := $(SLICE_LAYOUT)/final
 TOP_PLACED_DEF := $(TOP_LAYOUT)/3_place/fagaras_stu.def
 TOP_PLACED_NETLIST := $(TOP_LAYOUT)/3_place/fagaras_stu.v
+TOP_CTS_DEF := $(TOP_LAYOUT)/4_cts/fagaras_stu.def
+SLICE_HANDOFF := $(SLICE_LAYOUT)/handoff
 
 LAYOUT_LIBRARY := flow/common.tcl flow/sizes.tcl flow/pins.tcl flow/scan.tcl
 SLICE_SETUP := $(LAYOUT_LIBRARY) flow/stu_slice/setup.tcl
@@ -45,7 +47,7 @@ stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py $(2) $(3) --top $(1) \
 
 .PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice cts-slice picture-cts-slice
 .PHONY: route-slice picture-route-slice final-slice picture-final-slice handoff-slice
-.PHONY: floorplan-top grid-top place-top picture-top
+.PHONY: floorplan-top grid-top place-top picture-top cts-top picture-cts-top
 .PHONY: check-floorplan check-floorplan-top layout-sizes pin-order
 
 # slice
@@ -131,6 +133,24 @@ place-top: grid-top
 
 picture-top: place-top
 	$(call layout_picture,fagaras_stu,$(TOP_PLACED_DEF),$(TOP_LAYOUT)/3_place/fagaras_stu.png,0.2)
+
+# the slices' register latency is measured on the routed slice before the tree is built
+slice_clock_env = $(top_env) SLICE_NETLIST=$(abspath $(SLICE_HANDOFF)/stu_slice.v) \
+  SLICE_SPEF=$(abspath $(SLICE_HANDOFF))/stu_slice_%corner%.spef
+
+cts-top: place-top handoff-slice
+	$(call when_changed,$(TOP_LAYOUT)/4_cts,$(TOP_LAYOUT)/3_place/fagaras_stu.odb \
+	  constraints/fagaras_stu.sdc $(SLICE_VIEWS)/stu_slice_slow.lib $(SLICE_VIEWS)/stu_slice_fast.lib \
+	  $(SLICE_HANDOFF)/stu_slice.v $(SLICE_HANDOFF)/stu_slice_slow.spef $(SLICE_HANDOFF)/stu_slice_fast.spef \
+	  $(TOP_SETUP) flow/clock.tcl flow/fagaras_stu/reports.tcl flow/fagaras_stu/slice_clock.tcl \
+	  flow/fagaras_stu/cts.tcl,\
+	  mkdir -p $(TOP_LAYOUT)/slice_clock && for corner in slow fast; do \
+	    $(call layout_step,$(slice_clock_env) CORNER=$$corner,flow/fagaras_stu/slice_clock.tcl,\
+	      $(TOP_LAYOUT)/slice_clock/$$corner.log) || exit 1; \
+	  done && $(call layout_step,$(top_env),flow/fagaras_stu/cts.tcl,$(TOP_LAYOUT)/4_cts/stage.log))
+
+picture-cts-top: cts-top
+	$(call layout_picture,fagaras_stu,$(TOP_CTS_DEF),$(TOP_LAYOUT)/4_cts/fagaras_stu.png,0.2)
 
 # floorplan and scan targets; the bad case must fail before the design is judged
 check-floorplan: place-slice

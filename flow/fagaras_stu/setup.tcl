@@ -37,3 +37,15 @@ set place_density 0.60
 set routability_target 0.6
 set pin_crowd_depth 12.0
 set pin_crowd_density 30
+
+# clock tree; clock wires are estimated on M5, where the tree runs, and the slice's own
+# tree is measured at the slew of a leaf buffer
+set clock_tree_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 20
+set slice_clock_slew 15
+
+# hold repair keeps the same margin as the slice, for the flat timing of both levels
+set hold_margin 6
+
