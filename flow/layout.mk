@@ -13,6 +13,7 @@ SLICE_FINAL := $(SLICE_LAYOUT)/final
 TOP_PLACED_DEF := $(TOP_LAYOUT)/3_place/fagaras_stu.def
 TOP_PLACED_NETLIST := $(TOP_LAYOUT)/3_place/fagaras_stu.v
 TOP_CTS_DEF := $(TOP_LAYOUT)/4_cts/fagaras_stu.def
+TOP_FINAL := $(TOP_LAYOUT)/final
 SLICE_HANDOFF := $(SLICE_LAYOUT)/handoff
 
 LAYOUT_LIBRARY := flow/common.tcl flow/sizes.tcl flow/pins.tcl flow/scan.tcl
@@ -48,6 +49,7 @@ stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py $(2) $(3) --top $(1) \
 .PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice cts-slice picture-cts-slice
 .PHONY: route-slice picture-route-slice final-slice picture-final-slice handoff-slice
 .PHONY: floorplan-top grid-top place-top picture-top cts-top picture-cts-top
+.PHONY: route-top picture-route-top final-top picture-final-top
 .PHONY: check-floorplan check-floorplan-top layout-sizes pin-order
 
 # slice
@@ -151,6 +153,27 @@ cts-top: place-top handoff-slice
 
 picture-cts-top: cts-top
 	$(call layout_picture,fagaras_stu,$(TOP_CTS_DEF),$(TOP_LAYOUT)/4_cts/fagaras_stu.png,0.2)
+
+route-top: cts-top
+	$(call when_changed,$(TOP_LAYOUT)/5_route,$(TOP_LAYOUT)/4_cts/fagaras_stu.odb \
+	  constraints/fagaras_stu.sdc $(SLICE_VIEWS)/stu_slice_slow.lib $(SLICE_VIEWS)/stu_slice_fast.lib \
+	  $(TOP_SETUP) flow/fagaras_stu/reports.tcl flow/fagaras_stu/route.tcl,\
+	  $(call layout_step,$(top_env),flow/fagaras_stu/route.tcl,$(TOP_LAYOUT)/5_route/stage.log))
+
+picture-route-top: route-top
+	$(call layout_picture,fagaras_stu,$(TOP_LAYOUT)/5_route/fagaras_stu.def,$(TOP_LAYOUT)/5_route/fagaras_stu.png,0.2)
+
+# the slices' layout goes into the GDS as it is; the slice LEF only places it
+final-top: route-top final-slice
+	$(call when_changed,$(TOP_FINAL),$(TOP_LAYOUT)/5_route/fagaras_stu.odb constraints/fagaras_stu.sdc \
+	  $(SLICE_VIEWS)/stu_slice.lef $(SLICE_FINAL)/stu_slice.gds $(TOP_SETUP) flow/clock.tcl \
+	  flow/fagaras_stu/reports.tcl flow/fagaras_stu/final.tcl flow/stream_gds.py,\
+	  $(call layout_step,$(top_env),flow/fagaras_stu/final.tcl,$(TOP_FINAL)/stage.log) \
+	  && { $(call stream_gds,fagaras_stu,$(TOP_FINAL)/fagaras_stu.def,$(TOP_FINAL)/fagaras_stu.gds,\
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/stu_slice.lef,,$(SLICE_FINAL)/stu_slice.gds); })
+
+picture-final-top: final-top
+	$(call layout_picture,fagaras_stu,$(TOP_FINAL)/fagaras_stu.def,$(TOP_FINAL)/fagaras_stu.png,0.2)
 
 # floorplan and scan targets; the bad case must fail before the design is judged
 check-floorplan: place-slice

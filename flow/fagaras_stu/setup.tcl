@@ -49,3 +49,8 @@ set slice_clock_slew 15
 # hold repair keeps the same margin as the slice, for the flat timing of both levels
 set hold_margin 6
 
+# fill
+set fill_cells {}
+foreach flavor $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
