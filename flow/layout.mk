@@ -49,7 +49,7 @@ stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py $(2) $(3) --top $(1) \
 .PHONY: floorplan-slice grid-slice place-slice abstract-slice picture-slice cts-slice picture-cts-slice
 .PHONY: route-slice picture-route-slice final-slice picture-final-slice handoff-slice
 .PHONY: floorplan-top grid-top place-top picture-top cts-top picture-cts-top
-.PHONY: route-top picture-route-top final-top picture-final-top
+.PHONY: route-top picture-route-top final-top picture-final-top flat-timing
 .PHONY: check-floorplan check-floorplan-top layout-sizes pin-order
 
 # slice
@@ -174,6 +174,25 @@ final-top: route-top final-slice
 
 picture-final-top: final-top
 	$(call layout_picture,fagaras_stu,$(TOP_FINAL)/fagaras_stu.def,$(TOP_FINAL)/fagaras_stu.png,0.2)
+
+# flat timing of both levels, one session for each mode and corner, then the slice budgets
+# in all four placements; old reports go first, so that none can pass for a new run
+FLAT := build/flat
+flat_env = $(layout_env) BUILD_DIR=$(abspath $(FLAT)) SDC_FILES=$(abspath constraints/fagaras_stu.sdc) \
+  TOP_NETLIST=$(abspath $(TOP_FINAL)/fagaras_stu.v) TOP_SPEF=$(abspath $(TOP_FINAL)/fagaras_stu.spef) \
+  SLICE_NETLIST=$(abspath $(SLICE_HANDOFF)/stu_slice.v) SLICE_SPEF=$(abspath $(SLICE_HANDOFF))/stu_slice_%corner%.spef
+
+flat-timing: final-top handoff-slice
+	python3 flow/flat_check.py --expect-failure tests/cases/flat_bad/case.json
+	rm -rf $(FLAT)/func $(FLAT)/shift
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    mkdir -p $(FLAT)/$$mode/$$corner; \
+	    $(call layout_step,$(flat_env) SIGNOFF_MODE=$$mode CORNER=$$corner OUT_DIR=$(abspath $(FLAT))/$$mode/$$corner,\
+	      flow/flat_timing.tcl,$(FLAT)/$$mode/$$corner/stage.log) || exit 1; \
+	  done; \
+	done
+	python3 flow/flat_check.py $(FLAT) | tee $(FLAT)/check.log; exit $${PIPESTATUS[0]}
 
 # floorplan and scan targets; the bad case must fail before the design is judged
 check-floorplan: place-slice
