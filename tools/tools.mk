@@ -9,6 +9,8 @@ SYNTH := gatesyn
 SYNTH_VERSION := 0.19.0
 PNR := laypnr
 PNR_VERSION := 0.25.0
+# settings of the router's own, kept with the design by the top's placement
+PNR_SETTINGS := tools/layout_settings.tcl
 SIM := poppy
 EQUIV := eqcheck
 EQUIV_VERSION := 0.14.0
