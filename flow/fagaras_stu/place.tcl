@@ -3,6 +3,11 @@ source $::env(FLOW_DIR)/scan.tcl
 
 open_stage 2_grid {slow}
 read_constraints
+
+# the router's own settings, which the later stages find in the database
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  source $::env(ROUTER_SETTINGS)
+}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
