@@ -9,8 +9,8 @@ SYNTH := gatesyn
 SYNTH_VERSION := 0.19.0
 PNR := laypnr
 PNR_VERSION := 0.25.0
-# settings of the router's own, kept with the design by the top's placement
-PNR_SETTINGS := tools/layout_settings.tcl
+# the router's own settings and steps, which the top's layout scripts call
+PNR_HOOKS := tools/layout_hooks.tcl
 SIM := poppy
 EQUIV := eqcheck
 EQUIV_VERSION := 0.14.0
