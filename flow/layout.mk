@@ -25,7 +25,7 @@ slice_env = $(layout_env) BUILD_DIR=$(abspath $(SLICE_LAYOUT)) NETLIST=$(abspath
   SDC_FILES=$(abspath constraints/stu_slice.sdc)
 top_env = $(layout_env) BUILD_DIR=$(abspath $(TOP_LAYOUT)) NETLIST=$(abspath $(TOP_NETLIST)) \
   SDC_FILES=$(abspath constraints/fagaras_stu.sdc) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
-  ROUTER_SETTINGS=$(abspath $(PNR_SETTINGS))
+  ROUTER_HOOKS=$(abspath $(PNR_HOOKS))
 
 # $(call layout_step,environment,script,log)
 layout_step = $(1) $(PNR) -no_splash -exit $(2) > $(3) 2>&1 || { grep -E '^\[ERROR|^Error' $(3) | tail -5; false; }
@@ -131,7 +131,7 @@ grid-top: floorplan-top
 
 place-top: grid-top
 	$(call when_changed,$(TOP_LAYOUT)/3_place,$(TOP_LAYOUT)/2_grid/fagaras_stu.odb \
-	  constraints/fagaras_stu.sdc $(TOP_SETUP) $(PNR_SETTINGS) flow/fagaras_stu/place.tcl,\
+	  constraints/fagaras_stu.sdc $(TOP_SETUP) $(PNR_HOOKS) flow/fagaras_stu/place.tcl,\
 	  $(call layout_step,$(top_env),flow/fagaras_stu/place.tcl,$(TOP_LAYOUT)/3_place/stage.log))
 
 picture-top: place-top
@@ -158,7 +158,7 @@ picture-cts-top: cts-top
 route-top: cts-top
 	$(call when_changed,$(TOP_LAYOUT)/5_route,$(TOP_LAYOUT)/4_cts/fagaras_stu.odb \
 	  constraints/fagaras_stu.sdc $(SLICE_VIEWS)/stu_slice_slow.lib $(SLICE_VIEWS)/stu_slice_fast.lib \
-	  $(TOP_SETUP) flow/fagaras_stu/reports.tcl flow/fagaras_stu/route.tcl,\
+	  $(TOP_SETUP) $(PNR_HOOKS) flow/fagaras_stu/reports.tcl flow/fagaras_stu/route.tcl,\
 	  $(call layout_step,$(top_env),flow/fagaras_stu/route.tcl,$(TOP_LAYOUT)/5_route/stage.log))
 
 picture-route-top: route-top

@@ -5,12 +5,14 @@ open_stage 2_grid {slow}
 read_constraints
 
 # the router's own settings, which the later stages find in the database
-if {[info exists ::env(ROUTER_SETTINGS)]} {
-  source $::env(ROUTER_SETTINGS)
-}
+router_settings
+
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+
+# a buffer at every port, which sign-off asks for where a port switches
+buffer_ports -inputs -outputs
 
 # global placement
 set crowd [create_blockage -region [list 0 [expr {$band_height - $pin_crowd_depth}] $top_width $band_height] \
@@ -23,6 +25,21 @@ odb::dbBlockage_destroy $crowd
 file mkdir $build_dir/3_place
 scan_stitch $scan_chains clk $scan_band $synchronizer_pattern [lmap inst [instances_of stu_slice] {$inst getName}] \
   $build_dir/3_place/scan_chains.txt
+
+# the scan inputs have loads only once the chains are stitched, so each gets its port
+# buffer here unless the chain already starts on a buffer
+foreach port [get_ports scan_in*] {
+  set net [get_nets -of_objects $port]
+  set masters [lmap pin [get_pins -of_objects $net -filter "direction == input"] \
+    {get_property [get_cells -of_objects $pin] ref_name}]
+  if {![llength $masters] || [llength [lsearch -all -inline -not $masters BUF*]] == 0} {
+    continue
+  }
+  set box [[[ord::get_db_block] findBTerm [get_full_name $port]] getBBox]
+  insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] \
+    -location [list [expr {[microns [$box xMin]] - 1.0}] [microns [$box yMin]]] \
+    -buffer_name scan_input -net_name scan_input
+}
 
 # synthesis ties all the far slices' unused inputs to one cell; each such pin gets a tie
 # of its own beside it, in the north strip for the north edge and in the row channel for

@@ -34,8 +34,7 @@ detailed_route -output_drc $build_dir/5_route/drc.rpt -bottom_routing_layer $bot
   -top_routing_layer $top_layer -verbose 1
 
 # timing on the extracted routes
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed $hold_margin $platform_dir/rcx_patterns.rules
 check_antennas -report_file $build_dir/5_route/antenna.rpt
 
 save_stage 5_route

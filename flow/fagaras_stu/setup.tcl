@@ -2,6 +2,11 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/sizes.tcl
 
 set design fagaras_stu
+
+# steps of the router's own, from the tools
+if {[info exists ::env(ROUTER_HOOKS)]} {
+  source $::env(ROUTER_HOOKS)
+}
 set slice_views $::env(SLICE_VIEWS)
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $slice_views/stu_slice.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $slice_views/stu_slice_%corner%.lib]
@@ -18,6 +23,7 @@ set clock_layers M4-M7
 set pin_layer_vertical M3
 set pin_layer_horizontal M4
 set pin_margin 0.5
+set port_buffer BUFx2_ASAP7_75t_R
 
 # slices and template tables
 set slice_halo 1.0
