@@ -17,3 +17,13 @@ slice_signoff_1,stu_slice,sign-off,-4350.0,-34480.0,8.1,not run,0,2754.7,not run
 slice_route_2,stu_slice,detailed route,27.4,0.0,6.5,8,0,2785,not run,slice_signoff_1.rst
 slice_signoff_2,stu_slice,sign-off,-4342.7,-34390.0,4.6,not run,0,2739.4,not run,slice_signoff_1.rst
 slice_signoff_3,stu_slice,sign-off (timing),28.5,0.0,4.6,not run,not run,not run,not run,slice_signoff_1.rst
+top_place_8,fagaras_stu,global placement,25.8,0.0,not run,4,not routed,3860.1,50.8,top_route_1.rst
+top_cts_1,fagaras_stu,clock tree,94.8,0.0,7.6,not run,not routed,not read,not run,top_cts_1.rst
+top_cts_2,fagaras_stu,clock tree,43.8,0.0,6.6,not run,not routed,not read,not run,top_cts_1.rst
+top_cts_3,fagaras_stu,clock tree,74.8,0.0,7.1,not run,not routed,4094.9,not run,top_cts_1.rst
+top_route_1,fagaras_stu,detailed route,49.5,0.0,8.6,not read,0,not read,not run,top_route_1.rst
+top_route_2,fagaras_stu,detailed route,139.7,0.0,8.9,not read,0,4402.0,not run,top_route_1.rst
+top_route_3,fagaras_stu,detailed route,102.7,0.0,6.8,not read,0,4201.9,54.2,top_route_1.rst
+flat_1,fagaras_stu,flat timing,-2196.4,-2196.4,-245.2,not run,not run,not read,not run,flat_1.rst
+flat_2,fagaras_stu,flat timing,-2165.1,-2165.1,-211.0,not run,not run,not read,not run,flat_1.rst
+flat_3,fagaras_stu,flat timing,-2257.7,-2257.7,-219.2,not run,not run,not read,not run,flat_1.rst
