@@ -790,9 +790,14 @@ module fagaras_stu_tb;
   // random tables
   bit [10:0] handle_pool [SLICES][$];
 
+  // template indices spread so that every index bit is used, and never 7
+  function automatic bit [7:0] template_slot(int k);
+    return 8'(k * 37);
+  endfunction
+
   function automatic bit [63:0] random_path(int templates);
     return make_path(11'(random_word()), 5'(below(32)), 12'(random_word()), 3'(random_word()), 2'(below(4)), chance(50),
-                     8'(below(templates)));
+                     template_slot(below(templates)));
   endfunction
 
   function automatic bit [8:0] random_head();
@@ -814,7 +819,7 @@ module fagaras_stu_tb;
       end
     endcase
     return make_entry(valid, role, 11'(random_word()), 12'(random_word()), 3'(random_word()), 2'(below(4)), chance(50),
-                      8'(below(templates)), random_head(), 4'(length));
+                      template_slot(below(templates)), random_head(), 4'(length));
   endfunction
 
   function automatic int random_kind();
@@ -848,7 +853,7 @@ module fagaras_stu_tb;
     int length;
     foreach (used[i]) used[i] = 0;
     for (int link = 0; link < 2; link++)
-      for (int index = 0; index < templates; index++) set_template(link, index, {random_word(), random_word()});
+      for (int k = 0; k < templates; k++) set_template(link, template_slot(k), {random_word(), random_word()});
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int word = 248; word < 264; word++)
         set_path_word(slice, word % 256, random_path(templates), random_path(templates));
@@ -884,11 +889,26 @@ module fagaras_stu_tb;
     end else if (pick < 70) begin
       set_path(int'(handle[1:0]), (496 + below(32)) % 512, random_path(templates));
     end else if (pick < 85) begin
-      set_template(below(2), below(templates), {random_word(), random_word()});
+      set_template(below(2), template_slot(below(templates)), {random_word(), random_word()});
     end else begin
       set_counter_word(int'(handle[1:0]), int'(handle[10:4]), {random_word(), random_word()});
       counter_word_used[handle[1:0]][handle[10:4]] = 1;
     end
+  endtask
+
+  // a table write leaves the result registers as the last table read filled them
+  task automatic check_results_after_write();
+    bit [127:0] data;
+    bit [31:0] value;
+    bit known;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      table_read(slice, 0, int'(handle_pool[slice][0][10:2]), data);
+      set_entry(handle_pool[slice][1], board.entry_latest(handle_pool[slice][1]));
+      for (int k = 0; k < 4; k++) read_register(slice, 4 + k, value);
+    end
+    table_read(TOP, 1, template_slot(0), data);
+    set_template(1, template_slot(1), board.template_at(1, board.templates_requested(1), template_slot(1), known));
+    for (int k = 0; k < 4; k++) read_register(TOP, 4 + k, value);
   endtask
 
   // register map outside the tables
@@ -953,6 +973,7 @@ module fagaras_stu_tb;
 
     verify_tables();
     verify_counters();
+    check_results_after_write();
   endtask
 
   // a header every cycle, slices in turn, pass and two-path split alternating, each link 0.75 copies a cycle
@@ -1271,7 +1292,7 @@ module fagaras_stu_tb;
     end
     set_ready(100, 100);
     access_timeout = 400;
-    for (int k = 0; k < 10; k++) set_template(below(2), chance(50) ? 7 : below(templates), {random_word(), random_word()});
+    for (int k = 0; k < 10; k++) set_template(below(2), chance(50) ? 7 : template_slot(below(templates)), {random_word(), random_word()});
     ready_low[1] = 1;
     ready_low[0] = 1;
     wait_cycles(50);
