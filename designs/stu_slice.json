@@ -50,11 +50,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 2,
+    "seconds": 14,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=random +seed=1",
+      "+test=counters +seed=1",
+      "+test=tables +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=register_reset +seed=1",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/interface.rst",
