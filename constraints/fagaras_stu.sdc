@@ -105,6 +105,14 @@ if {$constraint_mode eq "func"} {
   # Equivalence with scan_en at 0 proves that no output depends on scan_in, so it gets the shift mode's eleven cycles.
   set_multicycle_path -setup 11 -from [get_ports scan_in*]
   set_multicycle_path -hold 10 -from [get_ports scan_in*]
+  # chain 0 starts in the reg_clk segment, so the same reason bounds scan_in at the shift period there too
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*] -to [get_clocks reg_clk]
+}
+
+if {$constraint_mode eq "shift"} {
+  # While shifting, every scan flop takes its scan input, so a functional path from the register port's reg_clk
+  # registers into the clk registers captures nothing. The chain itself crosses through the lockup latch.
+  set_false_path -hold -from [get_clocks reg_clk] -through [get_pins */D] -to [get_clocks clk]
 }
 
 if {$constraint_mode eq "flow"} {
