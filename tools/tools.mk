@@ -16,6 +16,7 @@ EQUIV := eqcheck
 EQUIV_VERSION := 0.14.0
 VIEWER := openroad
 SIGNOFF := signoff
+YOSYS := yosys
 
 # synthesis at the slow corner
 # $(call synthesize,top,folder,constraints,macros,black boxes,their timing views)
@@ -29,3 +30,9 @@ prove_equal = THREADS=$(THREADS) MACROS="$(4)" tools/equivalence.sh $(1) $(2) $(
 
 SYNTH_SCRIPTS := tools/tools.mk tools/synth.tcl
 EQUIV_SCRIPTS := tools/tools.mk tools/equivalence.sh tools/eqcheck.yaml tools/strip_netlist.py
+
+# a netlist from a file list, in four states and without delays
+# $(call simulate_netlist,file list,top,log)
+simulate_netlist = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(THREADS) \
+  --build-threads $(THREADS) > $(3) 2>&1 \
+  || { tail -5 $(3); false; }
