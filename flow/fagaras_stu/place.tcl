@@ -67,7 +67,8 @@ foreach tie [$block getInsts] {
     }
     set name "tie_[$slice getName]_$placed_ties"
     set own_tie [odb::dbInst_create $block $master $name]
-    set own_net [odb::dbNet_create $block $name]
+    # a net named like a cell lost its parasitics at sign-off, so the net is named apart
+    set own_net [odb::dbNet_create $block ${name}_net]
     [$own_tie findITerm [$output getName]] connect $own_net
     $load disconnect
     $load connect $own_net
