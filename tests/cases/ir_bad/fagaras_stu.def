@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN fagaras_stu ;
+END DESIGN
