@@ -56,7 +56,7 @@ def read_drops(path):
     if figure is None or abs(figure - max(drops.values())) > 1e-3:
         raise ReportError(f"{path}: ir_drop_pct {figure} is not the largest drop of {drops}")
 
-    # the tool logs beside the report round to two places; they must agree where they exist
+    # the tool logs beside the report round to two places and must agree where they exist
     for net, value in drops.items():
         log = path.parent / "ir" / f"{net}.log"
         if log.is_file():

@@ -234,7 +234,7 @@ def prepare(args):
     for stale in ("harness.sv", "expect.json", "stimulus.mem", "files.f", "simulation.log", "result.txt"):
         (out / stale).unlink(missing_ok=True)
 
-    # own copies without fill, taps and decaps; the bad case breaks the level's copy
+    # copies without fill, taps and decaps, which the bad case breaks
     modules = netlist.read(args.netlist)
     if args.top not in modules:
         raise ChainError(f"{args.netlist}: no module {args.top}")
@@ -271,7 +271,7 @@ def prepare(args):
                 block_traces[name].append(str(error))
         block_instances[name] = inner.instances
 
-    # the expected shift comes from the scan reports alone; the trace says where the netlist differs
+    # the expected shift comes from the scan reports alone, and the trace tells where the netlist differs
     expected = []
     failures = []
     for index in range(args.chains):
