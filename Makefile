@@ -15,6 +15,7 @@ SLICE_NETLIST := $(SLICE_SYNTH)/stu_slice.v
 TOP_NETLIST := $(TOP_SYNTH)/fagaras_stu.v
 
 include flow/layout.mk
+include scripts/checks.mk
 
 # a step runs again only when the content of its inputs changes; its folder keeps their hash
 # $(call when_changed,folder,inputs,command)

@@ -112,7 +112,7 @@ if {$constraint_mode eq "func"} {
 if {$constraint_mode eq "shift"} {
   # While shifting, every scan flop takes its scan input, so a functional path from the register port's reg_clk
   # registers into the clk registers captures nothing. The chain itself crosses through the lockup latch.
-  set_false_path -hold -from [get_clocks reg_clk] -through [get_pins */D] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_pins u_config_master.*/D]
 }
 
 if {$constraint_mode eq "flow"} {
