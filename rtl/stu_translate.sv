@@ -179,10 +179,7 @@ module stu_translate
   assign counter_value = counter_word[SEQUENCE_WIDTH * lane +: SEQUENCE_WIDTH];
   assign lane_mask = 64'({SEQUENCE_WIDTH{1'b1}}) << (SEQUENCE_WIDTH * lane);
 
-  always_comb begin
-    updated_word = counter_word;
-    updated_word[SEQUENCE_WIDTH * lane +: SEQUENCE_WIDTH] = counter_value + 1'b1;
-  end
+  assign updated_word = (counter_word & ~lane_mask) | ({48'd0, counter_value + 1'b1} << (SEQUENCE_WIDTH * lane));
 
   assign counter_write = s5_valid && split && s5_entry[ENTRY_LIST_LENGTH_LSB +: LIST_LENGTH_WIDTH] != '0 || counter_access && table_write;
   assign counter_write_address = counter_access ? table_index[6:0] : word_address;
