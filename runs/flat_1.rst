@@ -50,49 +50,46 @@ past their budget. The second layout fixed the clock, and two north pins of the
 near slices were still over, by 9 ps in the shift mode, where the far
 slices' header stations are clocked and timed. The router had put two
 buffers on each of those hops (see the top routing record). With the hops
-as plain wires, every pin of the four placements is within its budget::
+as plain wires, every pin of the four placements is within its budget.
+
+Two failures were then left, and both came from the constraints. In the
+function mode ``scan_in[0]`` reached the scan input of a ``reg_clk``
+register, where the bound of one ``clk`` period from ``clk`` to ``reg_clk``
+applied on top of the 2.5 ns input budget of ``scan_in`` (-2.26 ns at the
+slow corner). In the shift mode the paths from the register port's
+``reg_clk`` registers to the ``clk`` registers of ``u_config_master`` kept
+their hold check, which the flow's own mode drops, so the layout never
+repaired them (42 ends, -219 ps at the slow corner). The constraints now
+bound ``scan_in`` into ``reg_clk`` at the shift period in the function mode
+and drop that hold check in the shift mode, and the check passes on the
+committed layout::
 
     PASS flat reports: 4 runs of 4 read
-    FAIL flat setup: func fast path_delay -1959.4 ps, 1 ends; func slow path_delay -2257.7 ps, 1 ends
-    FAIL flat hold: shift fast clk -145.0 ps, 42 ends; shift slow clk -219.2 ps, 42 ends
+    PASS flat setup: met in 4 runs
+    PASS flat hold: met in 4 runs
     PASS flat budgets: 33008 arrivals and requirements within the slice's budgets, 7096 untimed pins (tied, open or held)
-    2 passed, 2 failed
+    4 passed, 0 failed
 
 The untimed pins are the far slices' tied inputs and open outputs, and the
-test inputs held by case analysis.
+test inputs held by case analysis. Figures by run, in ps:
 
-Two failures remain, and both come from the constraints, not the layout.
-Sign-off's slack group, which times the top alone by the slice views, finds
-the same two.
+======  ======  =========  ========  ===========  ===========  ===========
+mode    corner  setup clk  hold clk  setup path   least input  least hold
+                                     delay group  margin       margin out
+======  ======  =========  ========  ===========  ===========  ===========
+func    slow    +29.6      +15.9     +660.7       +103.4       +9.7
+func    fast    +266.8     +6.5      +782.2       +47.0        +6.7
+shift   slow    +5034.2    +17.7     +775.0       +103.4       +9.7
+shift   fast    +5030.9    +6.5      +828.5       +47.0        +6.7
+======  ======  =========  ========  ===========  ===========  ===========
 
-* In the function mode ``scan_in[0]`` reaches the scan input of a
-  ``reg_clk`` register. The bound of one ``clk`` period on paths from
-  ``clk`` to ``reg_clk`` then applies on top of the 2.5 ns input budget of
-  ``scan_in``, and the path misses by 2.0 to 2.3 ns. The flow's own mode
-  bounds the test inputs into ``reg_clk`` at 5 ns, and the function mode has
-  no such line.
-* In the shift mode the paths from the ``reg_clk`` registers of the register
-  port to the ``clk`` registers of ``u_config_master`` keep their hold
-  check, since the crossing's hold exceptions stand only outside the shift
-  mode. The ``reg_clk`` tree reaches its registers about 100 ps after the
-  edge and the ``clk`` tree about 350 ps, so 42 ends miss hold by up to
-  219 ps at the slow corner. The flow's own mode drops the same hold checks,
-  so the layout never repairs them.
+The least margins are those of the early side of the slice budgets, which
+are the tighter ones. Func setup at the slow corner is the slices' own
+(+29.6 ps against +27.4 ps in the slice's finishing report), since the
+slack inside the slices is timed here with the top's clock at each slice's
+pin.
 
-Figures by run, in ps:
-
-======  ======  ==========  =========  ==============  ==============
-mode    corner  setup clk   hold clk   setup path      hold reg_clk
-                                       delay group
-======  ======  ==========  =========  ==============  ==============
-func    slow    +29.6       +15.9      -2257.7         +62.5
-func    fast    +266.8      +6.5       -1959.4         +21.7
-shift   slow    +5034.2     -219.2     +775.0          +62.5
-shift   fast    +5030.9     -145.0     +828.5          +21.7
-======  ======  ==========  =========  ==============  ==============
-
-The slack inside the slices is timed here with the top's clock at each
-slice's pin, and func setup at the slow corner is the slices' own
-(+29.6 ps, against +27.4 ps in the slice's finishing report). Sign-off of
-the top has run its slack, electrical and clocks groups only, and the flat
-check is not part of ``make check``, because it needs both routed levels.
+The flat check is not part of ``make check``, because it needs both routed
+levels. The budgets are judged at the slices' pins, so the wire inside a
+slice between its pin and its port buffer counts inside, as in the slice's
+own timing.

@@ -27,3 +27,5 @@ top_route_3,fagaras_stu,detailed route,102.7,0.0,6.8,not read,0,4201.9,54.2,top_
 flat_1,fagaras_stu,flat timing,-2196.4,-2196.4,-245.2,not run,not run,not read,not run,flat_1.rst
 flat_2,fagaras_stu,flat timing,-2165.1,-2165.1,-211.0,not run,not run,not read,not run,flat_1.rst
 flat_3,fagaras_stu,flat timing,-2257.7,-2257.7,-219.2,not run,not run,not read,not run,flat_1.rst
+flat_4,fagaras_stu,flat timing,29.6,0.0,6.5,not run,not run,not read,not run,flat_1.rst
+top_signoff_1,fagaras_stu,sign-off (timing and layout checks),106.1,0.0,5.9,not run,0,4201.9,not run,top_route_1.rst
