@@ -52,8 +52,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
 set slice_clock_slew 15
 
-# hold repair keeps the same margin as the slice, for the flat timing of both levels
-set hold_margin 6
+# hold repair keeps a margin above the slice's, so that the slices' output hold budgets hold in flat timing
+set hold_margin 10
 
 # fill
 set fill_cells {}
