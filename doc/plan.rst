@@ -501,7 +501,7 @@ Clocking and test
      - west edge
      - ``u_register_port``, ``u_reg_gate`` and ``u_reg_sync`` only
 
-The ``clk`` tree of the top is built to the slices' ``clk`` pins and balances the registers of the top against the insertion delay inside the slices. Port budgets count from the mean clock arrival at the registers of a level, and sign-off holds each port register within 44 ps (5% of the ``clk`` period) of that mean. The top's port registers are therefore balanced with its other registers and are not moved to an early branch of the tree. The insertion delay then appears on both sides of each budget and takes nothing from it.
+The ``clk`` tree of the top is built to the slices' ``clk`` pins and balances the registers of the top against the insertion delay inside the slices. Port budgets count from the mean clock arrival at the registers of a level, and sign-off holds each port register within 44 ps (5% of the ``clk`` period) of that mean. The top's port registers are therefore balanced with its other registers and are not moved to an early branch of the tree. The insertion delay then appears on both sides of each budget and takes nothing from it. The slice's timing view gives a clock delay of about 240 ps at the slow corner, which runs to its SRAMs, clocked about 50 ps after its registers. Balancing to that delay left the slices' registers 48 ps early in flat timing, so the top's clock tree stage measures the mean arrival at the slices' registers on the routed slice (189.3 ps slow, 111.9 ps fast) and balances to it. The slices' registers then land within 5 ps of the top's mean (runs/top_cts_1.rst).
 
 Each clock gate is an instance of ``stu_clock_gate``, which wraps the ``ICGx1_ASAP7_75t_L`` cell of the kit. Its test enable is ``test_mode``, so the gates are open in shift mode. They sit on wide data registers whose load enable is their valid: the skid entries, column registers, input queue entries, S4 and S5, walk queue entries, S6 and S7, station data, egress buffer entries, the output buffer, and the configuration input, ``STAGE`` and ``RESULT`` registers. Valid bits, pointers and counters stay on the free-running clock with their synchronous reset.
 
@@ -644,7 +644,7 @@ Layers and power
      - Static IR drop
    * - ``stu_slice``
      - M2 to M6 (M1 holds only cell pins and rails)
-     - M1 and M2 rails, M5 and M6 straps
+     - M1 and M2 rails, M5 and M6 straps, denser M5 straps over the counter file
      - M6
      - 1.0%
    * - ``fagaras_stu``
