@@ -748,6 +748,27 @@ A path between two slices joins the short leg of one slice's south-edge port to 
 
 A slice-to-slice path takes 273.9 + 25 + 563.9 = 862.8 ps of the 863.9 ps available. The short leg needs a clock-to-output, a port buffer and a setup, about 120 ps. The long leg needs about 260 ps of repeated wire at the slow corner (about 2 ps per um over 130 um) and about 80 ps for the station register, which leaves about 220 ps for detours around the macro columns. A top path into a south-edge port has the 590 ps outside for its own leg from the dispatch register or to the egress buffer below the column. The reset comes from the top's distribution register for each slice, which is placed beside that slice's ``rst`` pin. Every hold budget is 0 ps, so each side repairs hold without credit from the other. Drivers are ``BUFx2_ASAP7_75t_L`` and loads are 4 fF. Flat timing across both levels checks the budgets in all four placements.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception in ``constraints/`` has its reason in a comment beside it. The multicycle paths inside one clock rest on these proofs.
+
+.. list-table:: Multicycle paths and their proofs
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Proof
+   * - from ``scan_in`` at the shift mode's cycles
+     - ``func``
+     - ``scan_in`` reaches only scan data pins, which capture only while ``scan_en`` is high. The equivalence check of the placed slice netlist against the RTL, which has no scan path, holds ``scan_en`` at 0 and proves that no output or register depends on ``scan_in``. Continuous integration runs it on every landing.
+   * - to ``scan_out`` at the shift mode's cycles
+     - ``func``
+     - ``scan_out`` is a test output that the tester reads only while shifting. The same path is timed in the ``shift`` mode at 10 ns with no exception, and the scan shift simulation (``make check-scan-slice``, ``make check-scan-top``) shifts a pattern through every chain of the final netlists.
+   * - from the test inputs at the shift mode's cycles
+     - the flow's own mode only
+     - not read by sign-off. It lets the layout repair hold on the shift paths while ``scan_en`` and ``test_mode`` are left free.
+
 Verification
 ------------
 
