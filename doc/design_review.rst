@@ -46,7 +46,7 @@ The plan was reviewed before any design work by readers who had the requirements
      - Balancing the top's port registers to the slices' insertion delay was thought to use up the egress budget.
      - none
      - Port budgets count from the mean clock arrival, so the insertion delay appears on both sides.
-     - port skew and slack at sign-off, not yet run
+     - sign-off's clocks and slack groups at both levels, and flat timing (``make flat-timing``)
    * - R8
      - The top's IR run was thought to carry no slice current.
      - none
@@ -71,7 +71,7 @@ The plan was reviewed before any design work by readers who had the requirements
      - An asynchronously asserted reset reaches the synchronous logic at different times, so a write register can capture a cleared address and overwrite a table row that must survive reset.
      - high
      - The asynchronously asserted reset drives only the port gates. Every synchronous reset comes from a two-flop synchronizer without asynchronous clear and one distribution register, the same for the top and the slices.
-     - reset crossing check at sign-off, not yet run on a layout
+     - sign-off's reset crossing check on the routed slice, and the ``resets`` and ``core_reset`` runs
    * - S3
      - After a register port reset, synchronizers cleared to zero read idle while the core is still busy, so the next access takes the old acknowledge.
      - high
