@@ -1,4 +1,24 @@
 name,figure,value
+fagaras_stu,bench_copies_per_kcycle,1500
+fagaras_stu,bench_first_copy_latency_slice0,11
+fagaras_stu,bench_first_copy_latency_slice1,11
+fagaras_stu,bench_first_copy_latency_slice2,13
+fagaras_stu,bench_first_copy_latency_slice3,13
+fagaras_stu,bench_headers_per_kcycle,1000
+fagaras_stu,cell_area_um2,4585.22
+fagaras_stu,core_area_um2,56135.9
+fagaras_stu,die_area_um2,56250.6
+fagaras_stu,excepted_endpoints,255
+fagaras_stu,exceptions,14
+fagaras_stu,hold_slack_ns,0.009799
+fagaras_stu,max_delays_ns,10.8889
+fagaras_stu,multicycles,21
+fagaras_stu,period_ns,0.8889
+fagaras_stu,power_mw,142.685
+fagaras_stu,setup_slack_ns,0.124674
+fagaras_stu,synth_cells,16312
+fagaras_stu,timed_endpoints,36370
+fagaras_stu,wire_length_um,316828
 stu_slice,bench_copies_per_kcycle,1500
 stu_slice,bench_first_copy_latency_slice0,11
 stu_slice,bench_first_copy_latency_slice1,11

@@ -73,10 +73,10 @@ name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after global placement, through the top's own registers ahead of slice 0; the RTL ties scan_out low and feeds scan_in straight to slice 0"
 
 # resets
 [[crossing]]
@@ -101,3 +101,14 @@ reason = "request, busy and acknowledge are levels that pass two-flop synchroniz
 scheme = "qualified"
 from = ["u_register_port.write*", "u_register_port.address*", "u_register_port.wdata*", "u_config_master.rdata*"]
 reason = "address, data and result are held while they cross and are captured on the synchronized request or acknowledge"
+
+# what the netlist holds by design
+[[allow]]
+what = "latch"
+names = ["scan_lockup_reg_clk"]
+reason = "the lockup latch between the reg_clk scan segment and the clk registers of chain 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[4]", "reg_addr[5]", "reg_addr[6]", "reg_addr[7]", "reg_addr[8]", "reg_addr[9]", "reg_addr[10]", "reg_addr[11]"]
+reason = "the specification ignores register address bits 11 to 4"
