@@ -77,3 +77,11 @@ check:
 	$(MAKE) early-slice EARLY_SLICE=$(SLICE_PLACED_DEF)
 	$(MAKE) early-top
 	$(MAKE) check-floorplan
+
+# every level to GDS, the sign-off command on each, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) final-slice handoff-slice final-top
+	$(SIGNOFF) run signoff/stu_slice.toml
+	$(SIGNOFF) run signoff/fagaras_stu.toml
+	$(MAKE) own-checks
