@@ -51,7 +51,7 @@ The plan was reviewed before any design work by readers who had the requirements
      - The top's IR run was thought to carry no slice current.
      - none
      - Each slice counts at the top with the power of its own run.
-     - IR at sign-off, not yet run
+     - the top's sign-off ir group, which counts each slice with its own run's power
 
 .. list-table:: Findings of the second review, and S5 from a simulation sweep
    :header-rows: 1
@@ -71,7 +71,7 @@ The plan was reviewed before any design work by readers who had the requirements
      - An asynchronously asserted reset reaches the synchronous logic at different times, so a write register can capture a cleared address and overwrite a table row that must survive reset.
      - high
      - The asynchronously asserted reset drives only the port gates. Every synchronous reset comes from a two-flop synchronizer without asynchronous clear and one distribution register, the same for the top and the slices.
-     - sign-off's reset crossing check on the routed slice, and the ``resets`` and ``core_reset`` runs
+     - sign-off's crossings check on the routed top, and the ``resets`` and ``core_reset`` runs
    * - S3
      - After a register port reset, synchronizers cleared to zero read idle while the core is still busy, so the next access takes the old acknowledge.
      - high

@@ -29,3 +29,6 @@ flat_2,fagaras_stu,flat timing,-2165.1,-2165.1,-211.0,not run,not run,not read,n
 flat_3,fagaras_stu,flat timing,-2257.7,-2257.7,-219.2,not run,not run,not read,not run,flat_1.rst
 flat_4,fagaras_stu,flat timing,29.6,0.0,6.5,not run,not run,not read,not run,flat_1.rst
 top_signoff_1,fagaras_stu,sign-off (timing and layout checks),106.1,0.0,5.9,not run,0,4201.9,not run,top_route_1.rst
+slice_signoff_4,stu_slice,sign-off (PASS),26.6,0.0,9.7,not run,0,2748,not run,signoff_pass_1.rst
+top_signoff_2,fagaras_stu,sign-off,124.7,0.0,9.8,not run,0,4585.2,not run,signoff_pass_1.rst
+top_signoff_3,fagaras_stu,sign-off (PASS),124.7,0.0,9.8,not run,0,4585.2,not run,signoff_pass_1.rst
