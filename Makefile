@@ -31,7 +31,7 @@ else \
 fi
 endef
 
-.PHONY: synth-slice synth-top eqcheck-slice early-slice early-top model check
+.PHONY: synth-slice synth-top equiv-slice early-slice early-top model check
 
 # synthesis
 synth-slice:
@@ -48,9 +48,9 @@ synth-top:
 # equivalence with the RTL, of the synthesized netlist unless another is named
 EQUIV_NETLIST ?= $(SLICE_NETLIST)
 
-eqcheck-slice: synth-slice
-	$(call when_changed,build/eqcheck/stu_slice,$(EQUIV_NETLIST) $(SLICE_SYNTH)/inputs.sha256 $(EQUIV_SCRIPTS),\
-	  $(call prove_equal,stu_slice,$(EQUIV_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_MACROS),build/eqcheck/stu_slice))
+equiv-slice: synth-slice
+	$(call when_changed,build/equiv/stu_slice,$(EQUIV_NETLIST) $(SLICE_SYNTH)/inputs.sha256 $(EQUIV_SCRIPTS),\
+	  $(call prove_equal,stu_slice,$(EQUIV_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_MACROS),build/equiv/stu_slice))
 
 # constraints and taps before routing, on a placed layout where one is named
 EARLY_SLICE ?= $(SLICE_NETLIST)
@@ -73,7 +73,7 @@ check:
 	$(SIGNOFF) run signoff/fagaras_stu.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/stu_slice.toml --only lock,design,bench,mutants
 	$(MAKE) place-slice
-	$(MAKE) eqcheck-slice EQUIV_NETLIST=$(SLICE_PLACED_NETLIST)
+	$(MAKE) equiv-slice EQUIV_NETLIST=$(SLICE_PLACED_NETLIST)
 	$(MAKE) early-slice EARLY_SLICE=$(SLICE_PLACED_DEF)
 	$(MAKE) early-top
 	$(MAKE) check-floorplan
