@@ -70,8 +70,8 @@ model:
 # continuous integration
 check:
 	python3 -m pytest -q tests/test_model.py
-	$(SIGNOFF) run signoff/fagaras_stu.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/stu_slice.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/fagaras_stu.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/stu_slice.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice EQUIV_NETLIST=$(SLICE_PLACED_NETLIST)
 	$(MAKE) early-slice EARLY_SLICE=$(SLICE_PLACED_DEF)

@@ -14,3 +14,5 @@ FAGARAS-STU is the 802.1CB stream split and merge translation unit between the p
      - levels and macros, units, pipeline, flow control, counter pipeline, table access ordering, register port crossing, resets, clocking and test, floorplan, budgets, verification
    * - `Design review <design_review.rst>`_
      - faults found in the plan, their fixes and the runs that cover them
+   * - `Bus plan <bus_plan.rst>`_
+     - each slice bus with its stations, layers, feedthroughs and worst flat margin

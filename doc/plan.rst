@@ -3,6 +3,11 @@ Plan
 
 FAGARAS-STU sits between the parser and the queue manager of a 24-port bridge. Headers arrive on the ingress link and go to one of four identical slices by the low bits of their stream handle. A slice looks the handle up in its stream entry table, takes a sequence number from its counter file for a split stream, walks the path list of the split and rewrites one copy per cycle. The top merges the copies of the four slices onto the two egress links, overlays the destination address from a template table of each link, and loads all tables through the register port, which runs on its own clock. What the ports and registers show is fixed in the Interface and is not repeated here.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9fb3834. At freeze the slice synthesizes to 10,373 cells at ``INPUT_QUEUE_DEPTH`` 8 and the top's own logic to 16,312, and utilization at floorplan is 53.0% in the slice and 48.2% in the top (runs/signoff_pass_1.rst). After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
 Levels
 ------
 
