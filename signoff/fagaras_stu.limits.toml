@@ -83,3 +83,8 @@ max = 15
 [[goal]]
 figure = "bench_first_copy_latency_slice3"
 max = 15
+
+# 1:2 outline at 48% utilization in the top, 167.706 by 335.412 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 56251.0

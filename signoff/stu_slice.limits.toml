@@ -1,7 +1,7 @@
 # stu_slice: the stream-translation slice, one partition placed four times
 kind = "block"
 kit = "asap7"
-cells = 44000                  # twice the planned 22,000
+cells = 22000                  # twice the corrected plan of 11,000 (first synthesis 10,373)
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of the 3% per rail; the top holds 2.0
@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.025]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+# outline at 53% utilization, 77.868 by 131.49 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 10239.0
