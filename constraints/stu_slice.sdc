@@ -15,6 +15,9 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# clock slew, kept at a characterized point of the register tables
+set_max_transition -clock_path 80 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

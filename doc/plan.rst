@@ -510,6 +510,8 @@ Clocking and test
 
 The ``clk`` tree of the top is built to the slices' ``clk`` pins and balances the registers of the top against the insertion delay inside the slices. Port budgets count from the mean clock arrival at the registers of a level, and sign-off holds each port register within 44 ps (5% of the ``clk`` period) of that mean. The top's port registers are therefore balanced with its other registers and are not moved to an early branch of the tree. The insertion delay then appears on both sides of each budget and takes nothing from it. The slice's timing view gives a clock delay of about 240 ps at the slow corner, which runs to its SRAMs, clocked about 50 ps after its registers. Balancing to that delay left the slices' registers 48 ps early in flat timing, so the top's clock tree stage measures the mean arrival at the slices' registers on the routed slice (189.3 ps slow, 111.9 ps fast) and balances to it. The slices' registers then land within 5 ps of the top's mean (runs/top_cts_1.rst).
 
+Both levels limit the slew on clock paths to 80 ps in every mode (``set_max_transition -clock_path``). The registers' timing tables are characterized at clock slews of 40, 80 and 160 ps. At the slow corner the clock-to-output of ``SDFHx1`` rises by 10.6 ps from 40 to 80 ps of clock slew and by another 15 ps from 80 to 160 ps, so the limit keeps every register on a characterized point, with its delay within about 11 ps of a sharp edge, and at 9% of the ``clk`` period. The trees are built to the limit at the slow corner. Each SRAM clock pin has a buffer of its own, because the counter file's two clock pins of 25 fF each on one ``BUFx8`` reached 89 ps. ``make check-clock-slew`` reads the slew at every pin of both trees (buffers, clock gates and the clock pins of registers, macros and slices) on the final layouts, at the slow, typical and fast corners in both modes.
+
 Each clock gate is an instance of ``stu_clock_gate``, which wraps the ``ICGx1_ASAP7_75t_L`` cell of the kit. Its test enable is ``test_mode``, so the gates are open in shift mode. They sit on wide data registers whose load enable is their valid: the skid entries, column registers, input queue entries, S4 and S5, walk queue entries, S6 and S7, station data, egress buffer entries, the output buffer, and the configuration input, ``STAGE`` and ``RESULT`` registers. Valid bits, pointers and counters stay on the free-running clock with their synchronous reset.
 
 A database script swaps the flops for scan flops after the floorplan and stitches the chains by location after a first global placement. The RTL therefore ties ``scan_out`` low in the slice and leaves ``scan_en`` unread. The flops of ``stu_reset_sync``, which have an asynchronous set, stay out of the chains.

@@ -65,8 +65,9 @@ proc pin_centre {iterm} {
 }
 
 # a leaf net hung with a macro's long wire clocked it up to 100 ps off the registers, so
-# each macro gets a buffer of its own beside its clock pins, fed like the leaf buffer
-# that stands nearest and of the same size
+# each macro clock pin gets a buffer of its own beside it, fed like the leaf buffer that
+# stands nearest and of the same size; the register file's two clock pins on one buffer
+# reached 89 ps of slew at the slow corner, over the tree's limit
 proc hang_macro_clocks {detached port} {
   set block [ord::get_db_block]
   set leaf_buffers {}
@@ -81,13 +82,10 @@ proc hang_macro_clocks {detached port} {
     error "clock: no leaf of the $port tree to hang the macros on"
   }
 
-  set by_macro {}
-  foreach iterm $detached {
-    dict lappend by_macro [[$iterm getInst] getName] $iterm
-  }
   set index 0
-  dict for {name iterms} $by_macro {
-    lassign [pin_centre [lindex $iterms 0]] x y
+  foreach iterm $detached {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign [pin_centre $iterm] x y
     set best ""
     foreach buffer $leaf_buffers {
       lassign [$buffer getLocation] bx by
@@ -102,9 +100,7 @@ proc hang_macro_clocks {detached port} {
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
     [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
+    $iterm connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s on a buffer beside it, fed like %s %.1f um away" $name \

@@ -69,18 +69,32 @@ check-scan-top: $(SCAN)/cells.v
 
 check-scan: check-scan-slice check-scan-top
 
-# no measurement of clock-path slew is written, so an SDC that limits it fails here, and the
-# search must first find the limit in the bad case
-CLOCK_SLEW_LIMIT := '^[^\#]*set_max_transition[^\#]*-clock_path'
+# slew at every pin of both clock trees on the final layouts, each level, mode and corner in
+# a session of its own, against the clock-path limit of the level's SDC
+CLOCK_SLEW := $(CHECKS)/clock_slew
+CLOCK_SLEW_CORNERS := slow typical fast
+clock_slew_env = env $(layout_env) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+SLICE_SLEW_SETUP := BUILD_DIR=$(abspath $(SLICE_LAYOUT)) SDC_FILES=$(abspath constraints/stu_slice.sdc) \
+  SPEF=$(abspath $(SLICE_HANDOFF))/stu_slice_%corner%.spef
+TOP_SLEW_SETUP := BUILD_DIR=$(abspath $(TOP_LAYOUT)) SDC_FILES=$(abspath constraints/fagaras_stu.sdc) \
+  SPEF=$(abspath $(TOP_FINAL)/fagaras_stu.spef)
 
-check-clock-slew:
-	@grep -q -E $(CLOCK_SLEW_LIMIT) tests/cases/clock_slew_bad/limit.sdc \
-	  || { echo "FAIL clock slew: the search misses the limit in tests/cases/clock_slew_bad"; false; }
-	@if grep -n -E $(CLOCK_SLEW_LIMIT) constraints/*.sdc; then \
-	  echo "FAIL clock slew: an SDC limits the clock-path slew, and nothing measures it on the final layout"; false; \
-	else \
-	  echo "N/A clock slew: no SDC in constraints/ sets set_max_transition -clock_path"; \
-	fi
+check-clock-slew: final-top handoff-slice
+	python3 scripts/clock_slew.py --expect-failure tests/cases/clock_slew_bad/case.json
+	rm -rf $(CLOCK_SLEW) && mkdir -p $(CLOCK_SLEW)
+	for level in stu_slice fagaras_stu; do \
+	  if [ $$level = stu_slice ]; then setup="$(SLICE_SLEW_SETUP)"; else setup="$(TOP_SLEW_SETUP)"; fi; \
+	  for mode in func shift; do \
+	    for corner in $(CLOCK_SLEW_CORNERS); do \
+	      report=$(abspath $(CLOCK_SLEW))/$${level}_$${mode}_$${corner}; \
+	      $(call layout_step,$(clock_slew_env) $$setup DESIGN=$$level SIGNOFF_MODE=$$mode CORNER=$$corner \
+	        OUT_FILE=$$report.tsv,flow/clock_slew.tcl,$$report.log) || exit 1; \
+	    done; \
+	  done; \
+	done
+	python3 scripts/clock_slew.py --reports $(CLOCK_SLEW) --corners $(CLOCK_SLEW_CORNERS) \
+	  --level stu_slice constraints/stu_slice.sdc --level fagaras_stu constraints/fagaras_stu.sdc \
+	  | tee $(CLOCK_SLEW)/result.txt; exit $${PIPESTATUS[0]}
 
 # every own check in turn, each with its log in build/checks, then the flat timing and layout checks
 ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
