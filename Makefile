@@ -31,19 +31,29 @@ else \
 fi
 endef
 
-.PHONY: synth-slice synth-top equiv-slice early-slice early-top model check
+.PHONY: synth-slice synth-top synth-top-early equiv-slice early-slice early-top model check
 
 # synthesis
 synth-slice:
 	$(call when_changed,$(SLICE_SYNTH),$(RTL_SOURCES) constraints/stu_slice.sdc $(SYNTH_SCRIPTS),\
 	  $(call synthesize,stu_slice,$(SLICE_SYNTH),constraints/stu_slice.sdc,$(SLICE_MACROS),))
 
-# the top times its paths into the slices by the slice's slow view once the layout has written it
-SLICE_SLOW_VIEW := $(wildcard $(SLICE_VIEWS)/stu_slice_slow.lib)
+# the top is synthesized after the slice is finished, and times its paths into the slices by
+# the slice's slow view
+synth-top: handoff-slice
+	$(call when_changed,$(TOP_SYNTH),$(RTL_SOURCES) constraints/fagaras_stu.sdc $(SLICE_VIEWS)/stu_slice_slow.lib \
+	  $(SYNTH_SCRIPTS),\
+	  $(call synthesize,fagaras_stu,$(TOP_SYNTH),constraints/fagaras_stu.sdc,$(TOP_MACROS),stu_slice,\
+	    $(SLICE_VIEWS)/stu_slice_slow.lib))
 
-synth-top:
-	$(call when_changed,$(TOP_SYNTH),$(RTL_SOURCES) constraints/fagaras_stu.sdc $(SLICE_SLOW_VIEW) $(SYNTH_SCRIPTS),\
-	  $(call synthesize,fagaras_stu,$(TOP_SYNTH),constraints/fagaras_stu.sdc,$(TOP_MACROS),stu_slice,$(SLICE_SLOW_VIEW)))
+# the early checks of CI come before any slice layout, so that synthesis sees the slice as a
+# black box without timing
+TOP_EARLY_SYNTH := build/synth/fagaras_stu_early
+TOP_EARLY_NETLIST := $(TOP_EARLY_SYNTH)/fagaras_stu.v
+
+synth-top-early:
+	$(call when_changed,$(TOP_EARLY_SYNTH),$(RTL_SOURCES) constraints/fagaras_stu.sdc $(SYNTH_SCRIPTS),\
+	  $(call synthesize,fagaras_stu,$(TOP_EARLY_SYNTH),constraints/fagaras_stu.sdc,$(TOP_MACROS),stu_slice,))
 
 # equivalence with the RTL, of the synthesized netlist unless another is named
 EQUIV_NETLIST ?= $(SLICE_NETLIST)
@@ -54,14 +64,14 @@ equiv-slice: synth-slice
 
 # constraints and taps before routing, on a placed layout where one is named
 EARLY_SLICE ?= $(SLICE_NETLIST)
-EARLY_TOP ?= $(TOP_NETLIST)
+EARLY_TOP ?= $(TOP_EARLY_NETLIST)
 
 early-slice:
 	$(if $(filter $(SLICE_NETLIST),$(EARLY_SLICE)),$(MAKE) synth-slice)
 	$(SIGNOFF) run signoff/stu_slice.toml --early $(EARLY_SLICE)
 
 early-top:
-	$(if $(filter $(TOP_NETLIST),$(EARLY_TOP)),$(MAKE) synth-top)
+	$(if $(filter $(TOP_EARLY_NETLIST),$(EARLY_TOP)),$(MAKE) synth-top-early)
 	$(SIGNOFF) run signoff/fagaras_stu.toml --early $(EARLY_TOP)
 
 model:
@@ -78,10 +88,18 @@ check:
 	$(MAKE) early-top
 	$(MAKE) check-floorplan
 
-# every level to GDS, the sign-off command on each, then the project's own checks
-.PHONY: signoff
+# every level to GDS, the sign-off command on each, the project's own checks and the bus plan;
+# a failure at one does not stop the others, and fails the whole at the end
+.PHONY: signoff bus-plan
 signoff:
 	$(MAKE) final-slice handoff-slice final-top
-	$(SIGNOFF) run signoff/stu_slice.toml
-	$(SIGNOFF) run signoff/fagaras_stu.toml
-	$(MAKE) own-checks
+	@failed=0; \
+	$(SIGNOFF) run signoff/stu_slice.toml || failed=1; \
+	$(SIGNOFF) run signoff/fagaras_stu.toml || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	$(MAKE) bus-plan || failed=1; \
+	exit $$failed
+
+# the bus plan in the documents, from the flat timing run and the routed layouts
+bus-plan:
+	python3 scripts/bus_plan.py $$(git rev-parse --short HEAD)

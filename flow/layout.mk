@@ -72,15 +72,13 @@ place-slice: grid-slice
 	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/stu_slice/place.tcl,\
 	  $(call layout_step,$(slice_env),flow/stu_slice/place.tcl,$(SLICE_LAYOUT)/3_place/stage.log))
 
-# each corner's timing view comes from a session of its own; the routed slice's views
-# replace the placed one's once the slice has been finished
-SLICE_VIEW_STAGE = $(if $(wildcard $(SLICE_FINAL)/stu_slice.odb),final,3_place)
-
-abstract-slice: $(if $(wildcard $(SLICE_FINAL)/stu_slice.odb),final-slice,place-slice)
-	$(call when_changed,$(SLICE_VIEWS),$(SLICE_LAYOUT)/$(SLICE_VIEW_STAGE)/stu_slice.odb \
+# views, netlist, parasitics and constraints of the finished slice for the level above; each
+# corner's timing view comes from a session of its own
+abstract-slice: final-slice
+	$(call when_changed,$(SLICE_VIEWS),$(SLICE_FINAL)/stu_slice.odb \
 	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/stu_slice/abstract.tcl,\
 	  for corner in slow fast typical; do \
-	    $(call layout_step,$(slice_env) SOURCE_STAGE=$(SLICE_VIEW_STAGE) CORNER=$$corner,\
+	    $(call layout_step,$(slice_env) CORNER=$$corner,\
 	      flow/stu_slice/abstract.tcl,$(SLICE_VIEWS)/$$corner.log) || exit 1; \
 	  done)
 
@@ -106,19 +104,17 @@ picture-route-slice: route-slice
 final-slice: route-slice
 	$(call when_changed,$(SLICE_FINAL),$(SLICE_LAYOUT)/5_route/stu_slice.odb constraints/stu_slice.sdc \
 	  $(SLICE_REGFILE_LEF) $(SLICE_SETUP) flow/stu_slice/final.tcl flow/stream_gds.py,\
-	  $(call layout_step,$(slice_env) SOURCE_STAGE=5_route,flow/stu_slice/final.tcl,$(SLICE_FINAL)/stage.log) \
+	  $(call layout_step,$(slice_env),flow/stu_slice/final.tcl,$(SLICE_FINAL)/stage.log) \
 	  && { $(call stream_gds,stu_slice,$(SLICE_FINAL)/stu_slice.def,$(SLICE_FINAL)/stu_slice.gds,\
 	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_REGFILE_LEF)); })
 
 picture-final-slice: final-slice
 	$(call layout_picture,stu_slice,$(SLICE_FINAL)/stu_slice.def,$(SLICE_FINAL)/stu_slice.png,0.2)
 
-# views, netlist, parasitics and constraints of the finished slice for the level above
-handoff-slice: final-slice
-	$(MAKE) abstract-slice
+handoff-slice: abstract-slice
 
 # top
-floorplan-top: abstract-slice synth-top
+floorplan-top: handoff-slice synth-top
 	$(call when_changed,$(TOP_LAYOUT)/1_floorplan,$(TOP_NETLIST) constraints/fagaras_stu.sdc \
 	  $(SLICE_VIEWS)/stu_slice.lef $(SLICE_VIEWS)/stu_slice_slow.lib \
 	  $(TOP_SETUP) flow/fagaras_stu/floorplan.tcl flow/fagaras_stu/pin_order.tcl,\

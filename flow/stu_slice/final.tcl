@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/stu_slice/setup.tcl
 
-open_stage $::env(SOURCE_STAGE) {slow fast}
+open_stage 5_route {slow fast}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -32,6 +32,9 @@ foreach corner {slow fast} {
   puts $out [format "hold_wns_%s_ps %.1f\nhold_tns_%s_ps %.1f" $corner $worst $corner $total]
 }
 puts $out "antenna_violations $antennas"
+dict for {name value} [area_figures] {
+  puts $out "$name $value"
+}
 close $out
 report_checks -path_delay max -scenes slow -format full_clock
 report_checks -path_delay min -scenes fast -format full_clock
