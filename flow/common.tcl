@@ -95,8 +95,8 @@ proc dbu {microns} {
 
 
 # utilization counts cells and macros over the core, less the partitions and the channels between them
-proc report_stage {file} {
-  global design partitions
+proc area_figures {} {
+  global partitions
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -127,13 +127,18 @@ proc report_stage {file} {
     set x1 [expr {min($x1, [$core xMax])}]
     set placeable [expr {$core_area - [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
   }
+  return [dict create cell_area_um2 [format %.1f $cells] macro_area_um2 [format %.1f $macros] \
+    placeable_area_um2 [format %.1f $placeable] \
+    utilization_pct [format %.1f [expr {100.0 * ($cells + $macros) / $placeable}]]]
+}
 
+proc report_stage {file} {
+  global design
   set out [open $file w]
   puts $out "design $design"
-  puts $out [format "cell_area_um2 %.1f" $cells]
-  puts $out [format "macro_area_um2 %.1f" $macros]
-  puts $out [format "placeable_area_um2 %.1f" $placeable]
-  puts $out [format "utilization_pct %.1f" [expr {100.0 * ($cells + $macros) / $placeable}]]
+  dict for {name value} [area_figures] {
+    puts $out "$name $value"
+  }
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set worst [get_property [find_timing_paths -path_delay max -path_group $name] slack]

@@ -35,6 +35,9 @@ foreach corner {slow fast} {
   puts $out [format "hold_wns_%s_ps %.1f\nhold_tns_%s_ps %.1f" $corner $worst $corner $total]
 }
 puts $out "antenna_violations $antennas"
+dict for {name value} [area_figures] {
+  puts $out "$name $value"
+}
 report_clock_spread $out
 report_slice_clocks $out
 close $out

@@ -63,6 +63,9 @@ if {[file exists $build_dir/5_route/drc.rpt]} {
   close $report
 }
 puts $out "router_violations $violations"
+dict for {name value} [area_figures] {
+  puts $out "$name $value"
+}
 close $out
 report_checks -path_delay max -scenes slow -format full_clock
 report_checks -path_delay min -scenes fast -format full_clock
