@@ -89,17 +89,31 @@ check:
 	$(MAKE) check-floorplan
 
 # every level to GDS, the sign-off command on each, the project's own checks and the bus plan;
-# a failure at one does not stop the others, and fails the whole at the end
+# a failure at one does not stop the others, and fails the whole at the end; SIGNOFF_FLAGS can
+# add --record or --release to both runs
+SIGNOFF_FLAGS ?=
 .PHONY: signoff bus-plan
 signoff:
 	$(MAKE) final-slice handoff-slice final-top
 	@failed=0; \
-	$(SIGNOFF) run signoff/stu_slice.toml || failed=1; \
-	$(SIGNOFF) run signoff/fagaras_stu.toml || failed=1; \
+	$(SIGNOFF) run signoff/stu_slice.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(SIGNOFF) run signoff/fagaras_stu.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) own-checks || failed=1; \
 	$(MAKE) bus-plan || failed=1; \
 	exit $$failed
 
-# the bus plan in the documents, from the flat timing run and the routed layouts
+# the bus plan in the documents, from the flat timing run and the routed layouts; the bad
+# cases must end as they name, and old wire lists go first, so that none can pass for a new run
+BUS_PLAN := build/bus_plan
+
 bus-plan:
-	python3 scripts/bus_plan.py $$(git rev-parse --short HEAD)
+	python3 scripts/bus_plan.py --expect-failure tests/cases/bus_plan_bad/case.json
+	rm -rf $(BUS_PLAN) && mkdir -p $(BUS_PLAN)
+	for level in stu_slice fagaras_stu; do \
+	  $(call layout_step,$(layout_env) DESIGN=$$level BUILD_DIR=$(abspath build)/$$level \
+	    SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) BUS_PINS='hdr_* copy_* pass_* cfg_* north_*' \
+	    OUT_FILE=$(abspath $(BUS_PLAN))/$${level}_wires.tsv,flow/bus_wires.tcl,$(BUS_PLAN)/$${level}_wires.log) \
+	    || exit 1; \
+	done
+	python3 scripts/bus_plan.py $$(git rev-parse --short HEAD) --flat $(FLAT) \
+	  --slice-wires $(BUS_PLAN)/stu_slice_wires.tsv --top-wires $(BUS_PLAN)/fagaras_stu_wires.tsv
