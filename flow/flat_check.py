@@ -10,6 +10,7 @@ from pathlib import Path
 
 MODES = ("func", "shift")
 COLUMNS = ["slice", "pin", "direction", "mean_ps", "reference_early_ps", "reference_late_ps", "late_ps", "early_ps"]
+SLACK_COLUMNS = ["slack_max_ps", "slack_min_ps"]
 CORNERS = ("slow", "fast")
 
 # the slice constrains its chain ports against the shift clock, and in the function mode
@@ -52,20 +53,26 @@ def read_pins(path):
     if not path.is_file():
         raise ReportError(f"{path} is missing")
     lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t") != COLUMNS:
+    header = lines[0].split("\t") if lines else []
+    if header not in (COLUMNS, COLUMNS + SLACK_COLUMNS):
         raise ReportError(f"{path}: unknown header")
     pins = []
     for number_, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != len(COLUMNS) or fields[2] not in ("input", "output"):
+        if len(fields) != len(header) or fields[2] not in ("input", "output"):
             raise ReportError(f"{path}:{number_}: cannot read '{line}'")
         where = f"{path}:{number_}"
         clock = [number(text, where) for text in fields[3:6]]
         if None in clock:
             raise ReportError(f"{where}: no clock arrival for the slice")
-        pins.append({"slice": fields[0], "pin": fields[1], "direction": fields[2], "mean": clock[0],
-                     "reference_early": clock[1], "reference_late": clock[2],
-                     "late": number(fields[6], where), "early": number(fields[7], where)})
+        pin = {"slice": fields[0], "pin": fields[1], "direction": fields[2], "mean": clock[0],
+               "reference_early": clock[1], "reference_late": clock[2],
+               "late": number(fields[6], where), "early": number(fields[7], where)}
+        # older reports have no slack columns, and still read
+        if header != COLUMNS:
+            pin["slack_max"] = number(fields[8], where)
+            pin["slack_min"] = number(fields[9], where)
+        pins.append(pin)
     if not pins:
         raise ReportError(f"{path}: no pins")
     return pins

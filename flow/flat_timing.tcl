@@ -119,7 +119,8 @@ foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk] -edge_trigge
 # the slice's constraints launch and capture its port budgets at the early and late arrival
 # of the register nearest that mean, so the same register stands for the slice here
 set out [open $out_dir/slice_pins.tsv w]
-puts $out [join {slice pin direction mean_ps reference_early_ps reference_late_ps late_ps early_ps} \t]
+puts $out [join {slice pin direction mean_ps reference_early_ps reference_late_ps late_ps early_ps \
+  slack_max_ps slack_min_ps} \t]
 foreach slice $slices {
   if {![dict exists $arrivals $slice]} {
     error "flat timing: no clocked registers in $slice"
@@ -147,7 +148,8 @@ foreach slice $slices {
       continue
     }
     puts $out [join [list $slice [lindex [split [get_full_name $pin] /] end] $direction \
-      [format %.3f $mean] [format %.3f $reference_early] [format %.3f $reference_late] $late $early] \t]
+      [format %.3f $mean] [format %.3f $reference_early] [format %.3f $reference_late] $late $early \
+      [get_property $pin slack_max] [get_property $pin slack_min]] \t]
   }
 }
 close $out
