@@ -16,6 +16,7 @@ TOP_NETLIST := $(TOP_SYNTH)/fagaras_stu.v
 
 include flow/layout.mk
 include scripts/checks.mk
+include flow/handoff.mk
 include tools/sim.mk
 
 # a step runs again only when the content of its inputs changes; its folder keeps their hash

@@ -1,0 +1,122 @@
+# uses the variables of tools/tools.mk and flow/layout.mk, so it is included after them
+
+HANDOFF := build/handoff
+HANDOFF_RUN := $(HANDOFF)/run
+HANDOFF_CHECK := build/handoff-check
+HANDOFF_LEVELS := stu_slice fagaras_stu
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_SLICES := 4
+
+handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) THREADS=$(THREADS)
+handoff_env_stu_slice = $(handoff_env) DESIGN=stu_slice BUILD_DIR=$(abspath $(SLICE_LAYOUT)) \
+  SDC_FILES=$(abspath constraints/stu_slice.sdc)
+handoff_env_fagaras_stu = $(handoff_env) DESIGN=fagaras_stu BUILD_DIR=$(abspath $(TOP_LAYOUT)) \
+  SDC_FILES=$(abspath constraints/fagaras_stu.sdc) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+
+.PHONY: handoff check-handoff
+
+# constraints of each mode and the pin table of one level
+# $(call handoff_level,design)
+define handoff_level
+for mode in $(HANDOFF_MODES); do \
+  $(call layout_step,$(handoff_env_$(1)) SIGNOFF_MODE=$$mode OUT_DIR=$(abspath $(HANDOFF))/$(1),flow/handoff.tcl,\
+    $(HANDOFF_RUN)/$(1)_$$mode.log) || exit 1; \
+done
+$(call layout_step,$(handoff_env_$(1)) PIN_FILE=$(abspath $(HANDOFF))/$(1)/$(1)_pins.csv,flow/pin_table.tcl,\
+  $(HANDOFF_RUN)/$(1)_pins.log)
+endef
+
+# views of both levels from the final layouts. The slice's LEF, Liberty, netlist and parasitics
+# are the files that the top was built with.
+handoff: final-top handoff-slice
+	rm -rf $(HANDOFF)
+	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS)) $(HANDOFF_RUN)
+	cp $(SLICE_VIEWS)/stu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/stu_slice_$(corner).lib) \
+	  $(SLICE_HANDOFF)/stu_slice.v $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_HANDOFF)/stu_slice_$(corner).spef) \
+	  $(HANDOFF)/stu_slice/
+	cp $(TOP_FINAL)/fagaras_stu.gds $(TOP_FINAL)/fagaras_stu.v $(HANDOFF)/fagaras_stu/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TOP_FINAL)/fagaras_stu.spef $(HANDOFF)/fagaras_stu/fagaras_stu_$$corner.spef || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call layout_step,$(handoff_env_fagaras_stu) CORNER=$$corner OUT_DIR=$(abspath $(HANDOFF))/fagaras_stu \
+	    RUN_DIR=$(abspath $(HANDOFF_RUN)),flow/handoff_views.tcl,$(HANDOFF_RUN)/fagaras_stu_$$corner.log) || exit 1; \
+	done
+	$(call handoff_level,stu_slice)
+	$(call handoff_level,fagaras_stu)
+	cp doc/bus_plan.rst $(HANDOFF)/
+	cp $(SLICE_CHAIN_REPORT) $(HANDOFF)/stu_slice/stu_slice_scan_chains.txt
+	cp $(TOP_CHAIN_REPORT) $(HANDOFF)/fagaras_stu/fagaras_stu_scan_chains.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(HANDOFF_CORNERS)
+
+HANDOFF_BAD := tests/cases/handoff_bad
+HANDOFF_BAD_PATH := $(abspath $(HANDOFF_BAD))
+HANDOFF_BAD_CORNERS := slow typical
+HANDOFF_BAD_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+HANDOFF_BLACK_BOXES := ^fake(ram|regfile)_
+
+# sessions that read the views back
+check_env = $(handoff_env) BUILD_DIR=$(abspath $(HANDOFF_CHECK))
+link_lefs_stu_slice = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+link_libs_stu_slice = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+link_lefs_fagaras_stu = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(abspath $(HANDOFF))/stu_slice/stu_slice.lef
+link_libs_fagaras_stu = $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+  $(abspath $(HANDOFF))/stu_slice/stu_slice_%corner%.lib
+
+# $(call check_layout,design,folder,LEF,Liberty,corners,pin file,netlist,link LEFs,result)
+check_layout = $(call layout_step,$(check_env) DESIGN=$(1) LEF=$(strip $(3)) LIBERTY=$(strip $(4)) \
+  CORNERS='$(strip $(5))' PINS=$(strip $(6)) NETLIST=$(strip $(7)) LINK_LEFS='$(strip $(8))' \
+  RESULT=$(abspath $(2))/$(strip $(9)).txt,flow/check_handoff_layout.tcl,$(2)/$(strip $(9)).log)
+
+# $(call check_timing,design,folder,netlist,SPEF,SDC,link LEFs,link Liberty,result)
+check_timing = $(call layout_step,$(check_env) DESIGN=$(1) SIGNOFF_MODE=$$mode CORNER=$$corner \
+  NETLIST=$(strip $(3)) SPEF=$(strip $(4)) SDC=$(strip $(5)) LINK_LEFS='$(strip $(6))' LINK_LIBS='$(strip $(7))' \
+  RESULT=$(abspath $(2))/$(strip $(8)).txt REPORT=$(abspath $(2))/$(strip $(8)).rpt,flow/check_handoff_timing.tcl,\
+  $(2)/$(strip $(8)).log)
+
+# every view read back as its user reads it, LEF and Liberty in a layout session, netlist,
+# parasitics and constraints in a timing session for each mode and corner, and the GDS in KLayout.
+# The bad case must fail in exactly the checks that it names before the hand-off is judged.
+check-handoff: handoff
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)/bad $(addprefix $(HANDOFF_CHECK)/,$(HANDOFF_LEVELS))
+	if $(call check_layout,handoff_bad,$(HANDOFF_CHECK)/bad,$(HANDOFF_BAD_PATH)/handoff_bad.lef,\
+	  $(HANDOFF_BAD_PATH)/handoff_bad_%corner%.lib,$(HANDOFF_BAD_CORNERS),$(HANDOFF_BAD_PATH)/handoff_bad_pins.csv,\
+	  $(HANDOFF_BAD_PATH)/handoff_bad.v,$(HANDOFF_BAD_LEFS),layout); then \
+	  echo "the bad case passed the layout read-back"; exit 1; \
+	fi
+	mode=func; for corner in $(HANDOFF_BAD_CORNERS); do \
+	  if $(call check_timing,handoff_bad,$(HANDOFF_CHECK)/bad,$(HANDOFF_BAD_PATH)/handoff_bad.v,\
+	    $(HANDOFF_BAD_PATH)/handoff_bad_$$corner.spef,$(HANDOFF_BAD_PATH)/handoff_bad_func.sdc,$(HANDOFF_BAD_LEFS),,\
+	    timing_$$corner); then echo "the bad case passed the timing read-back at $$corner"; exit 1; fi; \
+	done
+	sed -n 's/^FAIL \([^ ]*\) .*/\1/p' $(HANDOFF_CHECK)/bad/layout.txt \
+	  $(foreach corner,$(HANDOFF_BAD_CORNERS),$(HANDOFF_CHECK)/bad/timing_$(corner).txt) | LC_ALL=C sort \
+	  | diff - $(HANDOFF_BAD)/failing.txt || { echo "the bad case failed other checks than it names"; false; }
+	$(KLAYOUT_PYTHON) scripts/check_gds.py --expect-failure $(HANDOFF_BAD)/gds.json
+	@failed=0; \
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  folder=$(abspath $(HANDOFF))/$(level); \
+	  $(call check_layout,$(level),$(HANDOFF_CHECK)/$(level),$$folder/$(level).lef,$$folder/$(level)_%corner%.lib,\
+	    $(HANDOFF_CORNERS),$$folder/$(level)_pins.csv,$$folder/$(level).v,$(link_lefs_$(level)),layout) || failed=1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      $(call check_timing,$(level),$(HANDOFF_CHECK)/$(level),$$folder/$(level).v,$$folder/$(level)_$$corner.spef,\
+	        $$folder/$(level)_$$mode.sdc,$(link_lefs_$(level)),$(link_libs_$(level)),$${mode}_$$corner) || failed=1; \
+	    done; \
+	  done;) \
+	$(KLAYOUT_PYTHON) scripts/check_gds.py $(HANDOFF)/fagaras_stu/fagaras_stu.gds --top fagaras_stu --block stu_slice \
+	  --count $(HANDOFF_SLICES) --lef $(HANDOFF)/fagaras_stu/fagaras_stu.lef $(HANDOFF)/stu_slice/stu_slice.lef \
+	  --black-boxes '$(HANDOFF_BLACK_BOXES)' --result $(HANDOFF_CHECK)/fagaras_stu/gds.txt \
+	  > $(HANDOFF_CHECK)/fagaras_stu/gds.log 2>&1 || failed=1; \
+	cat $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECK)/$(level)/*.txt) > $(HANDOFF_CHECK)/result.txt; \
+	grep '^FAIL' $(HANDOFF_CHECK)/result.txt; \
+	checks=$$(grep -c '^PASS\|^FAIL' $(HANDOFF_CHECK)/result.txt); \
+	failures=$$(grep -c '^FAIL' $(HANDOFF_CHECK)/result.txt); \
+	if [ $$failed = 0 ] && [ $$failures = 0 ]; then \
+	  echo "PASS check-handoff: $$checks checks of $(words $(HANDOFF_LEVELS)) levels"; \
+	else \
+	  echo "FAIL check-handoff: $$failures of $$checks checks failed, or a session did not finish"; exit 1; \
+	fi
