@@ -78,6 +78,14 @@ early-top:
 model:
 	$(MAKE) -C model
 
+# every bench run's trace replayed through the reference model, once the bad traces fail as they must
+TRACE_BAD_CASES := $(addprefix tests/cases/trace_bad_,order.log sequence.log early.log late.log)
+
+.PHONY: check-traces
+check-traces: trace-runs
+	python3 model/trace_check.py --expect-failure $(TRACE_BAD_CASES)
+	python3 model/trace_check.py $$(cat $(TRACE_DIR)/logs.txt)
+
 # continuous integration
 check:
 	python3 -m pytest -q tests/test_model.py

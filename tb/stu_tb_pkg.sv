@@ -282,6 +282,7 @@ package stu_tb_pkg;
     int error_count = 0;
 
     function void finish_run();
+      if (trace) print_held();
       if (error_count > 0) begin
         $display("BENCH FAIL: %0d errors in test %s, seed %0d", error_count, test_name, seed);
         $error("bench failed");
@@ -694,6 +695,7 @@ package stu_tb_pkg;
     endfunction
 
     function void lose_all();
+      if (trace) trace_timed("TRACE RESET", to_ps($realtime), -1);
       for (int handle = 0; handle < HANDLES; handle++)
         while (pending[handle].size() > 0) resolve(pending[handle][0], 2);
     endfunction
@@ -744,7 +746,10 @@ package stu_tb_pkg;
       header.template_low[0] = templates_acknowledged_before(0, $realtime);
       header.template_low[1] = templates_acknowledged_before(1, $realtime);
       header.examined = header.low;
-      if (trace) $display("TRACE IN %0d %064h", cycle, data);
+      if (trace) begin
+        note_edge(edge_number);
+        $display("TRACE IN %0d %064h", edge_number, data);
+      end
       if (by_tag[header.tag] != null) force_through(by_tag[header.tag]);
       extend_candidates(header, versions_of(header.slice));
       by_tag[header.tag] = header;
@@ -763,7 +768,10 @@ package stu_tb_pkg;
       candidate kept [$];
 
       egress_transfers[link]++;
-      if (trace) $display("TRACE OUT %s %0d %064h", link ? "B" : "A", cycle, data);
+      if (trace) begin
+        note_edge(edge_number);
+        $display("TRACE OUT %s %0d %064h", link ? "B" : "A", edge_number, data);
+      end
       if (header == null) begin
         report_error($sformatf("copy on link %s belongs to no header in flight: %s", link ? "B" : "A", describe(data)));
         return;
@@ -986,7 +994,68 @@ package stu_tb_pkg;
       else record = template_history[access_now.slot_where][access_now.slot_index - template_folded[access_now.slot_where]];
       data = record.data;
       if (table_words(access_now.target, int'(record.table_id)) == 2) data[127:64] = '0;
-      $display("TRACE CFG %0d %0d %0d %032h", access_now.target, record.table_id, record.index, data);
+      trace_timed($sformatf("TRACE CFG %0d %0d %0d %032h", access_now.target, record.table_id, record.index, data),
+                  to_ps(record.requested_at), to_ps(record.acknowledged_at));
+    endfunction
+
+    // The trace counts clk edges from the start of the run. Register and reset events fall between
+    // edges, so their edge numbers are worked out from the edge period seen at the transfers, and a
+    // line waits until two transfers have shown it.
+    longint known_edge = -1;
+    longint known_edge_ps = 0;
+    longint edge_period_ps = 0;
+    bit edges_broken = 0;
+    string held_text [$];
+    longint held_first_ps [$];
+    longint held_second_ps [$];
+
+    function longint to_ps(realtime at);
+      return longint'(at * 1000.0);
+    endfunction
+
+    // the last edge at or before a time, or the first at or after it
+    function longint edge_at(longint at_ps, bit later);
+      longint offset = at_ps - known_edge_ps;
+      longint steps = offset / edge_period_ps;
+      if (steps * edge_period_ps != offset) begin
+        if (offset < 0 && !later) steps--;
+        if (offset > 0 && later) steps++;
+      end
+      return known_edge + steps;
+    endfunction
+
+    function void note_edge(longint edge_number);
+      longint at_ps = to_ps($realtime);
+      if (known_edge >= 0 && edge_number > known_edge) begin
+        if (edge_period_ps == 0) edge_period_ps = (at_ps - known_edge_ps) / (edge_number - known_edge);
+        if (at_ps - known_edge_ps != (edge_number - known_edge) * edge_period_ps) edges_broken = 1;
+      end
+      known_edge = edge_number;
+      known_edge_ps = at_ps;
+      if (edge_period_ps > 0) print_held();
+    endfunction
+
+    // a reset line has one time, a table write the rise of reg_req and of reg_ack
+    function void trace_timed(string text, longint first_ps, longint second_ps);
+      held_text.push_back(text);
+      held_first_ps.push_back(first_ps);
+      held_second_ps.push_back(second_ps);
+      if (edge_period_ps > 0) print_held();
+    endfunction
+
+    // with no edge period known the edges are printed as unknown, which the trace check refuses
+    function void print_held();
+      string text;
+      longint first_ps;
+      longint second_ps;
+      while (held_text.size() > 0) begin
+        text = held_text.pop_front();
+        first_ps = held_first_ps.pop_front();
+        second_ps = held_second_ps.pop_front();
+        if (edge_period_ps == 0 || edges_broken) $display("%s unknown", text);
+        else if (second_ps < 0) $display("%s %0d", text, edge_at(first_ps, 0));
+        else $display("%s %0d %0d", text, edge_at(first_ps, 1), edge_at(second_ps, 0));
+      end
     endfunction
 
     // model effects of a completed access, and the check of its read data

@@ -461,6 +461,10 @@ def test_strict_model_refuses_unknown_state():
 
 # trace checker
 
+TRACE_CASES = ("trace_good.log", "trace_bad_order.log", "trace_bad_sequence.log",
+               "trace_bad_early.log", "trace_bad_late.log")
+
+
 def run_check(path, *options):
     return subprocess.run(
         [sys.executable, str(ROOT / "model" / "trace_check.py"), str(path), *options],
@@ -476,6 +480,8 @@ def test_good_trace_passes():
 @pytest.mark.parametrize("name, message", [
     ("trace_bad_order.log", "out of order"),
     ("trace_bad_sequence.log", "sequence"),
+    ("trace_bad_early.log", "before reg_req of that write rose"),
+    ("trace_bad_late.log", "after reg_ack of that write rose"),
 ])
 def test_bad_traces_fail(name, message):
     result = run_check(CASES / name)
@@ -483,9 +489,23 @@ def test_bad_traces_fail(name, message):
     assert message in result.stderr
 
 
+def test_bad_traces_fail_as_expected_failures():
+    result = run_check(CASES / "trace_bad_early.log", "--expect-failure")
+    assert result.returncode == 0, result.stderr
+    assert run_check(CASES / "trace_good.log", "--expect-failure").returncode == 1
+
+
+def test_several_traces_fail_if_one_fails():
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "model" / "trace_check.py"), str(CASES / "trace_good.log"),
+         str(CASES / "trace_bad_late.log")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "trace_good.log" in result.stdout and "trace_bad_late.log" in result.stderr
+
+
 def test_committed_traces_are_current(tmp_path):
     subprocess.run([sys.executable, str(CASES / "make_traces.py"), str(tmp_path)], check=True)
-    for name in ("trace_good.log", "trace_bad_order.log", "trace_bad_sequence.log"):
+    for name in TRACE_CASES:
         assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
 
 
@@ -556,16 +576,13 @@ def swap_payloads(lines, first, second):
 
 def test_other_handles_may_interleave(tmp_path):
     lines = good_lines()
-    queues, _ = trace_check.expected_copies(trace_check.parse_trace("\n".join(lines)), True)
-    owners = {}
-    for handle, queue in queues["A"].items():
-        for item in queue:
-            owners.setdefault(item.word, set()).add(handle)
+    checker = trace_check.Checker(trace_check.parse_trace("\n".join(lines)), True)
+    fixed, _, _ = checker.owners()
+    handle_at = {copy.line - 1: header.handle for copy, header in fixed}
     link_a = out_indexes(lines, "A")
     for first, second in zip(link_a, link_a[1:]):
-        words = [int(lines[index].split()[4], 16) for index in (first, second)]
         cycles = [int(lines[index].split()[3]) for index in (first, second)]
-        if not owners[words[0]] & owners[words[1]] and cycles[1] - cycles[0] <= 3:
+        if handle_at[first] != handle_at[second] and cycles[1] - cycles[0] <= 3:
             break
     else:
         pytest.fail("no two neighbouring copies of different handles on link A")
@@ -575,15 +592,16 @@ def test_other_handles_may_interleave(tmp_path):
 
 
 def merge_trace(order):
-    model_lines = [trace_check.format_cfg(handle, 0, 0, entry_word(role=2, compound=9))
+    model_lines = [trace_check.format_cfg(handle, 0, 0, entry_word(role=2, compound=9),
+                                          2 + 6 * handle, 6 + 6 * handle)
                    for handle in (1, 2)]
     frames = {number: window(rtag(number)) for number in (1, 2, 3)}
     headers = [(1, 1), (2, 1), (1, 2), (2, 3)]
-    model_lines += [trace_check.format_in(10 + number, header(frames[frame], handle, port=0))
+    model_lines += [trace_check.format_in(20 + number, header(frames[frame], handle, port=0))
                     for number, (handle, frame) in enumerate(headers)]
     outputs = {number: word(rebuilt(), out_descriptor(9, 0, 20, 14, number, 1, role=2))
                for number in (1, 2, 3)}
-    model_lines += [trace_check.format_out("A", 30 + number, outputs[frame])
+    model_lines += [trace_check.format_out("A", 40 + number, outputs[frame])
                     for number, frame in enumerate(order)]
     return model_lines
 
@@ -601,6 +619,9 @@ def test_equal_copies_of_two_handles_match_either_way(tmp_path):
     "TRACE IN 5 " + "0" * 63,
     "TRACE IN 5 " + "x" * 64,
     "TRACE CFG 0 0 1 " + "0" * 16,
+    "TRACE CFG 0 0 1 " + "0" * 32,
+    "TRACE CFG 0 0 1 " + "0" * 32 + " unknown",
+    "TRACE RESET",
     "TRACE",
     "# TRACE IN 5 " + "0" * 64,
 ])
@@ -627,3 +648,234 @@ def test_headers_without_tables_fail(tmp_path):
 
 def test_missing_file_fails(tmp_path):
     assert run_check(tmp_path / "absent.log").returncode == 1
+
+
+@pytest.mark.parametrize("request_cycle, acknowledge_cycle", [(50, 40), (4, 60)])
+def test_table_accesses_out_of_order_fail(request_cycle, acknowledge_cycle):
+    lines = [trace_check.format_cfg(1, 0, 0, entry_word(), 2, 6),
+             trace_check.format_cfg(1, 0, 1, entry_word(), request_cycle, acknowledge_cycle),
+             trace_check.format_in(100, header(window(), 1))]
+    with pytest.raises(trace_check.TraceError):
+        trace_check.check_trace("\n".join(lines))
+
+
+# table writes that meet traffic: a header or copy entered after reg_ack must see the write, one
+# that left before reg_req must not, and one in between may see either version
+
+PASS_ENTRY = (1, 0, 0, entry_word(role=0))
+MERGE_ENTRY = (1, 0, 0, entry_word(role=2, compound=9, action=1))
+
+
+def copies_with(writes, frame_word):
+    model = StuModel(strict=True)
+    for write in writes:
+        model.load_table(*write)
+    return model.translate(frame_word)
+
+
+def check_lines(events):
+    lines = [line for _, line in sorted(events, key=lambda event: event[0])]
+    return trace_check.check_trace("\n".join(lines))[0]
+
+
+def access_event(write, request, acknowledge):
+    return acknowledge, trace_check.format_cfg(*write, request, acknowledge)
+
+
+def header_events(cycle, kept, writes, first_out, handle=1, port=3, frame=None):
+    frame_word = header(frame or window(), handle, port=port, kept=kept)
+    events = [(cycle, trace_check.format_in(cycle, frame_word))]
+    for number, copy in enumerate(copies_with(writes, frame_word)):
+        out = first_out + number
+        events.append((out, trace_check.format_out(copy.link, out, copy.word)))
+    return events
+
+
+# handle 1 turns from pass to merge by a write requested at cycle 30 and acknowledged at 40
+def entry_change(before, between, after):
+    events = [access_event(PASS_ENTRY, 2, 6), access_event(MERGE_ENTRY, 30, 40)]
+    events += header_events(10, 1, [PASS_ENTRY] + [MERGE_ENTRY] * before, 20)
+    events += header_events(25, 2, [PASS_ENTRY] + [MERGE_ENTRY] * between, 36)
+    events += header_events(45, 3, [PASS_ENTRY] + [MERGE_ENTRY] * after, 56)
+    return check_lines(events)
+
+
+@pytest.mark.parametrize("between", [0, 1])
+def test_header_between_request_and_acknowledge_sees_either_version(between):
+    assert entry_change(0, between, 1) == []
+
+
+def test_header_after_acknowledge_must_see_the_write():
+    failures = entry_change(0, 0, 0)
+    assert len(failures) == 1
+    assert "header 3" in failures[0]
+    assert "after reg_ack of that write rose at cycle 40" in failures[0]
+
+
+def test_header_that_left_before_request_must_not_see_the_write():
+    failures = entry_change(1, 1, 1)
+    assert len(failures) == 1
+    assert "header 1" in failures[0]
+    assert "before reg_req of that write rose at cycle 30" in failures[0]
+
+
+def test_headers_of_one_handle_never_see_older_tables():
+    events = [access_event(PASS_ENTRY, 2, 6), access_event(MERGE_ENTRY, 30, 60)]
+    events += header_events(35, 1, [PASS_ENTRY, MERGE_ENTRY], 46)
+    events += header_events(40, 2, [PASS_ENTRY], 51)
+    failures = check_lines(events)
+    assert len(failures) == 1
+    assert "older tables than an earlier header" in failures[0]
+
+
+# handle 1 splits over paths 4 and 5; a path write and then an entry write meet one header
+SPLIT_ONE = (1, 0, 0, entry_word(role=1, head=4, length=1))
+SPLIT_TWO = (1, 0, 0, entry_word(role=1, head=4, length=2))
+PATHS_OLD = (1, 1, 2, path_word(handle=0x21, port=3) | path_word(handle=0x22, port=4) << 64)
+PATHS_NEW = (1, 1, 2, path_word(handle=0x31, port=5) | path_word(handle=0x32, port=6) << 64)
+COUNTER = (1, 2, 0, 7)
+
+
+@pytest.mark.parametrize("entry, paths, good", [
+    (SPLIT_ONE, PATHS_OLD, True),
+    (SPLIT_ONE, PATHS_NEW, True),
+    (SPLIT_TWO, PATHS_NEW, True),
+    (SPLIT_TWO, PATHS_OLD, False),
+])
+def test_header_sees_the_slice_tables_as_a_whole(entry, paths, good):
+    events = [access_event(SPLIT_ONE, 2, 6), access_event(PATHS_OLD, 8, 12),
+              access_event(COUNTER, 14, 18), access_event(PATHS_NEW, 30, 40),
+              access_event(SPLIT_TWO, 42, 50)]
+    events += header_events(35, 1, [SPLIT_ONE, PATHS_OLD, COUNTER, entry, paths], 60)
+    failures = check_lines(events)
+    assert (failures == []) == good, failures
+
+
+# handle 4 splits to one copy, with its counter in lane 1 of word 0 of slice 0
+SPLIT_FOUR = (0, 0, 1, entry_word(role=1, head=0, length=1))
+PATH_FOUR = (0, 1, 0, path_word(handle=0x41, port=3))
+
+
+def counter_word(lane_value):
+    return (0, 2, 0, 0x1111 | lane_value << 16 | 0x3333 << 32 | 0x4444 << 48)
+
+
+def split_four(cycle, kept, sequence, first_out):
+    return header_events(cycle, kept, [SPLIT_FOUR, PATH_FOUR, counter_word(sequence)],
+                         first_out, handle=4)
+
+
+@pytest.mark.parametrize("first, second, good", [
+    (5, 100, True),
+    (100, 101, True),
+    (5, 6, False),
+    (100, 100, False),
+])
+def test_counter_write_meets_split_headers(first, second, good):
+    events = [access_event(SPLIT_FOUR, 2, 6), access_event(PATH_FOUR, 8, 12),
+              access_event(counter_word(5), 14, 18), access_event(counter_word(100), 30, 40)]
+    events += split_four(32, 1, first, 45)
+    events += split_four(50, 2, second, 65)
+    failures = check_lines(events)
+    assert (failures == []) == good, failures
+
+
+# handle 2 splits to two copies on link A that both take template 7 of link A
+SPLIT_DA = (2, 0, 0, entry_word(role=1, head=0, length=2))
+PATHS_DA = (2, 1, 0, path_word(handle=0x51, port=3, da_enable=1, da_index=7)
+            | path_word(handle=0x52, port=4, da_enable=1, da_index=7) << 64)
+COUNTER_DA = (2, 2, 0, 0)
+TEMPLATE_OLD = (4, 0, 7, 0xAAAA_AAAA_AAAA)
+TEMPLATE_NEW = (4, 0, 7, 0xBBBB_BBBB_BBBB)
+
+
+def template_events(cycle, kept, templates, first_out):
+    frame_word = header(window(), 2, kept=kept)
+    events = [(cycle, trace_check.format_in(cycle, frame_word))]
+    for number, template in enumerate(templates):
+        copy = copies_with([SPLIT_DA, PATHS_DA, COUNTER_DA, template], frame_word)[number]
+        events.append((first_out + number, trace_check.format_out("A", first_out + number,
+                                                                  copy.word)))
+    return events
+
+
+@pytest.mark.parametrize("templates, good", [
+    ((TEMPLATE_OLD, TEMPLATE_NEW), True),
+    ((TEMPLATE_NEW, TEMPLATE_OLD), True),
+    ((TEMPLATE_NEW, TEMPLATE_NEW), True),
+    ((TEMPLATE_OLD, TEMPLATE_OLD), True),
+])
+def test_copies_of_one_header_may_see_different_template_versions(templates, good):
+    events = [access_event(write, 2 + 6 * number, 6 + 6 * number)
+              for number, write in enumerate([SPLIT_DA, PATHS_DA, COUNTER_DA, TEMPLATE_OLD])]
+    events.append(access_event(TEMPLATE_NEW, 40, 50))
+    events += template_events(30, 1, templates, 45)
+    failures = check_lines(events)
+    assert (failures == []) == good, failures
+
+
+@pytest.mark.parametrize("header_cycle, templates, message", [
+    (55, (TEMPLATE_OLD, TEMPLATE_NEW), "that it may see"),
+    (28, (TEMPLATE_NEW, TEMPLATE_OLD), "reg_req at cycle 40"),
+])
+def test_template_write_outside_its_window_fails(header_cycle, templates, message):
+    events = [access_event(write, 2 + 6 * number, 6 + 6 * number)
+              for number, write in enumerate([SPLIT_DA, PATHS_DA, COUNTER_DA, TEMPLATE_OLD])]
+    events.append(access_event(TEMPLATE_NEW, 40, 50))
+    events += template_events(header_cycle, 1, templates, header_cycle + 10)
+    failures = check_lines(events)
+    assert len(failures) == 1 and message in failures[0], failures
+
+
+# a core reset at cycle 30 removes a split header of handle 4 before its copy left
+@pytest.mark.parametrize("sequence, good", [(5, True), (6, True), (7, False), (4, False)])
+def test_header_lost_in_a_core_reset_may_have_advanced_its_counter(sequence, good):
+    events = [access_event(SPLIT_FOUR, 2, 6), access_event(PATH_FOUR, 8, 12),
+              access_event(counter_word(5), 14, 18), (30, trace_check.format_reset(30))]
+    frame_word = header(window(), 4, kept=1)
+    events.append((25, trace_check.format_in(25, frame_word)))
+    events += split_four(50, 2, sequence, 65)
+    failures = check_lines(events)
+    assert (failures == []) == good, failures
+
+
+# a header of handle 2 leaves its two copies at cycles 40 and 41
+@pytest.mark.parametrize("reset, copies, message", [
+    (None, 2, None),
+    (None, 1, "1 of 2 copies missing"),
+    (41, 2, None),
+    (40, 1, None),
+    (39, 0, None),
+    (40, 2, "which the core reset at cycle 40 removed"),
+])
+def test_copies_that_a_core_reset_cuts_off(reset, copies, message):
+    events = [access_event(SPLIT_DA, 2, 6), access_event(PATHS_DA, 8, 12),
+              access_event(COUNTER_DA, 14, 18), access_event(TEMPLATE_OLD, 20, 24)]
+    events += template_events(30, 1, (TEMPLATE_OLD, TEMPLATE_OLD), 40)[:1 + copies]
+    if reset is not None:
+        events.append((reset, trace_check.format_reset(reset)))
+    failures = check_lines(events)
+    if message is None:
+        assert failures == []
+    else:
+        assert len(failures) == 1 and message in failures[0], failures
+
+
+def test_search_limits_fail(monkeypatch):
+    same = (1, 0, 0, entry_word(role=0))
+    events = [access_event(PASS_ENTRY, 2, 6), access_event(same, 30, 40)]
+    events += header_events(25, 1, [PASS_ENTRY], 36)
+    events += header_events(27, 2, [PASS_ENTRY], 38)
+    assert check_lines(events) == []
+    monkeypatch.setattr(trace_check, "STATE_LIMIT", 1)
+    failures = check_lines(events)
+    assert len(failures) == 1 and "more than 1 table versions" in failures[0]
+
+    monkeypatch.setattr(trace_check, "ASSIGNMENT_LIMIT", 0)
+    failures, _ = trace_check.check_trace("\n".join(merge_trace([1, 2, 1, 3])))
+    assert len(failures) == 1 and "too many ways" in failures[0]
+
+
+def test_check_is_deterministic():
+    text = (CASES / "trace_bad_early.log").read_text()
+    assert trace_check.check_trace(text) == trace_check.check_trace(text)
