@@ -32,6 +32,32 @@ bench: bench-build
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
+# every run again with +trace, each log named in logs.txt for the trace check, with the design's
+# registers started from random values as in Verilator
+TRACE_DIR ?= build/traces
+TRACE_SECONDS := 300
+
+.PHONY: trace-runs
+
+trace-runs:
+	@mkdir -p $(TRACE_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(TRACE_DIR)/runs.txt
+	@rm -f $(TRACE_DIR)/logs.txt
+	@failed=0; while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(TRACE_DIR)/run.$$name.log; \
+	  start=$$(date +%s%N); \
+	  timeout $(TRACE_SECONDS) $(SIM) sim $(BENCH_RTL) $(BENCH_FILES) --top fagaras_stu_tb --seed 1 \
+	    --timescale 1ns/1ps --two-state=random:1 --two-state-module fagaras_stu --threads $(THREADS) \
+	    --build-threads $(THREADS) --cache $(TRACE_DIR)/cache $$args +trace +period_ns=$(BENCH_PERIOD) \
+	    > $$log 2>&1 </dev/null; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  printf '%-60s %5d ms  %s\n' "$$name" $$((($$(date +%s%N) - start) / 1000000)) "$${verdict:-no verdict}"; \
+	  [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  echo $$log >> $(TRACE_DIR)/logs.txt; \
+	done < $(TRACE_DIR)/runs.txt; exit $$failed
+
 # no control output may be unknown after both resets, from an all-unknown start
 reset-check:
 	@mkdir -p $(BENCH_DIR)/reset_check
@@ -51,3 +77,10 @@ reset-check-bad:
 	else \
 	  tail -5 $(BENCH_DIR)/reset_bad/run.log; false; \
 	fi
+
+# The bench from a file list, with the design's registers started from random values as in Verilator.
+# In four states the bench's first reset leaves the configuration master's busy unknown, because the
+# core leaves reset before the register side has cleared its request, and no register access completes.
+# $(call simulate_bench,file list,bench,design,plusargs,log)
+simulate_bench = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(THREADS) \
+  --build-threads $(THREADS) --two-state=random:1 --two-state-module $(3) $(4) > $(5) 2>&1 < /dev/null
