@@ -18,6 +18,7 @@ include flow/layout.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include tools/sim.mk
+include scripts/latency.mk
 
 # a step runs again only when the content of its inputs changes; its folder keeps their hash
 # $(call when_changed,folder,inputs,command)
@@ -89,6 +90,7 @@ check-traces: trace-runs
 # continuous integration
 check:
 	python3 -m pytest -q tests/test_model.py
+	$(MAKE) check-traces
 	$(SIGNOFF) run signoff/fagaras_stu.toml --only lock,design,bench,mutants,coverage
 	$(SIGNOFF) run signoff/stu_slice.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) place-slice

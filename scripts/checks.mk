@@ -99,7 +99,7 @@ check-clock-slew: final-top handoff-slice
 # every own check in turn, each with its log in build/checks, then the flat timing and layout checks
 ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS := check-slvt check-ir check-scan-slice check-scan-top check-clock-slew \
-  reset-check-bad reset-check flat-timing check-floorplan check-floorplan-top
+  reset-check-bad reset-check latency flat-timing check-floorplan check-floorplan-top
 
 own-checks:
 	@mkdir -p $(CHECKS)
