@@ -66,9 +66,11 @@ proc pin_centre {iterm} {
 
 # a leaf net hung with a macro's long wire clocked it up to 100 ps off the registers, so
 # each macro clock pin gets a buffer of its own beside it, fed like the leaf buffer that
-# stands nearest and of the same size; the register file's two clock pins on one buffer
-# reached 89 ps of slew at the slow corner, over the tree's limit
-proc hang_macro_clocks {detached port} {
+# stands nearest; a pin of 25 fF gave 85 ps of slew at the slow corner on the BUFx4 of a
+# leaf, over the tree's limit, so the buffer is the one that the level names for macros;
+# the added loads took a BUFx4 above the leaves to 92 ps, so the buffer that drives a macro
+# buffer's feed becomes the root buffer's size
+proc hang_macro_clocks {detached port master feed_master} {
   set block [ord::get_db_block]
   set leaf_buffers {}
   foreach net [ungated_leaf_nets $port] {
@@ -95,10 +97,19 @@ proc hang_macro_clocks {detached port} {
       }
     }
     set sibling [lindex $best 0]
-    set buffer [odb::dbInst_create $block [$sibling getMaster] "clkbuf_macro_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+    set feed [[$sibling findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
+    foreach driver [$feed getITerms] {
+      set driver_inst [$driver getInst]
+      if {[$driver isOutputSignal] && [string match BUF* [[$driver_inst getMaster] getName]]
+          && [[$driver_inst getMaster] getName] ne $feed_master} {
+        puts "clock: [$driver_inst getName] from [[$driver_inst getMaster] getName] to $feed_master"
+        $driver_inst swapMaster [[ord::get_db] findMaster $feed_master]
+      }
+    }
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation $x $y

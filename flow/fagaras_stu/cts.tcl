@@ -42,7 +42,7 @@ foreach table [instances_of fakeram_256x64] {
   $iterm disconnect
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-hang_macro_clocks $detached clk
+hang_macro_clocks $detached clk $macro_clock_buffer $clock_root_buffer
 
 # port budgets count from the mean arrival at the registers, which the tree has now set
 set ::clock_tree_built 1

@@ -49,6 +49,7 @@ set pin_crowd_density 30
 set clock_tree_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 20
 set slice_clock_slew 15
 

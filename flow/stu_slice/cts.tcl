@@ -12,7 +12,7 @@ estimate_parasitics -placement
 # clock tree of the registers alone
 set detached [detach_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-hang_macro_clocks $detached clk
+hang_macro_clocks $detached clk $macro_clock_buffer $clock_root_buffer
 
 # port budgets count from the mean arrival at the registers, which the tree has now set
 set ::clock_tree_built 1

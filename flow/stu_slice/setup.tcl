@@ -49,6 +49,7 @@ set place_density 0.62
 set clock_tree_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 20
 
 # hold repair keeps a margin for the flat timing of the top, which reads hold inside a
