@@ -659,10 +659,10 @@ Layers and power
    * - ``fagaras_stu``
      - M2 to M7
      - M7 straps under an M8 and M9 mesh over the whole outline, down to the slices' M6 pins
-     - M9, at points that stand for the chip grid above
+     - M9 straps, over which the sign-off feeds each net
      - 2.0%
 
-The M7 straps were added because M8 vias could not reach the slices' M6 pins directly, which left the mesh cut off from them (runs/top_grid_1.rst). The drops of the two levels add, and 1.0% and 2.0% together meet the specification's 3% per rail. The top's IR run counts each slice with the power of its own run, which includes the slice's SRAMs, so the top's drop is computed under the full load. The run records say where the top's supply points were placed.
+The M7 straps were added because M8 vias could not reach the slices' M6 pins directly, which left the mesh cut off from them (runs/top_grid_1.rst). The drops of the two levels add, and 1.0% and 2.0% together meet the specification's 3% per rail. The top's IR run counts each slice with the power of its own run, which includes the slice's SRAMs, so the top's drop is computed under the full load. The top's drop is measured from its M9 straps, which the chip must contact along their length (Integration, section Supply). Fed instead at 32 points a net, as bumps 40 um apart would, the top's drop was 4.4% on VSS (runs/top_ir_bumps_1.rst).
 
 .. list-table:: SRAM power for IR (estimates)
    :header-rows: 1
@@ -781,7 +781,7 @@ Every exception in ``constraints/`` has its reason in a comment beside it. The m
 Verification
 ------------
 
-The Interface and a Python reference model came before the RTL. The top-level testbench is written from the Interface by an author other than the RTL's, checks each copy on both links against its own scoreboard, and runs in Verilator under the sign-off command. It tests the slices where they stand, as ``dut.u_slice0`` to ``dut.u_slice3``. Its workload run offers a header every cycle, visits the slices in turn and averages 1.5 copies a header, and its latency run sends one header to each slice of an idle block. A run with ``+trace`` prints its table writes and link transfers, which the model's trace checker replays. Two Murphi models check the counter pipeline with forwarding and register port writes, and the register port handshake across the two clocks with each reset. A short four-state simulation checks that no control output is unknown after reset.
+The Interface and a Python reference model came before the RTL. The top-level testbench is written from the Interface by an author other than the RTL's, checks each copy on both links against its own scoreboard, and runs in Verilator under the sign-off command. It tests the slices where they stand, as ``dut.u_slice0`` to ``dut.u_slice3``. Its workload run offers a header every cycle, visits the slices in turn and averages 1.5 copies a header, and its latency run sends one header to each slice of an idle block. A run with ``+trace`` prints its table writes, with the ``clk`` edges at which the command's ``reg_req`` and ``reg_ack`` rose, and its link transfers. The model's trace checker replays every run of the bench this way (``make check-traces``, in CI). It applies each table write at the point that Interface, section Requests that meet, defines and accepts either outcome where that section leaves the order free. A second bench drives one slice alone at its own pins (``tests/stu_slice_tb.sv``), because some of the slice port rules, such as the one-cycle ``cfg_ack``, cannot be seen at the top's ports, and the sign-off command runs it as an extra bench of the slice. ``make latency`` runs the latency run on the RTL and on the final netlists of both levels. Two Murphi models check the counter pipeline with forwarding and register port writes, and the register port handshake across the two clocks with each reset. A short four-state simulation checks that no control output is unknown after reset.
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -798,3 +798,5 @@ The Interface and a Python reference model came before the RTL. The top-level te
    * - ``first_copy_latency_slice0`` to ``first_copy_latency_slice3``
      - cycles from the ingress transfer to the first copy's egress transfer, with the block idle
      - at most 15
+
+The mutation check of the top leaves one mutant alive, and it is equivalent at every port. With ``accept`` in ``stu_config_master`` held at 1, the configuration bus to the slices and the top's own tables follows the register port's held request in every cycle, not only in the cycle that a request is accepted. The register port changes its address, data and write bit only when it starts a request, after the core's busy has fallen and three settle cycles have passed (section Register port and clock crossing), so those values are the same at every acceptance and for as long as the core is busy. Every register that they reach loads only while its valid or request is high. The bus therefore differs only while ``cfg_valid`` is low, where the Interface leaves it free. Simulated side by side with the design on the bench's ten runs, and on four more with ``clk`` at exactly twice ``reg_clk``, the mutant showed no difference at any port. That comparison was made once and is not one of the project's checks.

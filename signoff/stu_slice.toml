@@ -6,6 +6,13 @@ synth = "build/synth/stu_slice/stu_slice.v"
 def = "build/stu_slice/final/stu_slice.def"
 gds = "build/stu_slice/final/stu_slice.gds"
 
+# the slice alone at its own pins, where it checks the one-cycle answer on cfg_ack that the
+# top's ports cannot show
+[[extra_bench]]
+top = "stu_slice_tb"
+files = ["tests/stu_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/stu_slice.sdc"]
