@@ -15,4 +15,6 @@ FAGARAS-STU is the 802.1CB stream split and merge translation unit between the p
    * - `Design review <design_review.rst>`_
      - faults found in the plan, their fixes and the runs that cover them
    * - `Bus plan <bus_plan.rst>`_
-     - each slice bus with its stations, layers, feedthroughs and worst flat margin
+     - each slice bus with its stations, feedthroughs, routed wire length per layer at both levels, and its worst flat slack and margin
+   * - `Integration <integration.rst>`_
+     - outline, pins, supply, clocks, resets, scan, port budgets and hand-off views for the chip

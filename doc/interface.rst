@@ -433,6 +433,8 @@ Resets
 
 Both resets are active low and may assert at any time, unrelated to any clock. The clock of the domain must run during its reset. ``clk`` must run at least twice as fast as ``reg_clk``.
 
+At power-up both resets must be asserted, and ``rst_n`` must be released no earlier than ``reg_rst_n``. The register side's request register powers up in an unknown state, and a core that left reset before that register was cleared could take it for an access and perform a command of unknown content.
+
 .. list-table:: Resets
    :header-rows: 1
 

@@ -1,0 +1,152 @@
+Integration
+===========
+
+FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff`` from the final layouts of ``make signoff``. Figures come from the run named in the README's status section.
+
+Outline and abutment
+--------------------
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 167.706 by 335.412 um, a 1:2 rectangle, origin at the south-west corner
+   * - south edge
+     - the three links, ``clk`` and ``rst_n``, abutting the parser (ingress) and the queue manager (egress A and B)
+   * - west edge
+     - the register port with ``reg_clk`` and ``reg_rst_n``
+   * - east edge
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``
+   * - north edge
+     - no pins
+   * - signal layers
+     - M1 to M7 inside the outline, pins on M3 (south and north edges) and M4 (west and east edges)
+   * - supply layers
+     - M8 and M9 mesh over the whole outline, supply pins on M9
+
+The chip may route over the block only on layers above M9. Every pin lies on the outline, so the neighbours connect by abutment or by straight wires into the edge.
+
+Pins
+----
+
+The pin file (``fagaras_stu_pins.csv`` in the hand-off) gives each pin's name, direction, edge, layer and centre in um, read from the final layout. From west to east the south edge carries byte 0 of the ingress link, of egress link A and of egress link B, then byte 1 of each, and so on to byte 31, with bytes numbered as in Interface, section Link word. Byte k of the three links therefore lies in one group of 24 pins, and each link spans the whole edge in the neighbours' order. ``ingress_valid``, ``ingress_ready``, both egress valids and both egress readies lie beside the descriptor bytes at the east end, and ``clk`` and ``rst_n`` at the middle of the edge. The parser and the queue manager must place their own link pins in the same order so that no wire crosses another.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the only supplies. The block's supply pins are the M9 straps of its mesh, 1.6 um wide at a pitch of 10.8 um in each net, which run north to south over the whole outline. The mesh reaches down through M8 and M7 to the slices' M6 pins and to the top's own rails. The static IR drop figures assume that the chip holds every M9 strap at the supply voltage along its length. The block draws about 143 mW on 0.056 mm² (about 2.5 W/mm², an estimate), so the chip must contact the straps densely. Fed only at bumps 40 um apart in each net, the top's drop rose from 1.12% to 2.75% on VDD and 4.38% on VSS (runs/top_ir_bumps_1.rst), over the top's share of 2.0%.
+
+Clocks
+------
+
+.. list-table:: Clocks at the block's pins
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Insertion delay to the registers, SS and FF
+   * - ``clk``
+     - south edge, middle
+     - 1.125 GHz, and 100 MHz in scan shift
+     - 300 ps and 179 ps, the mean over the top's registers, with the slices' registers within 12 ps of it
+   * - ``reg_clk``
+     - west edge
+     - 200 MHz, asynchronous to ``clk``, and 100 MHz in scan shift
+     - 105 ps and 63 ps
+
+Every port budget counts from the mean clock arrival at the block's registers, so the chip's clock tree must treat the ``clk`` pin as a sink with the insertion delay above and balance the parser's and the queue manager's link registers to it. ``reg_clk`` reaches only the register port at the west edge, and its master must be balanced to the ``reg_clk`` insertion delay in the same way. ``clk`` must run at least twice as fast as ``reg_clk``. The block limits clock slew to 80 ps inside, and its clock pins need an input transition of at most 80 ps.
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Active
+     - Minimum length
+     - Clock that must run during it
+   * - ``rst_n``
+     - low, asserted asynchronously
+     - 12 cycles of ``clk`` and at least two cycles of ``reg_clk``
+     - ``clk``
+   * - ``reg_rst_n``
+     - low, asserted asynchronously
+     - 4 cycles of ``reg_clk``
+     - ``reg_clk``
+
+Each reset is released through its own synchronizer inside the block, so it may be released at any time, except that at power-up ``rst_n`` must be released no earlier than ``reg_rst_n``. Interface, section Resets, gives what each reset clears and the outcome of a register access that meets it.
+
+Port budgets
+------------
+
+.. list-table:: Timing at the block's ports, from the mean clock arrival at its registers
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block, both directions
+     - Driver and load assumed
+   * - ``ingress_*``
+     - 355 ps
+     - ``BUFx2_ASAP7_75t_L``, 4 fF
+   * - ``egress_a_*`` and ``egress_b_*``
+     - 400 ps
+     - ``BUFx2_ASAP7_75t_L``, 4 fF
+   * - register port
+     - 2.5 ns
+     - ``BUFx2_ASAP7_75t_L``, 10 fF
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 2.5 ns, in shift mode
+     - ``BUFx2_ASAP7_75t_L``, 4 fF
+
+Hold budgets are 0 ps at every port, so each side repairs its own hold. Every link port is registered beside its pin. The SDC of each mode in the hand-off states these budgets as the block was signed off.
+
+Scan
+----
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - chains
+     - 8, ``scan_in[i]`` to ``scan_out[i]``
+   * - length
+     - 3,524 or 3,525 flops, the top's own 976 or 977, then 637 in each slice from ``u_slice0`` to ``u_slice3``
+   * - shift
+     - 100 MHz on both ``clk`` and ``reg_clk``, with ``scan_en`` and ``test_mode`` high
+   * - clock domains
+     - chain 0 starts with the ``reg_clk`` registers, followed by the lockup latch ``scan_lockup_reg_clk``, so the tester must pulse both clocks together
+   * - polarity
+     - the kit's scan flop has only an inverted output, so each chain inverts its data an odd or even number of times, as the chain report in the hand-off gives
+
+The clock gates are open while ``test_mode`` is high. The reset synchronizers are not scanned. Hold ``rst_n`` and ``reg_rst_n`` high while shifting.
+
+Hand-off views
+--------------
+
+.. list-table:: Views in ``build/handoff``
+   :header-rows: 1
+
+   * - Level
+     - Views
+   * - ``fagaras_stu``
+     - GDS with the slices merged, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF for each corner, SDC of the ``func`` and ``shift`` modes, pin file
+   * - ``stu_slice``
+     - LEF abstract, Liberty at each corner, netlist, SPEF for each corner, SDC of each mode with the slice port budgets, pin file
+   * - both
+     - the bus plan, and a manifest with each file's checksum and the commit
+
+Each Liberty view was written in a session with only its own corner loaded and from constraints without driving cells, so its clock-to-output arcs hold no delay of an assumed driver.
+
+Estimates and checks not made
+-----------------------------
+
+* The kit's SRAMs have a typical view only. Every timing figure through an SRAM is therefore an estimate, and the sign-off derates the SRAMs by 10% where other cells take 5%.
+* The SRAMs' power for the IR drop is the specification's figure for each macro (Plan, section Layers and power), not a characterized one, so the IR drop figures are estimates.
+* ASAP7 has no sign-off DRC deck. The sign-off command ran the flow's rule deck on a sample of windows of the GDS, not on the whole layout.
+* LVS traced the metal and vias of the GDS against the netlist, with no devices extracted, since the kit's cells come as abstracts.
+* Crosstalk was not analysed.
