@@ -32,3 +32,7 @@ top_signoff_1,fagaras_stu,sign-off (timing and layout checks),106.1,0.0,5.9,not 
 slice_signoff_4,stu_slice,sign-off (PASS),26.6,0.0,9.7,not run,0,2748,not run,signoff_pass_1.rst
 top_signoff_2,fagaras_stu,sign-off,124.7,0.0,9.8,not run,0,4585.2,not run,signoff_pass_1.rst
 top_signoff_3,fagaras_stu,sign-off (PASS),124.7,0.0,9.8,not run,0,4585.2,not run,signoff_pass_1.rst
+clean_slice_1,stu_slice,final,26.7,0.0,10.3,7,0,2703.3,57.1,clean_signoff_1.rst
+clean_slice_signoff_1,stu_slice,sign-off (FAIL),27.1,0.0,9.9,not run,0,2657.8,75.4,clean_signoff_1.rst
+clean_top_1,fagaras_stu,final,115.9,0.0,10.1,13,0,4515.0,57.2,clean_signoff_1.rst
+clean_top_signoff_1,fagaras_stu,sign-off (FAIL),119.9,0.0,8.9,not run,0,4423.9,83.5,clean_signoff_1.rst
