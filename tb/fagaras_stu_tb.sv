@@ -1666,15 +1666,22 @@ module fagaras_stu_tb;
   endtask
 
   // start-up
+  // The register side's request register powers up unknown, so rst_n is released no earlier than reg_rst_n.
+  // The shortest start releases it in the same time step, or just after if that step falls at a clk edge.
   task automatic initial_reset(bit shortest);
+    int extra_cycles;
     #(2.0 + below(1000) / 1000.0);
     clear_of_edges(1, 1);
     assert_core_reset();
     assert_register_reset();
+    extra_cycles = shortest ? 0 : below(3);
     background += 2;
     fork
       begin
         #(CORE_RESET_CYCLES * clk_period + (shortest ? 0.0 : clk_period));
+        wait (reg_rst_n);
+        #(extra_cycles * clk_period);
+        clear_of_edges(1, 0);
         rst_n = 1'b1;
         release_mark = edge_number;
         core_checking = 1;
