@@ -32,7 +32,7 @@ latency: $(LATENCY)/rtl.f $(LATENCY)/netlist.f
 	@failed=0; \
 	for run in rtl netlist; do \
 	  rm -f $(LATENCY)/$$run.log; start=$$(date +%s); \
-	  timeout $(LATENCY_SECONDS) $(call simulate_bench,$(LATENCY)/$$run.f,fagaras_stu_tb,fagaras_stu,$(LATENCY_RUN),$(LATENCY)/$$run.log) \
+	  timeout $(LATENCY_SECONDS) $(call simulate_bench,$(LATENCY)/$$run.f,fagaras_stu_tb,$(LATENCY_RUN),$(LATENCY)/$$run.log) \
 	    || { echo "$$run simulation failed with exit $$?, see $(LATENCY)/$$run.log"; failed=1; }; \
 	  echo "$$run simulation: $$(( $$(date +%s) - start )) s"; \
 	done; \
