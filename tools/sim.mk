@@ -1,4 +1,4 @@
-# top-level testbench in Verilator, and the four-state reset check in Poppy
+# the top-level testbench in Verilator, and in Poppy with four states its trace runs, the reset check and the latency runs
 # included by the root Makefile, which sets RTL_SOURCES, THREADS and SIM
 
 BENCH_DIR := build/bench
@@ -32,8 +32,7 @@ bench: bench-build
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
-# every run again with +trace, each log named in logs.txt for the trace check, with the design's
-# registers started from random values as in Verilator
+# every run again with +trace in four states, each log named in logs.txt for the trace check
 TRACE_DIR ?= build/traces
 TRACE_SECONDS := 300
 
@@ -48,7 +47,7 @@ trace-runs:
 	  log=$(TRACE_DIR)/run.$$name.log; \
 	  start=$$(date +%s%N); \
 	  timeout $(TRACE_SECONDS) $(SIM) sim $(BENCH_RTL) $(BENCH_FILES) --top fagaras_stu_tb --seed 1 \
-	    --timescale 1ns/1ps --two-state=random:1 --two-state-module fagaras_stu --threads $(THREADS) \
+	    --timescale 1ns/1ps --threads $(THREADS) \
 	    --build-threads $(THREADS) --cache $(TRACE_DIR)/cache $$args +trace +period_ns=$(BENCH_PERIOD) \
 	    > $$log 2>&1 </dev/null; \
 	  status=$$?; \
@@ -78,9 +77,7 @@ reset-check-bad:
 	  tail -5 $(BENCH_DIR)/reset_bad/run.log; false; \
 	fi
 
-# The bench from a file list, with the design's registers started from random values as in Verilator.
-# In four states the bench's first reset leaves the configuration master's busy unknown, because the
-# core leaves reset before the register side has cleared its request, and no register access completes.
-# $(call simulate_bench,file list,bench,design,plusargs,log)
+# the bench from a file list, in four states
+# $(call simulate_bench,file list,bench,plusargs,log)
 simulate_bench = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(THREADS) \
-  --build-threads $(THREADS) --two-state=random:1 --two-state-module $(3) $(4) > $(5) 2>&1 < /dev/null
+  --build-threads $(THREADS) $(3) > $(4) 2>&1 < /dev/null
