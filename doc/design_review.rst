@@ -87,3 +87,63 @@ The plan was reviewed before any design work by readers who had the requirements
      - high
      - The register side waits three ``reg_clk`` cycles after every request falls, not only after its own reset.
      - ``core_reset``, with the reset release swept across the handshake
+
+.. list-table:: Findings of the review of the first sign-off, and of the runs that followed
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The specification's limits gained goals on both outlines' area and a slice ceiling of 22,000 cells at RTL freeze, and the plan still gave the first size estimate.
+     - low
+     - The locked limits are copied unchanged, and the plan gives the corrected size of about 11,000 cells a slice with its reason.
+     - sign-off's lock and goals checks at both levels
+   * - C2
+     - ``make signoff`` from a clean checkout synthesized the top without the slice's timing view, because make looked for the view when it started, and a second run then redid the top.
+     - high
+     - The top's synthesis and floorplan follow the finished slice's views, which always come from the final slice. CI's early check of the top has a synthesis of its own with the slice as a black box.
+     - both clean runs (runs/clean_signoff_1.rst and runs/clean_signoff_2.rst), and the second run of ``make signoff`` in the same build, which reran no stage
+   * - C3
+     - ``signoff/pending`` was empty while the README listed misses of the project's own checks.
+     - medium
+     - Each miss of an own check stands in ``signoff/pending`` under a key without a colon, with its figure, until it passes.
+     - ``signoff/pending`` and ``make own-checks``
+   * - C4
+     - The reference model's trace check failed on the random run, which writes tables during traffic, because it applied each write ahead of every later header in the log.
+     - medium
+     - The trace gives each table access the ``clk`` edges of its request and acknowledge, and the check applies the write as Interface, section Requests that meet, defines, accepting either outcome where the order is free.
+     - ``make check-traces`` on every bench run, in CI, with bad traces for a write seen too early and too late
+   * - C5
+     - Two mutants survived: the slice's 106 (a doubled table access, seen only as a two-cycle ``cfg_ack`` at the slice pins) and the top's 4 (``accept`` held at 1).
+     - medium
+     - The slice-alone bench checks the one-cycle ``cfg_ack`` and runs as an extra bench of the slice. The top's mutant is equivalent at every port (Plan, section Verification).
+     - sign-off's mutants check at both levels
+   * - C6
+     - Neither SDC limited the clock slew, and the clock slew check only searched the SDC for a limit.
+     - medium
+     - Both levels limit clock paths to 80 ps (Plan, section Clocking and test). Each SRAM clock pin has a ``BUFx8`` of its own, whose feed is driven by a root-size buffer. The check reads the slew at every pin of both trees on the final layouts.
+     - ``make check-clock-slew``, which failed at 85.0 ps on the first clean run and passes since
+   * - C7
+     - The least flat hold margin was 1.3 ps, at ``pass_data[164]`` of ``u_slice1``.
+     - low
+     - No slice pin moved past its budget in the clean rebuilds, so neither the budget's split nor a repair margin was changed. The margin is recorded with each run.
+     - ``make flat-timing`` in each clean run
+   * - C8
+     - The run table left overflow and area as not read for routed runs.
+     - low
+     - New rows are written by ``scripts/run_row.py`` from the stage reports, the router's log and the sign-off report.
+     - runs/runs.csv
+   * - C9
+     - At power-up, with ``rst_n`` released before ``reg_rst_n``, the core could take the register side's unknown request for an access and perform a command of unknown content. In four states no register access was ever acknowledged.
+     - medium
+     - The Interface requires ``rst_n`` to be released no earlier than ``reg_rst_n`` at power-up, and the bench follows it.
+     - the trace runs and ``make latency``, both in four states, and ``make reset-check``
+   * - C10
+     - The top's IR drop is measured from its M9 straps. Fed only at bumps 40 um apart in each net, it reached 4.4% on VSS.
+     - medium
+     - No change to the block. The integration notes state that the chip must hold the M9 straps at the supply along their length.
+     - runs/top_ir_bumps_1.rst

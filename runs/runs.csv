@@ -36,3 +36,7 @@ clean_slice_1,stu_slice,final,26.7,0.0,10.3,7,0,2703.3,57.1,clean_signoff_1.rst
 clean_slice_signoff_1,stu_slice,sign-off (FAIL),27.1,0.0,9.9,not run,0,2657.8,75.4,clean_signoff_1.rst
 clean_top_1,fagaras_stu,final,115.9,0.0,10.1,13,0,4515.0,57.2,clean_signoff_1.rst
 clean_top_signoff_1,fagaras_stu,sign-off (FAIL),119.9,0.0,8.9,not run,0,4423.9,83.5,clean_signoff_1.rst
+clean_slice_2,stu_slice,final,32.5,0.0,9.4,5,0,2692.5,57.0,clean_signoff_2.rst
+clean_slice_signoff_2,stu_slice,sign-off (PASS),34.6,0.0,9.7,not run,0,2646.9,75.2,clean_signoff_2.rst
+clean_top_2,fagaras_stu,final,120.0,0.0,14.5,10,0,4768.6,59.6,clean_signoff_2.rst
+clean_top_signoff_2,fagaras_stu,sign-off (PASS),130.6,0.0,13.6,not run,0,4677.5,84.0,clean_signoff_2.rst

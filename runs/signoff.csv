@@ -5,36 +5,36 @@ fagaras_stu,bench_first_copy_latency_slice1,11
 fagaras_stu,bench_first_copy_latency_slice2,13
 fagaras_stu,bench_first_copy_latency_slice3,13
 fagaras_stu,bench_headers_per_kcycle,1000
-fagaras_stu,cell_area_um2,4585.22
+fagaras_stu,cell_area_um2,4677.53
 fagaras_stu,core_area_um2,56135.9
 fagaras_stu,die_area_um2,56250.6
 fagaras_stu,excepted_endpoints,255
 fagaras_stu,exceptions,14
-fagaras_stu,hold_slack_ns,0.009799
+fagaras_stu,hold_slack_ns,0.013617
 fagaras_stu,max_delays_ns,10.8889
 fagaras_stu,multicycles,21
 fagaras_stu,period_ns,0.8889
-fagaras_stu,power_mw,142.685
-fagaras_stu,setup_slack_ns,0.124674
-fagaras_stu,synth_cells,16312
+fagaras_stu,power_mw,142.388
+fagaras_stu,setup_slack_ns,0.130557
+fagaras_stu,synth_cells,15934
 fagaras_stu,timed_endpoints,36370
-fagaras_stu,wire_length_um,316828
+fagaras_stu,wire_length_um,313399
 stu_slice,bench_copies_per_kcycle,1500
 stu_slice,bench_first_copy_latency_slice0,11
 stu_slice,bench_first_copy_latency_slice1,11
 stu_slice,bench_first_copy_latency_slice2,13
 stu_slice,bench_first_copy_latency_slice3,13
 stu_slice,bench_headers_per_kcycle,1000
-stu_slice,cell_area_um2,2748.04
+stu_slice,cell_area_um2,2646.94
 stu_slice,core_area_um2,7686.5
 stu_slice,die_area_um2,10238.9
 stu_slice,excepted_endpoints,32
 stu_slice,exceptions,6
-stu_slice,hold_slack_ns,0.00973
+stu_slice,hold_slack_ns,0.009691
 stu_slice,multicycles,21
 stu_slice,period_ns,0.8889
-stu_slice,power_mw,31.4248
-stu_slice,setup_slack_ns,0.026566
+stu_slice,power_mw,31.3324
+stu_slice,setup_slack_ns,0.03463
 stu_slice,synth_cells,10373
 stu_slice,timed_endpoints,23032
-stu_slice,wire_length_um,206326
+stu_slice,wire_length_um,204439
