@@ -1,7 +1,7 @@
 Integration
 ===========
 
-FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff`` from the final layouts of ``make signoff``. Figures come from the run named in the README's status section.
+FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff`` from the final layouts of ``make signoff``. Figures come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst).
 
 Outline and abutment
 --------------------
@@ -51,11 +51,11 @@ Clocks
    * - ``clk``
      - south edge, middle
      - 1.125 GHz, and 100 MHz in scan shift
-     - 300 ps and 179 ps, the mean over the top's registers, with the slices' registers within 12 ps of it
+     - 322 ps and 194 ps, the mean over the top's registers, with the slices' registers within 6 ps of it
    * - ``reg_clk``
      - west edge
      - 200 MHz, asynchronous to ``clk``, and 100 MHz in scan shift
-     - 105 ps and 63 ps
+     - 99 ps and 60 ps
 
 Every port budget counts from the mean clock arrival at the block's registers, so the chip's clock tree must treat the ``clk`` pin as a sink with the insertion delay above and balance the parser's and the queue manager's link registers to it. ``reg_clk`` reaches only the register port at the west edge, and its master must be balanced to the ``reg_clk`` insertion delay in the same way. ``clk`` must run at least twice as fast as ``reg_clk``. The block limits clock slew to 80 ps inside, and its clock pins need an input transition of at most 80 ps.
 
@@ -115,13 +115,13 @@ Scan
    * - chains
      - 8, ``scan_in[i]`` to ``scan_out[i]``
    * - length
-     - 3,524 or 3,525 flops, the top's own 976 or 977, then 637 in each slice from ``u_slice0`` to ``u_slice3``
+     - 3,519 to 3,525 flops, the top's own 976 or 977, then 636 or 637 in each slice from ``u_slice0`` to ``u_slice3``
    * - shift
      - 100 MHz on both ``clk`` and ``reg_clk``, with ``scan_en`` and ``test_mode`` high
    * - clock domains
      - chain 0 starts with the ``reg_clk`` registers, followed by the lockup latch ``scan_lockup_reg_clk``, so the tester must pulse both clocks together
    * - polarity
-     - the kit's scan flop has only an inverted output, so each chain inverts its data an odd or even number of times, as the chain report in the hand-off gives
+     - the kit's scan flop has only an inverted output, so the data inverts at each flop. The chain report of each level in the hand-off lists every flop of each chain in shift order
 
 The clock gates are open while ``test_mode`` is high. The reset synchronizers are not scanned. Hold ``rst_n`` and ``reg_rst_n`` high while shifting.
 
