@@ -757,6 +757,84 @@ A path between two slices joins the short leg of one slice's south-edge port to 
 
 A slice-to-slice path takes 273.9 + 25 + 563.9 = 862.8 ps of the 863.9 ps available. The short leg needs a clock-to-output, a port buffer and a setup, about 120 ps. The long leg needs about 260 ps of repeated wire at the slow corner (about 2 ps per um over 130 um) and about 80 ps for the station register, which leaves about 220 ps for detours around the macro columns. A top path into a south-edge port has the 590 ps outside for its own leg from the dispatch register or to the egress buffer below the column. The reset comes from the top's distribution register for each slice, which is placed beside that slice's ``rst`` pin. Every hold budget is 0 ps, so each side repairs hold without credit from the other. Drivers are ``BUFx2_ASAP7_75t_L`` and loads are 4 fF. Flat timing across both levels checks the budgets in all four placements.
 
+The budgets are handed over with the slice as the table below. Each margin is the least found in the four placements, in both modes and at both corners, by the flat timing of the clean sign-off run of commit 1b88fda. The Bus plan gives the pin and the run of each.
+
+.. list-table:: Slice budgets handed over, and their least flat margins
+   :header-rows: 1
+
+   * - Bus
+     - Edge
+     - Outside budget, setup
+     - Outside budget, hold
+     - Least setup margin
+     - Least hold margin
+   * - header bus
+     - south
+     - 590 ps
+     - 0 ps
+     - 152.7 ps
+     - 57.9 ps
+   * - header credit
+     - south
+     - 590 ps
+     - 0 ps
+     - 344.6 ps
+     - 27.0 ps
+   * - own copies
+     - south
+     - 590 ps
+     - 0 ps
+     - 191.4 ps
+     - 5.3 ps
+   * - own copy credit
+     - south
+     - 590 ps
+     - 0 ps
+     - 338.2 ps
+     - 74.6 ps
+   * - passed copies
+     - south
+     - 590 ps
+     - 0 ps
+     - 211.9 ps
+     - 2.6 ps
+   * - passed copy credit
+     - south
+     - 590 ps
+     - 0 ps
+     - 308.2 ps
+     - 76.6 ps
+   * - configuration
+     - south
+     - 590 ps
+     - 0 ps
+     - 205.8 ps
+     - 61.2 ps
+   * - configuration answer
+     - south
+     - 590 ps
+     - 0 ps
+     - 180.3 ps
+     - 59.7 ps
+   * - header feedthrough
+     - north
+     - 300 ps
+     - 0 ps
+     - 83.0 ps
+     - 42.6 ps
+   * - copy feedthrough
+     - north
+     - 300 ps
+     - 0 ps
+     - 92.5 ps
+     - 46.5 ps
+   * - configuration feedthrough
+     - north
+     - 300 ps
+     - 0 ps
+     - 106.5 ps
+     - 49.9 ps
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
