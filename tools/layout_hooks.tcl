@@ -11,3 +11,8 @@ proc router_settings {} {
 proc repair_routed {hold_margin rules} {
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
+
+# extraction for timing after the routed database is saved
+proc extract_routed {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
