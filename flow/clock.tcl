@@ -120,6 +120,26 @@ proc hang_macro_clocks {detached port master feed_master} {
   }
 }
 
+# the registers' tree, with the detached pins hung on its leaves
+proc build_clock_tree {detached} {
+  global clock_buffers clock_root_buffer clock_max_skew macro_clock_buffer clock_tree_layer hold_margin
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+  hang_macro_clocks $detached clk $macro_clock_buffer $clock_root_buffer
+
+  # port budgets count from the mean arrival at the registers, which the tree has now set
+  set ::clock_tree_built 1
+  read_constraints
+  set_wire_rc -clock -layer $clock_tree_layer
+  estimate_parasitics -placement
+
+  # setup and hold at both corners
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+}
+
 # registers that start or end a path at a port, less the scan ports, whose budgets are
 # for the shift clock
 proc port_registers {} {

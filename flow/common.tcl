@@ -159,13 +159,19 @@ proc report_stage {file} {
   report_wns
 }
 
-# worst and total slack of one corner and check, in time units
-proc corner_slack {corner delay} {
-  set worst [get_property [find_timing_paths -path_delay $delay -scenes $corner] slack]
-  set total 0.0
-  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max 0.0] {
-    set total [expr {$total + [get_property $path slack]}]
+# worst and total setup and hold slack of each corner over every path group
+proc report_corner_slack {out corners} {
+  foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+      set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $delay -scenes $corner] \
+        {get_property $path slack}]]
+      set total 0.0
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      puts $out [format "%s_wns_%s_ps %.1f" $check $corner $worst]
+      puts $out [format "%s_tns_%s_ps %.1f" $check $corner $total]
+    }
   }
-  return [list $worst $total]
 }

@@ -22,7 +22,7 @@ TOP_SETUP := $(LAYOUT_LIBRARY) flow/fagaras_stu/setup.tcl
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) THREADS=$(LAYOUT_THREADS)
 slice_env = $(layout_env) BUILD_DIR=$(abspath $(SLICE_LAYOUT)) NETLIST=$(abspath $(SLICE_NETLIST)) \
-  SDC_FILES=$(abspath constraints/stu_slice.sdc)
+  SDC_FILES=$(abspath constraints/stu_slice.sdc) ROUTER_HOOKS=$(abspath $(PNR_HOOKS))
 top_env = $(layout_env) BUILD_DIR=$(abspath $(TOP_LAYOUT)) NETLIST=$(abspath $(TOP_NETLIST)) \
   SDC_FILES=$(abspath constraints/fagaras_stu.sdc) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
   ROUTER_HOOKS=$(abspath $(PNR_HOOKS))
@@ -95,7 +95,7 @@ picture-cts-slice: cts-slice
 
 route-slice: cts-slice
 	$(call when_changed,$(SLICE_LAYOUT)/5_route,$(SLICE_LAYOUT)/4_cts/stu_slice.odb \
-	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/stu_slice/route.tcl,\
+	  constraints/stu_slice.sdc $(SLICE_SETUP) $(PNR_HOOKS) flow/route.tcl flow/stu_slice/route.tcl,\
 	  $(call layout_step,$(slice_env),flow/stu_slice/route.tcl,$(SLICE_LAYOUT)/5_route/stage.log))
 
 picture-route-slice: route-slice
@@ -103,7 +103,7 @@ picture-route-slice: route-slice
 
 final-slice: route-slice
 	$(call when_changed,$(SLICE_FINAL),$(SLICE_LAYOUT)/5_route/stu_slice.odb constraints/stu_slice.sdc \
-	  $(SLICE_REGFILE_LEF) $(SLICE_SETUP) flow/stu_slice/final.tcl flow/stream_gds.py,\
+	  $(SLICE_REGFILE_LEF) $(SLICE_SETUP) flow/final.tcl flow/stu_slice/final.tcl flow/stream_gds.py,\
 	  $(call layout_step,$(slice_env),flow/stu_slice/final.tcl,$(SLICE_FINAL)/stage.log) \
 	  && { $(call stream_gds,stu_slice,$(SLICE_FINAL)/stu_slice.def,$(SLICE_FINAL)/stu_slice.gds,\
 	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SLICE_REGFILE_LEF)); })
@@ -154,7 +154,7 @@ picture-cts-top: cts-top
 route-top: cts-top
 	$(call when_changed,$(TOP_LAYOUT)/5_route,$(TOP_LAYOUT)/4_cts/fagaras_stu.odb \
 	  constraints/fagaras_stu.sdc $(SLICE_VIEWS)/stu_slice_slow.lib $(SLICE_VIEWS)/stu_slice_fast.lib \
-	  $(TOP_SETUP) $(PNR_HOOKS) flow/fagaras_stu/reports.tcl flow/fagaras_stu/route.tcl,\
+	  $(TOP_SETUP) $(PNR_HOOKS) flow/route.tcl flow/fagaras_stu/route.tcl,\
 	  $(call layout_step,$(top_env),flow/fagaras_stu/route.tcl,$(TOP_LAYOUT)/5_route/stage.log))
 
 picture-route-top: route-top
@@ -164,7 +164,7 @@ picture-route-top: route-top
 final-top: route-top final-slice
 	$(call when_changed,$(TOP_FINAL),$(TOP_LAYOUT)/5_route/fagaras_stu.odb constraints/fagaras_stu.sdc \
 	  $(SLICE_VIEWS)/stu_slice.lef $(SLICE_FINAL)/stu_slice.gds $(TOP_SETUP) flow/clock.tcl \
-	  flow/fagaras_stu/reports.tcl flow/fagaras_stu/final.tcl flow/stream_gds.py,\
+	  flow/fagaras_stu/reports.tcl flow/final.tcl flow/fagaras_stu/final.tcl flow/stream_gds.py,\
 	  $(call layout_step,$(top_env),flow/fagaras_stu/final.tcl,$(TOP_FINAL)/stage.log) \
 	  && { $(call stream_gds,fagaras_stu,$(TOP_FINAL)/fagaras_stu.def,$(TOP_FINAL)/fagaras_stu.gds,\
 	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/stu_slice.lef,,$(SLICE_FINAL)/stu_slice.gds); })

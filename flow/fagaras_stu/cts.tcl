@@ -41,30 +41,11 @@ foreach table [instances_of fakeram_256x64] {
   lappend detached $iterm
   $iterm disconnect
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-hang_macro_clocks $detached clk $macro_clock_buffer $clock_root_buffer
-
-# port budgets count from the mean arrival at the registers, which the tree has now set
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer $clock_tree_layer
-estimate_parasitics -placement
-
-# setup and hold at both corners
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
+build_clock_tree $detached
 
 set out [open $build_dir/4_cts/report.txt w]
 puts $out "design $design"
-foreach corner {slow fast} {
-  lassign [scene_slack $corner max] worst total
-  puts $out [format "setup_wns_%s_ps %.1f\nsetup_tns_%s_ps %.1f" $corner $worst $corner $total]
-  lassign [scene_slack $corner min] worst total
-  puts $out [format "hold_wns_%s_ps %.1f\nhold_tns_%s_ps %.1f" $corner $worst $corner $total]
-}
+report_corner_slack $out {slow fast}
 set slice_inputs [get_pins -of_objects [get_cells -filter "ref_name == stu_slice" *] -filter "direction == input"]
 set slacks [lmap path [find_timing_paths -path_delay min -scenes fast -to $slice_inputs] {get_property $path slack}]
 set worst [tcl::mathfunc::min {*}$slacks]

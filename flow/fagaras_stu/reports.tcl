@@ -40,15 +40,3 @@ proc report_slice_clocks {out} {
     puts $out [format "slice_offset_%s_ps %.1f" $corner $worst]
   }
 }
-
-# worst and total slack of one corner and check over every path group, in time units
-proc scene_slack {corner delay} {
-  set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $delay -scenes $corner] \
-    {get_property $path slack}]]
-  set total 0.0
-  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max 0.0] {
-    set total [expr {$total + [get_property $path slack]}]
-  }
-  return [list $worst $total]
-}

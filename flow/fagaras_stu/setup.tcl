@@ -61,3 +61,7 @@ set fill_cells {}
 foreach flavor $vt_flavors {
   lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+set fill_after_route 0
+
+# final report, with the clock spread and the slices' clock offsets
+set final_clock_reports 1

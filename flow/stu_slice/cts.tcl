@@ -11,31 +11,12 @@ estimate_parasitics -placement
 
 # clock tree of the registers alone
 set detached [detach_macro_clocks]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-hang_macro_clocks $detached clk $macro_clock_buffer $clock_root_buffer
-
-# port budgets count from the mean arrival at the registers, which the tree has now set
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer $clock_tree_layer
-estimate_parasitics -placement
-
-# setup and hold at both corners
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
+build_clock_tree $detached
 
 file mkdir $build_dir/4_cts
 set out [open $build_dir/4_cts/report.txt w]
 puts $out "design $design"
-foreach corner {slow fast} {
-  lassign [corner_slack $corner max] worst total
-  puts $out [format "setup_wns_%s_ps %.1f\nsetup_tns_%s_ps %.1f" $corner $worst $corner $total]
-  lassign [corner_slack $corner min] worst total
-  puts $out [format "hold_wns_%s_ps %.1f\nhold_tns_%s_ps %.1f" $corner $worst $corner $total]
-}
+report_corner_slack $out {slow fast}
 set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"]
 set worst [get_property [find_timing_paths -path_delay min -scenes fast -to $macro_inputs] slack]
 puts $out [format "hold_wns_macro_fast_ps %.1f" $worst]

@@ -2,6 +2,12 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/sizes.tcl
 
 set design stu_slice
+
+# steps of the router's own, from the tools
+if {[info exists ::env(ROUTER_HOOKS)]} {
+  source $::env(ROUTER_HOOKS)
+}
+
 set macro_lefs {}
 set macro_libs {}
 foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
@@ -61,3 +67,7 @@ set fill_cells {}
 foreach flavor $vt_flavors {
   lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+set fill_after_route 1
+
+# final report, without clock figures
+set final_clock_reports 0
