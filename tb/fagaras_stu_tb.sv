@@ -1138,6 +1138,7 @@ module fagaras_stu_tb;
     drain();
     verify_counters();
     counter_cases(lane_handle[0], lane_handle[1], between);
+    counter_carries();
   endtask
 
   function automatic void expect_sequence(bit [13:0] tag, bit [15:0] value, string name);
@@ -1217,6 +1218,68 @@ module fagaras_stu_tb;
     drain();
     expect_sequence(tags[0], 16'd9, "queued behind a counter write");
     expect_sequence(tags[1], 16'd10, "queued behind a counter write");
+    verify_counters();
+  endtask
+
+  // a header a lane of counter word 3, the word read back, and a header a lane again
+  task automatic carry_round(int slice, bit [63:0] start_word, ref bit [13:0] tags [$], ref bit [15:0] values [$]);
+    bit [10:0] handle;
+    bit [63:0] expected;
+    bit [127:0] data;
+    set_counter_word(slice, 3, start_word);
+    for (int lane = 0; lane < 4; lane++) begin
+      handle = {7'd3, 2'(lane), 2'(slice)};
+      tags.push_back(offer(make_header(handle, 5'(below(32)), random_shape())));
+      values.push_back(start_word[16 * lane +: 16]);
+      expected[16 * lane +: 16] = start_word[16 * lane +: 16] + 16'd1;
+    end
+    wait_offered();
+    wait_cycles(24);
+
+    // the read and the later headers come long after the last write that forwarding could supply
+    table_read(slice, 2, 3, data);
+    if (data[63:0] != expected)
+      board.report_error($sformatf("slice %0d counter word 3 reads %016h after one header a lane from %016h, not %016h", slice,
+                                   data[63:0], start_word, expected));
+    for (int lane = 0; lane < 4; lane++) begin
+      handle = {7'd3, 2'(lane), 2'(slice)};
+      tags.push_back(offer(make_header(handle, 5'(below(32)), random_shape())));
+      values.push_back(expected[16 * lane +: 16]);
+    end
+    wait_offered();
+    wait_cycles(24);
+  endtask
+
+  // an increment that carries into each counter bit, in every lane of every slice
+  task automatic counter_carries();
+    bit [63:0] pattern = 64'hA5C3_3C5A_96E1_0FF0;
+    bit [63:0] start_word;
+    bit [13:0] tags [$];
+    bit [15:0] values [$];
+    for (int s = 1; s < SLICES; s++) begin
+      set_path_word(s, 20, make_path(11'h111, 5'd2, 12'h001, 3'd1, 2'd0, 0, 8'd0), make_path(11'h112, 5'd13, 12'h002, 3'd2, 2'd2, 1, 8'd0));
+      set_path_word(s, 21, make_path(11'h113, 5'd15, 12'h003, 3'd3, 2'd1, 0, 8'd0), make_path(11'h114, 5'd7, 12'h004, 3'd4, 2'd0, 0, 8'd0));
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int lane = 0; lane < 4; lane++)
+        set_entry({7'd3, 2'(lane), 2'(s)}, make_entry(1, 2'd1, '0, '0, '0, '0, 0, '0, 9'(40 + lane), 4'd1));
+    set_ready(100, 100);
+
+    for (int s = 0; s < SLICES; s++) begin
+      counter_word_used[s][3] = 1;
+      for (int k = 0; k < 16; k++) carry_round(s, {4{16'((1 << k) - 1)}}, tags, values);
+
+      // A write mask bit stuck at 1 clears that bit in another lane, which shows only where the bit is set.
+      // Lanes 0 to 2 end at the pattern and lane 3 starts at it, so the pattern and its inverse set every bit
+      // of every lane while another lane of the word is written.
+      for (int round = 0; round < 2; round++) begin
+        start_word = round == 0 ? pattern : ~pattern;
+        for (int lane = 0; lane < 3; lane++) start_word[16 * lane +: 16] -= 16'd1;
+        carry_round(s, start_word, tags, values);
+      end
+    end
+    drain();
+    foreach (tags[k]) expect_sequence(tags[k], values[k], "carry into each counter bit");
     verify_counters();
   endtask
 
