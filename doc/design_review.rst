@@ -106,7 +106,7 @@ The plan was reviewed before any design work by readers who had the requirements
      - ``make signoff`` from a clean checkout synthesized the top without the slice's timing view, because make looked for the view when it started, and a second run then redid the top.
      - high
      - The top's synthesis and floorplan follow the finished slice's views, which always come from the final slice. CI's early check of the top has a synthesis of its own with the slice as a black box.
-     - both clean runs (runs/clean_signoff_1.rst and runs/clean_signoff_2.rst), and the second run of ``make signoff`` in the same build, which reran no stage
+     - the clean runs (runs/clean_signoff_1.rst to runs/clean_signoff_3.rst), and the release run of ``make signoff`` in the last clean build, which reran no stage
    * - C3
      - ``signoff/pending`` was empty while the README listed misses of the project's own checks.
      - medium
@@ -118,9 +118,9 @@ The plan was reviewed before any design work by readers who had the requirements
      - The trace gives each table access the ``clk`` edges of its request and acknowledge, and the check applies the write as Interface, section Requests that meet, defines, accepting either outcome where the order is free.
      - ``make check-traces`` on every bench run, in CI, with bad traces for a write seen too early and too late
    * - C5
-     - Two mutants survived: the slice's 106 (a doubled table access, seen only as a two-cycle ``cfg_ack`` at the slice pins) and the top's 4 (``accept`` held at 1).
+     - Two mutants survived: the slice's 106 (a doubled table access, seen only as a two-cycle ``cfg_ack`` at the slice pins) and the top's 4 (``accept`` held at 1). After the bench's start-up change moved its random draws, the top's 29 (a counter write mask bit of slice 3) survived too.
      - medium
-     - The slice-alone bench checks the one-cycle ``cfg_ack`` and runs as an extra bench of the slice. The top's mutant is equivalent at every port (Plan, section Verification).
+     - The slice-alone bench checks the one-cycle ``cfg_ack`` and runs as an extra bench of the slice. The top's mutant 4 is equivalent at every port (Plan, section Verification). The counters run now carries every counter bit of every lane in every slice.
      - sign-off's mutants check at both levels
    * - C6
      - Neither SDC limited the clock slew, and the clock slew check only searched the SDC for a limit.
