@@ -8,7 +8,7 @@ RTL freeze
 
 The RTL is frozen at commit 9fb3834. At freeze the slice synthesizes to 10,373 cells at ``INPUT_QUEUE_DEPTH`` 8 and the top's own logic to 16,312, and utilization at floorplan is 53.0% in the slice and 48.2% in the top (runs/signoff_pass_1.rst). After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-The planned size is corrected at freeze to about 11,000 cells a slice and about 58,000 for the whole block, against the first estimate of 22,000 a slice and 104,000 in all. Every unit and macro is at full size and ``INPUT_QUEUE_DEPTH`` is at the top of its range, so the difference is the estimate's and nothing is added to close it. The specification's limits hold the slice to at most 22,000 cells and both outlines to their area at freeze (10,239 um² for the slice and 56,251 um² for the top).
+The planned size is corrected at freeze to about 11,000 cells a slice and about 58,000 for the whole block, against the first estimate of 22,000 a slice and 104,000 in all. Every unit and macro is at full size and ``INPUT_QUEUE_DEPTH`` is at the top of its range, so the difference is the estimate's and nothing is added to close it. The specification's limits hold the slice to at most 22,000 cells and both outlines to their area at freeze (10,239 um² for the slice and 56,251 um² for the top). The top's figure of 16,312 cells came from a synthesis without the slice's timing view. Synthesized after the finished slice, as the build now always does, the top's own logic takes 15,934 cells and the whole block 57,388 (runs/clean_signoff_2.rst).
 
 Levels
 ------
