@@ -44,3 +44,5 @@ clean_slice_3,stu_slice,final,32.5,0.0,9.4,5,0,2692.5,57.0,clean_signoff_3.rst
 clean_slice_signoff_3,stu_slice,sign-off (PASS),34.6,0.0,9.7,not run,0,2646.9,75.2,clean_signoff_3.rst
 clean_top_3,fagaras_stu,final,120.0,0.0,14.5,10,0,4768.6,59.6,clean_signoff_3.rst
 clean_top_signoff_3,fagaras_stu,sign-off (PASS),130.6,0.0,13.6,not run,0,4677.5,84.0,clean_signoff_3.rst
+release_slice_1,stu_slice,sign-off (PASS),34.6,0.0,9.7,not run,0,2646.9,75.2,release_1.rst
+release_top_1,fagaras_stu,sign-off (PASS),130.6,0.0,13.6,not run,0,4677.5,84.0,release_1.rst
