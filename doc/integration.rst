@@ -1,7 +1,7 @@
 Integration
 ===========
 
-FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff`` from the final layouts of ``make signoff``. Figures come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst).
+FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff`` from the final layouts of ``make signoff``. Figures come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged.
 
 Outline and abutment
 --------------------
@@ -22,7 +22,7 @@ Outline and abutment
    * - north edge
      - no pins
    * - signal layers
-     - M1 to M7 inside the outline, pins on M3 (south and north edges) and M4 (west and east edges)
+     - M1 to M7 inside the outline, pins on M3 on the south edge and on M4 on the west and east edges
    * - supply layers
      - M8 and M9 mesh over the whole outline, supply pins on M9
 
@@ -123,7 +123,7 @@ Scan
    * - polarity
      - the kit's scan flop has only an inverted output, so the data inverts at each flop. The chain report of each level in the hand-off lists every flop of each chain in shift order
 
-The clock gates are open while ``test_mode`` is high. The reset synchronizers are not scanned. Hold ``rst_n`` and ``reg_rst_n`` high while shifting.
+The clock gates are open while ``test_mode`` is high. The asynchronously asserted reset synchronizers are not scanned. Hold ``rst_n`` and ``reg_rst_n`` high while shifting.
 
 Hand-off views
 --------------
@@ -134,9 +134,9 @@ Hand-off views
    * - Level
      - Views
    * - ``fagaras_stu``
-     - GDS with the slices merged, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF for each corner, SDC of the ``func`` and ``shift`` modes, pin file
+     - GDS with the slices merged, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF for each corner, SDC of the ``func`` and ``shift`` modes, pin file, scan chain report
    * - ``stu_slice``
-     - LEF abstract, Liberty at each corner, netlist, SPEF for each corner, SDC of each mode with the slice port budgets, pin file
+     - LEF abstract, Liberty at each corner, netlist, SPEF for each corner, SDC of each mode with the slice port budgets, pin file, scan chain report
    * - both
      - the bus plan, and a manifest with each file's checksum and the commit
 
