@@ -19,6 +19,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include tools/sim.mk
 include scripts/latency.mk
+include flow/eco.mk
 
 # a step runs again only when the content of its inputs changes; its folder keeps their hash
 # $(call when_changed,folder,inputs,command)
@@ -59,10 +60,11 @@ synth-top-early:
 
 # equivalence with the RTL, of the synthesized netlist unless another is named
 EQUIV_NETLIST ?= $(SLICE_NETLIST)
+EQUIV_DIR ?= build/equiv/stu_slice
 
 equiv-slice: synth-slice
-	$(call when_changed,build/equiv/stu_slice,$(EQUIV_NETLIST) $(SLICE_SYNTH)/inputs.sha256 $(EQUIV_SCRIPTS),\
-	  $(call prove_equal,stu_slice,$(EQUIV_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_MACROS),build/equiv/stu_slice))
+	$(call when_changed,$(EQUIV_DIR),$(EQUIV_NETLIST) $(SLICE_SYNTH)/inputs.sha256 $(EQUIV_SCRIPTS),\
+	  $(call prove_equal,stu_slice,$(EQUIV_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_MACROS),$(EQUIV_DIR)))
 
 # constraints and taps before routing, on a placed layout where one is named
 EARLY_SLICE ?= $(SLICE_NETLIST)

@@ -3,6 +3,8 @@ Interface
 
 FAGARAS-STU takes one header per clock from the parser on the ingress link, translates it for 802.1CB stream splitting and merging, and sends one or more copies to the queue manager on two egress links. A 32-bit register port on its own clock loads the tables. This document gives everything that can be seen at the ports and registers. It is the reference for the testbench and the reference model.
 
+It describes release 1.1. Release 1.0 differs only in VLAN action 3, which it handles as keep (see Translation).
+
 Clocks and ports
 ----------------
 
@@ -206,7 +208,7 @@ Each slice holds three tables and the top holds two. A handle's bits ``[1:0]`` s
    * - ``[37:35]``
      - PCP, for merge
    * - ``[34:33]``
-     - VLAN action, for merge: 0 keep, 1 strip, 2 set, 3 keep
+     - VLAN action, for merge: 0 keep, 1 strip, 2 set, 3 translate
    * - ``[32]``
      - DA template enable, for merge
    * - ``[31:24]``
@@ -232,7 +234,7 @@ Each slice holds three tables and the top holds two. A handle's bits ``[1:0]`` s
    * - ``[35:33]``
      - PCP
    * - ``[32:31]``
-     - VLAN action: 0 keep, 1 strip, 2 set, 3 keep
+     - VLAN action: 0 keep, 1 strip, 2 set, 3 translate
    * - ``[30]``
      - DA template enable
    * - ``[29:22]``
@@ -306,14 +308,58 @@ A rebuilt window holds, in this order, DA and SA (bytes 0 to 11 of the input), t
 
    * - Action
      - Output VLAN tag
-   * - keep (0 or 3)
+   * - keep (0)
      - the input tag if there is one, else none
    * - strip (1)
      - none
    * - set (2)
      - 0x8100 with the action's PCP and VID, and the input tag's DEI (0 without an input tag)
+   * - translate (3)
+     - 0x8100 with the input tag's PCP and DEI and the action's VID; without an input tag, the action's PCP and VID and DEI 0
+
+"The input tag" is a recognised input VLAN tag. Behind a recognised R-TAG a VLAN tag is not recognised, so such a header is rebuilt as one without an input tag.
 
 A split copy's R-TAG is 0xF1C1, 16 zero bits and the sequence number. It replaces any R-TAG of the input. The output header length is 14, plus 4 with an output VLAN tag, plus 6 with an R-TAG. An unchanged window keeps its input header length.
+
+Release 1.0 handles action 3 as keep. The two releases differ only on a rebuilt window whose action is 3, that is a merge entry or a split path with action 3. Pass and not-valid entries, the other actions, the DA template and the sequence number are the same in both.
+
+.. list-table:: Action 3 on a rebuilt window, by release
+   :header-rows: 1
+
+   * - Copy
+     - Input window
+     - Release 1.0: output tag, header length
+     - Release 1.1: output tag, header length
+   * - merge
+     - VLAN tag, no R-TAG (18 bytes)
+     - input tag, 18
+     - input PCP and DEI, action's VID, 18
+   * - merge
+     - VLAN tag and R-TAG (24 bytes)
+     - input tag, 18
+     - input PCP and DEI, action's VID, 18
+   * - merge
+     - no VLAN tag (14 or 20 bytes)
+     - none, 14
+     - action's PCP and VID, DEI 0, 18
+   * - merge
+     - R-TAG ahead of a VLAN tag (20 bytes recognised)
+     - none, 14
+     - action's PCP and VID, DEI 0, 18
+   * - split
+     - VLAN tag, with or without R-TAG (18 or 24 bytes)
+     - input tag, 24
+     - input PCP and DEI, action's VID, 24
+   * - split
+     - no VLAN tag (14 or 20 bytes)
+     - none, 20
+     - action's PCP and VID, DEI 0, 24
+   * - split
+     - R-TAG ahead of a VLAN tag (20 bytes recognised)
+     - none, 20
+     - action's PCP and VID, DEI 0, 24
+
+Bits ``[25:21]`` of the output descriptor carry the output header length that the table gives. Where release 1.1 adds a tag, the R-TAG of a split copy and the EtherType move four bytes on, as for action 2. A rebuilt window keeps no byte of an R-TAG that stands ahead of a VLAN tag, and takes the unrecognised tag's 0x8100 as the input EtherType.
 
 Egress ports 0 to 11 leave on link A, and 12 to 31 on link B (the bridge uses 12 to 23). A copy with its DA template enable set has window bytes 0 to 5 replaced by template ``[47:0]`` from the table of its own link at the template index.
 
