@@ -14,12 +14,29 @@ TOP_SYNTH := build/synth/fagaras_stu
 SLICE_NETLIST := $(SLICE_SYNTH)/stu_slice.v
 TOP_NETLIST := $(TOP_SYNTH)/fagaras_stu.v
 
+# the release that the own checks, the bus plan and the hand-off judge; 1.1 is the ECO of 1.0
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+CHECKED_BUILD := build
+CHECKED_SOURCES := .
+CHECKED_LAYOUTS := final-top handoff-slice
+else ifeq ($(RELEASE),1.1)
+CHECKED_BUILD := build/eco1
+CHECKED_SOURCES := build/eco1/src
+CHECKED_LAYOUTS := eco-top eco-sources
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+CHECKED_SLICE := $(CHECKED_BUILD)/stu_slice
+CHECKED_TOP := $(CHECKED_BUILD)/fagaras_stu
+CHECKED_RTL := $(addprefix $(CHECKED_SOURCES)/,$(RTL_SOURCES))
+
 include flow/layout.mk
+include flow/eco.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include tools/sim.mk
 include scripts/latency.mk
-include flow/eco.mk
 
 # a step runs again only when the content of its inputs changes; its folder keeps their hash
 # $(call when_changed,folder,inputs,command)
@@ -95,36 +112,41 @@ check:
 	$(MAKE) check-traces
 	$(SIGNOFF) run signoff/fagaras_stu.toml --only lock,design,bench,mutants,coverage
 	$(SIGNOFF) run signoff/stu_slice.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) eco-sources
+	$(SIGNOFF) run signoff/stu_slice_eco1.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice EQUIV_NETLIST=$(SLICE_PLACED_NETLIST)
 	$(MAKE) early-slice EARLY_SLICE=$(SLICE_PLACED_DEF)
 	$(MAKE) early-top
 	$(MAKE) check-floorplan
 
-# every level to GDS, the sign-off command on each, the project's own checks and the bus plan;
-# a failure at one does not stop the others, and fails the whole at the end; SIGNOFF_FLAGS can
-# add --record or --release to both runs
+# every level of both releases to GDS, 1.0 from its floorplan and 1.1 by the ECO stage on it,
+# the sign-off command on all four, the project's own checks and the bus plan of the judged
+# release; a failure at one does not stop the others, and fails the whole at the end;
+# SIGNOFF_FLAGS can add --record or --release to every run
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1
 .PHONY: signoff bus-plan
 signoff:
-	$(MAKE) final-slice handoff-slice final-top
+	$(MAKE) final-slice handoff-slice final-top eco-top
 	@failed=0; \
-	$(SIGNOFF) run signoff/stu_slice.toml $(SIGNOFF_FLAGS) || failed=1; \
-	$(SIGNOFF) run signoff/fagaras_stu.toml $(SIGNOFF_FLAGS) || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed=1; \
+	done; \
 	$(MAKE) own-checks || failed=1; \
 	$(MAKE) bus-plan || failed=1; \
 	exit $$failed
 
 # the bus plan in the documents, from the flat timing run and the routed layouts; the bad
 # cases must end as they name, and old wire lists go first, so that none can pass for a new run
-BUS_PLAN := build/bus_plan
+BUS_PLAN := build/bus_plan-$(RELEASE)
 
 bus-plan:
 	python3 scripts/bus_plan.py --expect-failure tests/cases/bus_plan_bad/case.json
 	rm -rf $(BUS_PLAN) && mkdir -p $(BUS_PLAN)
 	for level in stu_slice fagaras_stu; do \
-	  $(call layout_step,$(layout_env) DESIGN=$$level BUILD_DIR=$(abspath build)/$$level \
-	    SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) BUS_PINS='hdr_* copy_* pass_* cfg_* north_*' \
+	  $(call layout_step,$(layout_env) DESIGN=$$level BUILD_DIR=$(abspath $(CHECKED_BUILD))/$$level \
+	    SLICE_VIEWS=$(abspath $(CHECKED_SLICE))/abstract BUS_PINS='hdr_* copy_* pass_* cfg_* north_*' \
 	    OUT_FILE=$(abspath $(BUS_PLAN))/$${level}_wires.tsv,flow/bus_wires.tcl,$(BUS_PLAN)/$${level}_wires.log) \
 	    || exit 1; \
 	done

@@ -1,18 +1,18 @@
 # uses the variables of tools/tools.mk and flow/layout.mk, so it is included after them
 
-HANDOFF := build/handoff
+HANDOFF := build/handoff-$(RELEASE)
 HANDOFF_RUN := $(HANDOFF)/run
-HANDOFF_CHECK := build/handoff-check
+HANDOFF_CHECK := build/handoff-check-$(RELEASE)
 HANDOFF_LEVELS := stu_slice fagaras_stu
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SLICES := 4
 
 handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) THREADS=$(THREADS)
-handoff_env_stu_slice = $(handoff_env) DESIGN=stu_slice BUILD_DIR=$(abspath $(SLICE_LAYOUT)) \
+handoff_env_stu_slice = $(handoff_env) DESIGN=stu_slice BUILD_DIR=$(abspath $(CHECKED_SLICE)) \
   SDC_FILES=$(abspath constraints/stu_slice.sdc)
-handoff_env_fagaras_stu = $(handoff_env) DESIGN=fagaras_stu BUILD_DIR=$(abspath $(TOP_LAYOUT)) \
-  SDC_FILES=$(abspath constraints/fagaras_stu.sdc) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+handoff_env_fagaras_stu = $(handoff_env) DESIGN=fagaras_stu BUILD_DIR=$(abspath $(CHECKED_TOP)) \
+  SDC_FILES=$(abspath constraints/fagaras_stu.sdc) SLICE_VIEWS=$(abspath $(CHECKED_SLICE))/abstract
 
 .PHONY: handoff check-handoff
 
@@ -29,15 +29,17 @@ endef
 
 # views of both levels from the final layouts. The slice's LEF, Liberty, netlist and parasitics
 # are the files that the top was built with.
-handoff: final-top handoff-slice
+handoff: $(CHECKED_LAYOUTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS)) $(HANDOFF_RUN)
-	cp $(SLICE_VIEWS)/stu_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/stu_slice_$(corner).lib) \
-	  $(SLICE_HANDOFF)/stu_slice.v $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_HANDOFF)/stu_slice_$(corner).spef) \
+	cp $(CHECKED_SLICE)/abstract/stu_slice.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(CHECKED_SLICE)/abstract/stu_slice_$(corner).lib) \
+	  $(CHECKED_SLICE)/handoff/stu_slice.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(CHECKED_SLICE)/handoff/stu_slice_$(corner).spef) \
 	  $(HANDOFF)/stu_slice/
-	cp $(TOP_FINAL)/fagaras_stu.gds $(TOP_FINAL)/fagaras_stu.v $(HANDOFF)/fagaras_stu/
+	cp $(CHECKED_TOP)/final/fagaras_stu.gds $(CHECKED_TOP)/final/fagaras_stu.v $(HANDOFF)/fagaras_stu/
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(TOP_FINAL)/fagaras_stu.spef $(HANDOFF)/fagaras_stu/fagaras_stu_$$corner.spef || exit 1; \
+	  cp $(CHECKED_TOP)/final/fagaras_stu.spef $(HANDOFF)/fagaras_stu/fagaras_stu_$$corner.spef || exit 1; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call layout_step,$(handoff_env_fagaras_stu) CORNER=$$corner OUT_DIR=$(abspath $(HANDOFF))/fagaras_stu \

@@ -174,12 +174,13 @@ picture-final-top: final-top
 
 # flat timing of both levels, one session for each mode and corner, then the slice budgets
 # in all four placements; old reports go first, so that none can pass for a new run
-FLAT := build/flat
+FLAT := build/flat-$(RELEASE)
 flat_env = $(layout_env) BUILD_DIR=$(abspath $(FLAT)) SDC_FILES=$(abspath constraints/fagaras_stu.sdc) \
-  TOP_NETLIST=$(abspath $(TOP_FINAL)/fagaras_stu.v) TOP_SPEF=$(abspath $(TOP_FINAL)/fagaras_stu.spef) \
-  SLICE_NETLIST=$(abspath $(SLICE_HANDOFF)/stu_slice.v) SLICE_SPEF=$(abspath $(SLICE_HANDOFF))/stu_slice_%corner%.spef
+  TOP_NETLIST=$(abspath $(CHECKED_TOP))/final/fagaras_stu.v TOP_SPEF=$(abspath $(CHECKED_TOP))/final/fagaras_stu.spef \
+  SLICE_NETLIST=$(abspath $(CHECKED_SLICE))/handoff/stu_slice.v \
+  SLICE_SPEF=$(abspath $(CHECKED_SLICE))/handoff/stu_slice_%corner%.spef
 
-flat-timing: final-top handoff-slice
+flat-timing: $(CHECKED_LAYOUTS)
 	python3 flow/flat_check.py --expect-failure tests/cases/flat_bad/case.json
 	rm -rf $(FLAT)/func $(FLAT)/shift
 	for mode in func shift; do \

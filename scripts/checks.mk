@@ -1,6 +1,6 @@
 # uses the variables of tools/tools.mk and flow/layout.mk, so it is included after them
 
-CHECKS := build/checks
+CHECKS := build/checks-$(RELEASE)
 SLVT_LIMIT_PCT := 28
 IR_TOTAL_PCT := 3.0
 SCAN_CHAINS := 8
@@ -14,7 +14,7 @@ check-slvt:
 	python3 scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) --expect-failure tests/cases/slvt_bad/share.json
 	python3 scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) --expect-failure tests/cases/slvt_bad/unreadable.json
 	python3 scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT) \
-	  --slice $(SLICE_FINAL)/stu_slice.v --top $(TOP_FINAL)/fagaras_stu.v | tee $(CHECKS)/slvt.txt; \
+	  --slice $(CHECKED_SLICE)/final/stu_slice.v --top $(CHECKED_TOP)/final/fagaras_stu.v | tee $(CHECKS)/slvt.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # static IR drop of both levels added per rail, from sign-off runs on the current final DEFs
@@ -27,7 +27,7 @@ check-ir:
 	  python3 scripts/ir_drop_sum.py --total-pct $(IR_TOTAL_PCT) --expect-failure tests/cases/ir_bad/$$case.json || exit 1; \
 	done
 	python3 scripts/ir_drop_sum.py --total-pct $(IR_TOTAL_PCT) \
-	  --slice-def $(SLICE_FINAL)/stu_slice.def --top-def $(TOP_FINAL)/fagaras_stu.def \
+	  --slice-def $(CHECKED_SLICE)/final/stu_slice.def --top-def $(CHECKED_TOP)/final/fagaras_stu.def \
 	  $(SIGNOFF_REPORTS) | tee $(CHECKS)/ir.txt; exit $${PIPESTATUS[0]}
 
 # scan shift through every chain of the final netlists, the top with its four slices
@@ -39,7 +39,7 @@ SLICE_CHAIN_REPORT = $(SLICE_LAYOUT)/3_place/scan_chains.txt
 TOP_CHAIN_REPORT = $(TOP_LAYOUT)/3_place/scan_chains.txt
 SLICE_SCAN = --clocks clk --hold scan_en=1 test_mode=1 rst=0
 TOP_SCAN = --clocks clk reg_clk --hold scan_en=1 test_mode=1 rst_n=1 reg_rst_n=1 \
-  --block-netlist $(SLICE_FINAL)/stu_slice.v --block-report $(SLICE_CHAIN_REPORT) \
+  --block-netlist $(CHECKED_SLICE)/final/stu_slice.v --block-report $(SLICE_CHAIN_REPORT) \
   --partitions u_slice0 u_slice1 u_slice2 u_slice3
 
 # the kit's Liberty leaves out the clock gate, whose model comes from tb/cells
@@ -60,12 +60,12 @@ endef
 
 # the broken copy of the slice must fail in exactly the chains that the case names
 check-scan-slice: $(SCAN)/cells.v
-	$(call scan_shift,stu_slice,$(SLICE_FINAL)/stu_slice.v,$(SLICE_CHAIN_REPORT),$(SCAN)/stu_slice_bad,\
+	$(call scan_shift,stu_slice,$(CHECKED_SLICE)/final/stu_slice.v,$(SLICE_CHAIN_REPORT),$(SCAN)/stu_slice_bad,\
 	  $(SLICE_SCAN) --mutate tests/cases/scan_bad/case.json,--expect-failure tests/cases/scan_bad/case.json)
-	$(call scan_shift,stu_slice,$(SLICE_FINAL)/stu_slice.v,$(SLICE_CHAIN_REPORT),$(SCAN)/stu_slice,$(SLICE_SCAN),)
+	$(call scan_shift,stu_slice,$(CHECKED_SLICE)/final/stu_slice.v,$(SLICE_CHAIN_REPORT),$(SCAN)/stu_slice,$(SLICE_SCAN),)
 
 check-scan-top: $(SCAN)/cells.v
-	$(call scan_shift,fagaras_stu,$(TOP_FINAL)/fagaras_stu.v,$(TOP_CHAIN_REPORT),$(SCAN)/fagaras_stu,$(TOP_SCAN),)
+	$(call scan_shift,fagaras_stu,$(CHECKED_TOP)/final/fagaras_stu.v,$(TOP_CHAIN_REPORT),$(SCAN)/fagaras_stu,$(TOP_SCAN),)
 
 check-scan: check-scan-slice check-scan-top
 
@@ -73,13 +73,13 @@ check-scan: check-scan-slice check-scan-top
 # a session of its own, against the clock-path limit of the level's SDC
 CLOCK_SLEW := $(CHECKS)/clock_slew
 CLOCK_SLEW_CORNERS := slow typical fast
-clock_slew_env = env $(layout_env) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
-SLICE_SLEW_SETUP := BUILD_DIR=$(abspath $(SLICE_LAYOUT)) SDC_FILES=$(abspath constraints/stu_slice.sdc) \
-  SPEF=$(abspath $(SLICE_HANDOFF))/stu_slice_%corner%.spef
-TOP_SLEW_SETUP := BUILD_DIR=$(abspath $(TOP_LAYOUT)) SDC_FILES=$(abspath constraints/fagaras_stu.sdc) \
-  SPEF=$(abspath $(TOP_FINAL)/fagaras_stu.spef)
+clock_slew_env = env $(layout_env) SLICE_VIEWS=$(abspath $(CHECKED_SLICE))/abstract
+SLICE_SLEW_SETUP := BUILD_DIR=$(abspath $(CHECKED_SLICE)) SDC_FILES=$(abspath constraints/stu_slice.sdc) \
+  SPEF=$(abspath $(CHECKED_SLICE))/handoff/stu_slice_%corner%.spef
+TOP_SLEW_SETUP := BUILD_DIR=$(abspath $(CHECKED_TOP)) SDC_FILES=$(abspath constraints/fagaras_stu.sdc) \
+  SPEF=$(abspath $(CHECKED_TOP))/final/fagaras_stu.spef
 
-check-clock-slew: final-top handoff-slice
+check-clock-slew: $(CHECKED_LAYOUTS)
 	python3 scripts/clock_slew.py --expect-failure tests/cases/clock_slew_bad/case.json
 	rm -rf $(CLOCK_SLEW) && mkdir -p $(CLOCK_SLEW)
 	for level in stu_slice fagaras_stu; do \
