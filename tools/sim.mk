@@ -58,9 +58,9 @@ trace-runs:
 	done < $(TRACE_DIR)/runs.txt; exit $$failed
 
 # no control output may be unknown after both resets, from an all-unknown start
-reset-check:
+reset-check: $(filter eco-sources,$(CHECKED_LAYOUTS))
 	@mkdir -p $(BENCH_DIR)/reset_check
-	$(SIM) sim $(BENCH_RTL) tb/fagaras_stu_reset_tb.sv --top fagaras_stu_reset_tb --seed 1 \
+	$(SIM) sim $(CHECKED_RTL) $(BENCH_MODELS) $(CHECKED_SOURCES)/tb/fagaras_stu_reset_tb.sv --top fagaras_stu_reset_tb --seed 1 \
 	  > $(BENCH_DIR)/reset_check/run.log 2>&1 || { tail -5 $(BENCH_DIR)/reset_check/run.log; false; }
 	@tail -1 $(BENCH_DIR)/reset_check/run.log
 
