@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=1",
+      "+test=vlan_translate +seed=1",
       "+test=random +seed=1 +trace",
       "+test=random +seed=2",
       "+test=counters +seed=1",

@@ -56,6 +56,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=1",
+      "+test=vlan_translate +seed=1",
       "+test=random +seed=1",
       "+test=counters +seed=1",
       "+test=tables +seed=1",

@@ -1,7 +1,32 @@
 Integration
 ===========
 
-FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff`` from the final layouts of ``make signoff``. Figures come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged.
+FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.1`` from the final layouts of ``make signoff`` (``make handoff RELEASE=1.0`` writes those of release 1.0 into ``build/handoff-1.0``). Figures come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged, and release 1.1 keeps every one of them that this document gives.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the function of VLAN action 3 from keep to translate (Interface, section Translation). The change is an ECO inside the slice, made on the routed 1.0 layouts. Seven cells were added to each slice, and nothing else of either level moved.
+
+.. list-table:: Views of release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+   * - top GDS
+     - changed, merged again with the ECO slice
+   * - top LEF, pin file, outline, netlist, SPEF, SDC
+     - unchanged
+   * - slice netlist, SPEF and GDS
+     - changed, seven cells and their nets
+   * - slice Liberty
+     - written again from the ECO slice; its port timing is that of release 1.0
+   * - slice LEF, pins, outline and scan chains
+     - unchanged
+   * - slice SDC
+     - the same constraints; the port budgets refer to the register at the mean clock arrival, which is another register of equal arrival in the ECO slice
+
+Software that writes the stream entries and paths must note that action 3 no longer keeps an input VLAN tag as it is: it now keeps the input tag's PCP and DEI and sets the VID, and adds a tag to a header without one.
 
 Outline and abutment
 --------------------
@@ -128,7 +153,7 @@ The clock gates are open while ``test_mode`` is high. The asynchronously asserte
 Hand-off views
 --------------
 
-.. list-table:: Views in ``build/handoff``
+.. list-table:: Views in ``build/handoff-1.1``
    :header-rows: 1
 
    * - Level

@@ -878,3 +878,59 @@ The Interface and a Python reference model came before the RTL. The top-level te
      - at most 15
 
 The mutation check of the top leaves one mutant alive, and it is equivalent at every port. With ``accept`` in ``stu_config_master`` held at 1, the configuration bus to the slices and the top's own tables follows the register port's held request in every cycle, not only in the cycle that a request is accepted. The register port changes its address, data and write bit only when it starts a request, after the core's busy has fallen and three settle cycles have passed (section Register port and clock crossing), so those values are the same at every acceptance and for as long as the core is busy. Every register that they reach loads only while its valid or request is high. The bus therefore differs only while ``cfg_valid`` is low, where the Interface leaves it free. Simulated side by side with the design on the bench's ten runs, and on four more with ``clk`` at exactly twice ``reg_clk``, the mutant showed no difference at any port. That comparison was made once and is not one of the project's checks.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes VLAN action 3 from keep to translate (Interface, section Translation). It is made as a functional ECO on the routed layouts of release 1.0, so that the top's layout is reused as it is. The RTL, testbench, model and scripts of release 1.0 stay unchanged, and ``make`` still rebuilds release 1.0 first. The changes of release 1.1 are patches in ``eco/`` (``rtl.patch`` for the RTL, and the model and bench patches), which ``make eco-sources`` applies to a copy of the sources in ``build/eco1/src``.
+
+The patched RTL changes only the rewriter. Synthesized as release 1.0 was, it takes 10,387 cells against 10,377, and gives every register the same name, so the patch is about ten cells of the rewriter's tag logic. A synthesized netlist rearranges far more than that, so the patch is written at the path register instead, where the walker hands each copy to the rewriter. Action 3 reaches the rewriter as action 2 (set), with the PCP taken from the input tag when there is one:
+
+* action' = 2 when the action is 3, else the action
+* PCP' = input TCI bits [15:13] when the action is 3 and the window has a recognised VLAN tag, else the PCP
+
+The 1.0 rewriter then builds exactly the tag, header length and byte positions that the Interface gives for action 3. The path register's action and PCP fields feed only the rewriter, so no other function sees the remapped values. Its flops give only an inverted output, so the patch works on inverted fields.
+
+.. list-table:: ECO cells in the slice
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - ``eco1_action0_inv`` (INVx1)
+     - action bit 0
+   * - ``eco1_action0_nand`` (NAND2x1)
+     - inverted action' bit 0, to the loads of the action bit 0 flop
+   * - ``eco1_pcp_select_nor`` (NOR3x1)
+     - action 3 with a recognised VLAN tag
+   * - ``eco1_pcp_select_inv`` (INVx1)
+     - its inverse
+   * - ``eco1_pcp0_mux`` to ``eco1_pcp2_mux`` (AO22x1)
+     - inverted PCP' bits 0 to 2, to the loads of the PCP flops
+
+The ECO stage (``flow/stu_slice/eco1.tcl``, ``make eco-slice``) reads the slice's 1.0 final database, removes the fill, locks every placed cell and moves the functional loads of the changed fields to new nets. Scan inputs stay on the flop outputs, so the chains and their order are unchanged. It then adds the seven cells near their loads, removes any gate left without loads (none is), and lets the placer move only the new cells into free sites. The nets whose pins changed lose their wires and are routed again incrementally, and the 1.0 finishing step fills, extracts and writes the slice's views for the top. The abstract of the ECO slice must equal that of release 1.0, or ``make eco-top`` stops. The top keeps its 1.0 database, is timed with the new views, and its GDS is merged again with the ECO slice.
+
+The paths through the new cells start at the path register and end at the copy output register. At release 1.0 they had at least 190 ps of setup slack at SS and 40 ps of hold slack at FF, so the cells need no sizing and no repair. The ECO's own targets are set from the patch's size at synthesis, before the first sign-off run of the ECO.
+
+.. list-table:: ECO targets of the slice
+   :header-rows: 1
+
+   * - Figure
+     - At most
+     - Reason
+   * - ``cells_added``
+     - 30
+     - the patch's 10 cells at synthesis, and a fill cell on either side of each new cell
+   * - ``cells_removed``
+     - 40
+     - up to four fill cells where each new cell is placed, and no logic
+   * - ``cells_resized``
+     - 0
+     - the new paths have ample slack, so no 1.0 cell needs another size
+   * - ``cells_moved``
+     - 0
+     - every 1.0 cell is locked
+   * - ``nets_rerouted``
+     - 40
+     - about two nets whose pins change for each new cell, and as many again that the router moves aside
+
+At the top every target is 0, since the top's layout is not changed. The ECO netlist is proved equal to the patched RTL by the equivalence tool (``make eco-equiv-slice``) and by the sign-off command's equivalence and RTL checks. The 1.0 netlist against the patched RTL fails that proof at ``copy_data[100]``, which shows that the proof sees the change.

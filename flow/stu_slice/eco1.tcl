@@ -81,7 +81,7 @@ global_connect
 # incremental route of the nets whose pins changed
 set dropped [drop_wires $touched]
 puts "eco: $dropped nets lose their wires"
-global_route -end_incremental
+global_route -end_incremental -verbose -congestion_report_file $build_dir/5_route/congestion.rpt
 file mkdir $build_dir/5_route
 detailed_route -output_drc $build_dir/5_route/drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
