@@ -20,10 +20,12 @@ ifeq ($(RELEASE),1.0)
 CHECKED_BUILD := build
 CHECKED_SOURCES := .
 CHECKED_LAYOUTS := final-top handoff-slice
+RELEASE_CHECKS :=
 else ifeq ($(RELEASE),1.1)
 CHECKED_BUILD := build/eco1
 CHECKED_SOURCES := build/eco1/src
 CHECKED_LAYOUTS := eco-top eco-sources
+RELEASE_CHECKS := check-top-unchanged
 else
 $(error RELEASE is 1.0 or 1.1)
 endif

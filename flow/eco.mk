@@ -89,3 +89,16 @@ eco-top: final-top eco-handoff-slice
 
 picture-eco-top: eco-top
 	$(call layout_picture,fagaras_stu,$(ECO_TOP_FINAL)/fagaras_stu.def,$(ECO_TOP_FINAL)/fagaras_stu.png,0.2)
+
+# The sign-off command's frozen check refuses a start that equals the final layout, which the
+# top's is by design, so this check stands in for it: the top's DEF, netlist and parasitics
+# equal release 1.0's byte for byte, and its GDS differs only inside the slice. The bad cases
+# must fail: the routed DEF against the final one, and the GDS with the slice held unchanged.
+.PHONY: check-top-unchanged
+check-top-unchanged: eco-top
+	$(KLAYOUT_PYTHON) scripts/check_unchanged.py --expect-failure --start $(TOP_LAYOUT)/5_route --final $(TOP_FINAL) \
+	  --files fagaras_stu.def
+	$(KLAYOUT_PYTHON) scripts/check_unchanged.py --expect-failure --start $(TOP_FINAL) --final $(ECO_TOP_FINAL) \
+	  --gds fagaras_stu.gds --top fagaras_stu
+	$(KLAYOUT_PYTHON) scripts/check_unchanged.py --start $(TOP_FINAL) --final $(ECO_TOP_FINAL) \
+	  --files fagaras_stu.def fagaras_stu.v fagaras_stu.spef --gds fagaras_stu.gds --top fagaras_stu --changed stu_slice

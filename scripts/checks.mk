@@ -99,7 +99,7 @@ check-clock-slew: $(CHECKED_LAYOUTS)
 # every own check in turn, each with its log in build/checks, then the flat timing and layout checks
 ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS := check-slvt check-ir check-scan-slice check-scan-top check-clock-slew \
-  reset-check-bad reset-check latency flat-timing check-floorplan check-floorplan-top
+  reset-check-bad reset-check latency flat-timing check-floorplan check-floorplan-top $(RELEASE_CHECKS)
 
 own-checks:
 	@mkdir -p $(CHECKS)
