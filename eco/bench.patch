@@ -129,7 +129,7 @@
 +    foreach (sent[t])
 +      if (copies_of[t] != (sent[t][2] ? 2 : 1))
 +        board.report_error($sformatf("action 3 header with tag %04h gave %0d copies", t, copies_of[t]));
-+    $display("FIGURE translate_copies_checked %0d", checked);
++    $display("%0d copies of action 3 headers checked", checked);
 +  endtask
 +
    // split handles sharing one counter word, back to back, interleaved and in long runs
