@@ -147,3 +147,45 @@ The plan was reviewed before any design work by readers who had the requirements
      - medium
      - No change to the block. The integration notes state that the chip must hold the M9 straps at the supply along their length.
      - runs/top_ir_bumps_1.rst
+
+The release 1.1 ECO (Plan, section Release 1.1 ECO) was read against the Interface in the same way, looking for each rule that VLAN action 3 meets besides the VLAN table. The rows give the case, what the change does there, and the test that covers it. The directed run ``vlan_translate`` loads a merge entry and a two-path split with action 3 in every slice and sends each input shape with input TCIs that set and clear every PCP and DEI bit. Its copies are checked by the scoreboard and again against an expectation written apart from it.
+
+.. list-table:: Findings on the release 1.1 ECO
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A header without a recognised VLAN tag now gets one, so the output header length grows by 4 and a split copy's R-TAG and EtherType move. A rewriter that kept the 1.0 length would give 14 or 20 where 18 or 24 is due, and the descriptor's output length would disagree with the window.
+     - high
+     - Action 3 reaches the rewriter as action 2, whose tag insertion, byte positions and length the 1.0 rewriter already builds. The Interface gives the length of every case in its table of action 3 by release.
+     - ``vlan_translate`` (lengths 14, 18, 20, 24 in, 18 and 24 out), the model tests of merge and split translate
+   * - E2
+     - An R-TAG ahead of a VLAN tag is recognised and hides the VLAN tag behind it. A translate that read the TCI at bytes 14 and 15 regardless would copy the R-TAG's reserved bits into PCP and DEI.
+     - medium
+     - The PCP is taken from the input only when the window's VLAN tag is recognised, which the path register carries from tag recognition. Otherwise the action's PCP and DEI 0 are used, as the Interface states, and the unrecognised tag's 0x8100 stays the input EtherType.
+     - ``vlan_translate`` shape with the TCI placed in the hidden VLAN tag, the model tests
+   * - E3
+     - A copy with its DA template enable set has bytes 0 to 5 replaced at the egress link. A translate that rebuilt the window after the overlay, or moved the DA, would lose the template.
+     - low
+     - The tag change is made in the slice, before the top's template stage, and never touches bytes 0 to 11, so the overlay is unchanged.
+     - the ``random`` and ``tables`` runs, whose entries and paths take every action, with the DA template on half of them; ``vlan_translate`` leaves templates off
+   * - E4
+     - A split header's sequence number goes into the R-TAG of every copy and into the descriptor. With the added tag the R-TAG moves four bytes on, and a wrong offset would leave the sequence number at bytes 16 and 17.
+     - medium
+     - The R-TAG follows the output tag as for action 2, and the counter pipeline is not touched, so the number and its valid bit are those of release 1.0.
+     - ``vlan_translate`` (split copies of every slice), ``counters``, ``random``
+   * - E5
+     - Pass and not-valid entries are not rebuilt, but their entry may hold action 3. A change in the rewriter that did not depend on the role would alter their windows.
+     - medium
+     - The remapped action and PCP matter only on a rebuilt window, which pass and not-valid copies never take, so their windows and lengths are those of release 1.0.
+     - the ``random`` and ``tables`` runs, whose entries take every role, valid or not, with every action
+   * - E6
+     - The ECO gates sit on the path register's outputs, which also feed the scan chain. Moving a scan input to the remapped net would change what the chain shifts.
+     - medium
+     - Only functional loads move to the new nets. Scan inputs, and a hold buffer whose loads are scan inputs only, stay on the flop outputs.
+     - ``make check-scan-slice`` and ``make check-scan-top`` on release 1.1, and the equivalence proof of the ECO netlist
