@@ -30,6 +30,20 @@ and the 1.0 netlist against the patched RTL is not, first at ``copy_data[100]``:
 
 The ECO slice's abstract is equal to release 1.0's byte for byte. Its Liberty differs in the last digits of some load indexes and delays, and the budgets in its hand-off SDC refer to another register at the mean clock arrival (``u_translate.s4_header[121]`` for ``u_walker.s6_copy[36]``).
 
+New tests against release 1.0
+-----------------------------
+
+The patched bench was built once in Verilator with the 1.0 RTL in place of the patched copy, and the patched model tests were run once against the 1.0 model. Every new action 3 case failed there. Of the top bench's 11 runs, only ``latency`` and ``counters``, which use no action 3, passed::
+
+    _test.vlan_translate__seed.1     BENCH FAIL: 12 errors in test vlan_translate, seed 1
+    _test.random__seed.1__trace      BENCH FAIL: 12 errors in test random, seed 1
+    _test.workload__seed.1           BENCH FAIL: 12 errors in test workload, seed 1
+    ERROR at 2765.679 ns: action 3 copy of shape 0 on link A
+      seen   handle 500 port 1 in 14 out 14 ... window 517fd39ca564935563b69ff85b6300000000000000000000
+      wanted handle 500 port 1 in 14 out 18 ... window 517fd39ca564935563b69ff881004a5c5b63000000000000
+
+With the error limit lifted, the directed run reported all 240 of its copies from its own check. The slice-alone bench failed on the 1.0 slice with 536 errors (seed 1), the model tests failed in all 13 translate cases, and the 1.1 trace check rejected a trace of the 1.0 RTL. On the patched RTL every run passed, and the slice's and top's mutants and coverage met their bars (slice 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 with the known equivalent mutant 4, lines and branches 100%).
+
 Sign-off
 --------
 

@@ -19,6 +19,26 @@ fagaras_stu,setup_slack_ns,0.130557
 fagaras_stu,synth_cells,15934
 fagaras_stu,timed_endpoints,36370
 fagaras_stu,wire_length_um,313399
+fagaras_stu_eco1,bench_copies_per_kcycle,1500
+fagaras_stu_eco1,bench_first_copy_latency_slice0,11
+fagaras_stu_eco1,bench_first_copy_latency_slice1,11
+fagaras_stu_eco1,bench_first_copy_latency_slice2,13
+fagaras_stu_eco1,bench_first_copy_latency_slice3,13
+fagaras_stu_eco1,bench_headers_per_kcycle,1000
+fagaras_stu_eco1,cell_area_um2,4677.53
+fagaras_stu_eco1,core_area_um2,56135.9
+fagaras_stu_eco1,die_area_um2,56250.6
+fagaras_stu_eco1,excepted_endpoints,255
+fagaras_stu_eco1,exceptions,14
+fagaras_stu_eco1,hold_slack_ns,0.013617
+fagaras_stu_eco1,max_delays_ns,10.8889
+fagaras_stu_eco1,multicycles,21
+fagaras_stu_eco1,period_ns,0.8889
+fagaras_stu_eco1,power_mw,142.421
+fagaras_stu_eco1,setup_slack_ns,0.130557
+fagaras_stu_eco1,synth_cells,15934
+fagaras_stu_eco1,timed_endpoints,36370
+fagaras_stu_eco1,wire_length_um,313399
 stu_slice,bench_copies_per_kcycle,1500
 stu_slice,bench_first_copy_latency_slice0,11
 stu_slice,bench_first_copy_latency_slice1,11
@@ -38,3 +58,22 @@ stu_slice,setup_slack_ns,0.03463
 stu_slice,synth_cells,10373
 stu_slice,timed_endpoints,23032
 stu_slice,wire_length_um,204439
+stu_slice_eco1,bench_copies_per_kcycle,1500
+stu_slice_eco1,bench_first_copy_latency_slice0,11
+stu_slice_eco1,bench_first_copy_latency_slice1,11
+stu_slice_eco1,bench_first_copy_latency_slice2,13
+stu_slice_eco1,bench_first_copy_latency_slice3,13
+stu_slice_eco1,bench_headers_per_kcycle,1000
+stu_slice_eco1,cell_area_um2,2647.67
+stu_slice_eco1,core_area_um2,7686.5
+stu_slice_eco1,die_area_um2,10238.9
+stu_slice_eco1,excepted_endpoints,32
+stu_slice_eco1,exceptions,6
+stu_slice_eco1,hold_slack_ns,0.009795
+stu_slice_eco1,multicycles,21
+stu_slice_eco1,period_ns,0.8889
+stu_slice_eco1,power_mw,31.3388
+stu_slice_eco1,setup_slack_ns,0.034838
+stu_slice_eco1,synth_cells,10383
+stu_slice_eco1,timed_endpoints,23032
+stu_slice_eco1,wire_length_um,204511
