@@ -17,14 +17,16 @@ Release 1.1 changes the function of VLAN action 3 from keep to translate (Interf
      - changed, merged again with the ECO slice
    * - top LEF, pin file, outline, netlist, SPEF, SDC
      - unchanged
+   * - top Liberty
+     - written again with the ECO slices; its area grows by 2.9 um² (the ECO cells of four slices) and its arcs move by 0.15 ps at most
    * - slice netlist, SPEF and GDS
      - changed, seven cells and their nets
    * - slice Liberty
-     - written again from the ECO slice; its port timing is that of release 1.0
+     - written again from the ECO slice; the top times the same with it (setup +130.6 ps, hold +13.6 ps), and the least flat margins at the slice pins moved by 0.3 ps at most
    * - slice LEF, pins, outline and scan chains
      - unchanged
    * - slice SDC
-     - the same constraints; the port budgets refer to the register at the mean clock arrival, which is another register of equal arrival in the ECO slice
+     - the same constraints; the port budgets refer to the register nearest the mean clock arrival, which in the ECO slice is another register
 
 Software that writes the stream entries and paths must note that action 3 no longer keeps an input VLAN tag as it is: it now keeps the input tag's PCP and DEI and sets the VID, and adds a tag to a header without one.
 

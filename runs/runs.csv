@@ -46,3 +46,12 @@ clean_top_3,fagaras_stu,final,120.0,0.0,14.5,10,0,4768.6,59.6,clean_signoff_3.rs
 clean_top_signoff_3,fagaras_stu,sign-off (PASS),130.6,0.0,13.6,not run,0,4677.5,84.0,clean_signoff_3.rst
 release_slice_1,stu_slice,sign-off (PASS),34.6,0.0,9.7,not run,0,2646.9,75.2,release_1.rst
 release_top_1,fagaras_stu,sign-off (PASS),130.6,0.0,13.6,not run,0,4677.5,84.0,release_1.rst
+eco1_slice_1,stu_slice,detailed route,32.5,0.0,9.4,0,0,2693.2,57.0,eco1_1.rst
+eco1_slice_signoff_1,stu_slice,sign-off (PASS),34.8,0.0,9.8,not run,0,2647.7,75.2,eco1_1.rst
+eco1_top_signoff_1,fagaras_stu,sign-off (OPEN),130.6,0.0,13.6,not run,0,4677.5,84.0,eco1_1.rst
+clean_slice_4,stu_slice,final,32.5,0.0,9.4,5,0,2692.5,57.0,eco1_2.rst
+clean_top_4,fagaras_stu,final,120.0,0.0,14.5,10,0,4768.6,59.6,eco1_2.rst
+clean_slice_signoff_4,stu_slice,sign-off (PASS),34.6,0.0,9.7,not run,0,2646.9,75.2,eco1_2.rst
+clean_top_signoff_4,fagaras_stu,sign-off (PASS),130.6,0.0,13.6,not run,0,4677.5,84.0,eco1_2.rst
+eco1_slice_2,stu_slice,final,32.5,0.0,9.4,0,0,2693.2,57.0,eco1_2.rst
+eco1_top_signoff_2,fagaras_stu,sign-off (OPEN),130.6,0.0,13.6,not run,0,4677.5,84.0,eco1_2.rst
