@@ -96,7 +96,7 @@ check-clock-slew: $(CHECKED_LAYOUTS)
 	  --level stu_slice constraints/stu_slice.sdc --level fagaras_stu constraints/fagaras_stu.sdc \
 	  | tee $(CLOCK_SLEW)/result.txt; exit $${PIPESTATUS[0]}
 
-# every own check in turn, each with its log in build/checks, then the flat timing and layout checks
+# every own check in turn, each with its log in $(CHECKS), then the flat timing and layout checks
 ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS := check-slvt check-ir check-scan-slice check-scan-top check-clock-slew \
   reset-check-bad reset-check latency flat-timing check-floorplan check-floorplan-top $(RELEASE_CHECKS)
