@@ -19,14 +19,7 @@ The patched RTL synthesized to 10,387 cells and 4,895.5 um² against 10,377 cell
 
 The first try moved every load of the changed nets, the new gates' own inputs among them, and so made four loops (STA-9763). The loads now move before the gates are added. The hold buffer on the action bit 0 flop and every scan input stay on the flop outputs, since their loads are scan inputs only. The ECO stage ran in 4 s, the slice's finishing step, GDS and three view sessions in under a minute, and the top's timing session and GDS merge in 73 s.
 
-The ECO netlist is equal to the patched RTL::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
-
-and the 1.0 netlist against the patched RTL is not, first at ``copy_data[100]``::
-
-    [eqcheck] Found difference for PO: copy_data[100] (index 0)
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+The equivalence checker proved the ECO netlist equal to the patched RTL (``make eco-equiv-slice``, exit 0). The same proof of the 1.0 netlist against the patched RTL failed with exit 1, at the output ``copy_data[100]`` first, which shows that it sees the change.
 
 The ECO slice's abstract is equal to release 1.0's byte for byte. Its Liberty differs in the last digits of some load indexes and delays, and the budgets in its hand-off SDC refer to another register at the mean clock arrival (``u_translate.s4_header[121]`` for ``u_walker.s6_copy[36]``).
 
