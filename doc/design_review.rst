@@ -148,7 +148,7 @@ The plan was reviewed before any design work by readers who had the requirements
      - No change to the block. The integration notes state that the chip must hold the M9 straps at the supply along their length.
      - runs/top_ir_bumps_1.rst
 
-The release 1.1 ECO (Plan, section Release 1.1 ECO) was read against the Interface in the same way, looking for each rule that VLAN action 3 meets besides the VLAN table. The rows give the case, what the change does there, and the test that covers it. The directed run ``vlan_translate`` loads a merge entry and a two-path split with action 3 in every slice and sends each input shape with input TCIs that set and clear every PCP and DEI bit. Its copies are checked by the scoreboard and again against an expectation written apart from it.
+The release 1.1 ECO (Plan, section Release 1.1 ECO) was read against the Interface in the same way, looking for each rule that VLAN action 3 meets besides the VLAN table. The rows give the case, what the change does there, and the test that covers it. The directed run ``vlan_translate`` loads a merge entry and a two-path split with action 3 in every slice, each once without and once with the DA template enabled, and sends each input shape with input TCIs that set and clear every PCP and DEI bit. Its copies are checked by the scoreboard and again against an expectation written apart from it.
 
 .. list-table:: Findings on the release 1.1 ECO
    :header-rows: 1
@@ -173,7 +173,7 @@ The release 1.1 ECO (Plan, section Release 1.1 ECO) was read against the Interfa
      - A copy with its DA template enable set has bytes 0 to 5 replaced at the egress link. A translate that rebuilt the window after the overlay, or moved the DA, would lose the template.
      - low
      - The tag change is made in the slice, before the top's template stage, and never touches bytes 0 to 11, so the overlay is unchanged.
-     - the ``random`` and ``tables`` runs, whose entries and paths take every action, with the DA template on half of them; ``vlan_translate`` leaves templates off
+     - ``vlan_translate``, whose merge entries and split paths of every slice with action 3 and the DA template enabled send copies on both links, and the ``random`` and ``tables`` runs, whose entries and paths take every action, with the DA template on half of them
    * - E4
      - A split header's sequence number goes into the R-TAG of every copy and into the descriptor. With the added tag the R-TAG moves four bytes on, and a wrong offset would leave the sequence number at bytes 16 and 17.
      - medium
@@ -189,3 +189,8 @@ The release 1.1 ECO (Plan, section Release 1.1 ECO) was read against the Interfa
      - medium
      - Only functional loads move to the new nets. Scan inputs, and a hold buffer whose loads are scan inputs only, stay on the flop outputs.
      - ``make check-scan-slice`` and ``make check-scan-top`` on release 1.1, and the equivalence proof of the ECO netlist
+   * - E7
+     - The top's ECO configuration carried a frozen table whose start was the 1.0 top's final layout. The top has no ECO in release 1.1, so its final DEF equals that start byte for byte, and the frozen check refuses it as no layout to compare.
+     - medium
+     - The top's configuration of release 1.1 has no frozen table and no ECO targets. The frozen table and targets stay with the slice, where the ECO is made.
+     - ``make check-top-unchanged`` (DEF, netlist and SPEF equal to release 1.0's, GDS equal outside the slice, and its two bad cases)

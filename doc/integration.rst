@@ -6,7 +6,7 @@ FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu
 Changes in release 1.1
 ----------------------
 
-Release 1.1 changes the function of VLAN action 3 from keep to translate (Interface, section Translation). The change is an ECO inside the slice, made on the routed 1.0 layouts. Seven cells were added to each slice, and nothing else of either level moved.
+Release 1.1 changes the function of VLAN action 3 from keep to translate (Interface, section Translation). The change is an ECO inside the slice, made on the routed 1.0 layouts. Seven cells were added to each slice, and nothing else of either level moved. The top has no ECO in release 1.1, so its sign-off configuration has no frozen table. The own check ``make check-top-unchanged`` shows that its layout is release 1.0's.
 
 .. list-table:: Views of release 1.1 against release 1.0
    :header-rows: 1

@@ -933,4 +933,4 @@ The paths through the new cells start at the path register and end at the copy o
      - 40
      - about two nets whose pins change for each new cell, and as many again that the router moves aside
 
-The frozen check leaves fill cells out of its figures, so the fill that makes way for the new cells is not counted. At the top every target is 0, since the top's layout is not changed, but the command cannot judge them there: it takes a final DEF equal to the start as no layout to compare, and ``make check-top-unchanged`` stands in (README, section Open items). The ECO netlist is proved equal to the patched RTL by the equivalence tool (``make eco-equiv-slice``) and by the sign-off command's equivalence and RTL checks. The 1.0 netlist against the patched RTL fails that proof at ``copy_data[100]``, which shows that the proof sees the change.
+The frozen check leaves fill cells out of its figures, so the fill that makes way for the new cells is not counted. The top has no ECO in release 1.1, so its configuration has no frozen table and no ECO targets. What shows that the top is unchanged is the own check ``make check-top-unchanged``: its DEF, netlist and parasitics equal release 1.0's byte for byte, and its GDS differs only inside the slice. The ECO netlist is proved equal to the patched RTL by the equivalence tool (``make eco-equiv-slice``) and by the sign-off command's equivalence and RTL checks. The 1.0 netlist against the patched RTL fails that proof at ``copy_data[100]``, which shows that the proof sees the change.

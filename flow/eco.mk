@@ -90,10 +90,9 @@ eco-top: final-top eco-handoff-slice
 picture-eco-top: eco-top
 	$(call layout_picture,fagaras_stu,$(ECO_TOP_FINAL)/fagaras_stu.def,$(ECO_TOP_FINAL)/fagaras_stu.png,0.2)
 
-# The sign-off command's frozen check refuses a start that equals the final layout, which the
-# top's is by design, so this check stands in for it: the top's DEF, netlist and parasitics
-# equal release 1.0's byte for byte, and its GDS differs only inside the slice. The bad cases
-# must fail: the routed DEF against the final one, and the GDS with the slice held unchanged.
+# The top has no ECO in release 1.1, so this check shows that its layout is release 1.0's: DEF,
+# netlist and parasitics equal byte for byte, and the GDS differs only inside the slice. The bad
+# cases must fail: the routed DEF against the final one, and the GDS with the slice held unchanged.
 .PHONY: check-top-unchanged
 check-top-unchanged: eco-top
 	$(KLAYOUT_PYTHON) scripts/check_unchanged.py --expect-failure --start $(TOP_LAYOUT)/5_route --final $(TOP_FINAL) \
