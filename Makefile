@@ -14,23 +14,30 @@ TOP_SYNTH := build/synth/fagaras_stu
 SLICE_NETLIST := $(SLICE_SYNTH)/stu_slice.v
 TOP_NETLIST := $(TOP_SYNTH)/fagaras_stu.v
 
-# the release that the own checks, the bus plan and the hand-off judge; 1.1 is the ECO of 1.0
-RELEASE ?= 1.1
+# the release that the own checks, the bus plan and the hand-off judge; 1.1 is a functional ECO
+# of the slice on the layouts of 1.0, and 1.2 an ECO of the top's upper power grid on 1.1
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
-CHECKED_BUILD := build
+CHECKED_SLICE := build/stu_slice
+CHECKED_TOP := build/fagaras_stu
 CHECKED_SOURCES := .
 CHECKED_LAYOUTS := final-top handoff-slice
 RELEASE_CHECKS :=
 else ifeq ($(RELEASE),1.1)
-CHECKED_BUILD := build/eco1
+CHECKED_SLICE := build/eco1/stu_slice
+CHECKED_TOP := build/eco1/fagaras_stu
 CHECKED_SOURCES := build/eco1/src
 CHECKED_LAYOUTS := eco-top eco-sources
 RELEASE_CHECKS := check-top-unchanged
+else ifeq ($(RELEASE),1.2)
+CHECKED_SLICE := build/eco1/stu_slice
+CHECKED_TOP := build/eco2/fagaras_stu
+CHECKED_SOURCES := build/eco1/src
+CHECKED_LAYOUTS := eco2-top eco-sources
+RELEASE_CHECKS := check-top-unchanged check-bump-map
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
-CHECKED_SLICE := $(CHECKED_BUILD)/stu_slice
-CHECKED_TOP := $(CHECKED_BUILD)/fagaras_stu
 CHECKED_RTL := $(addprefix $(CHECKED_SOURCES)/,$(RTL_SOURCES))
 
 include flow/layout.mk
@@ -116,21 +123,22 @@ check:
 	$(SIGNOFF) run signoff/stu_slice.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) eco-sources
 	$(SIGNOFF) run signoff/stu_slice_eco1.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) check-bump-sources
 	$(MAKE) place-slice
 	$(MAKE) equiv-slice EQUIV_NETLIST=$(SLICE_PLACED_NETLIST)
 	$(MAKE) early-slice EARLY_SLICE=$(SLICE_PLACED_DEF)
 	$(MAKE) early-top
 	$(MAKE) check-floorplan
 
-# every level of both releases to GDS, 1.0 from its floorplan and 1.1 by the ECO stage on it,
-# the sign-off command on all four, the project's own checks and the bus plan of the judged
-# release; a failure at one does not stop the others, and fails the whole at the end;
+# every level of every release to GDS, 1.0 from its floorplan, 1.1 and 1.2 by their ECO stages,
+# the sign-off command on each configuration, the project's own checks and the bus plan of the
+# judged release; a failure at one does not stop the others, and fails the whole at the end;
 # SIGNOFF_FLAGS can add --record or --release to every run
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1
+SIGNOFF_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2
 .PHONY: signoff bus-plan
 signoff:
-	$(MAKE) final-slice handoff-slice final-top eco-top
+	$(MAKE) final-slice handoff-slice final-top eco-top eco2-top
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed=1; \
@@ -147,7 +155,8 @@ bus-plan:
 	python3 scripts/bus_plan.py --expect-failure tests/cases/bus_plan_bad/case.json
 	rm -rf $(BUS_PLAN) && mkdir -p $(BUS_PLAN)
 	for level in stu_slice fagaras_stu; do \
-	  $(call layout_step,$(layout_env) DESIGN=$$level BUILD_DIR=$(abspath $(CHECKED_BUILD))/$$level \
+	  if [ $$level = stu_slice ]; then folder=$(abspath $(CHECKED_SLICE)); else folder=$(abspath $(CHECKED_TOP)); fi; \
+	  $(call layout_step,$(layout_env) DESIGN=$$level BUILD_DIR=$$folder \
 	    SLICE_VIEWS=$(abspath $(CHECKED_SLICE))/abstract BUS_PINS='hdr_* copy_* pass_* cfg_* north_*' \
 	    OUT_FILE=$(abspath $(BUS_PLAN))/$${level}_wires.tsv,flow/bus_wires.tcl,$(BUS_PLAN)/$${level}_wires.log) \
 	    || exit 1; \

@@ -194,3 +194,40 @@ The release 1.1 ECO (Plan, section Release 1.1 ECO) was read against the Interfa
      - medium
      - The top's configuration of release 1.1 has no frozen table and no ECO targets. The frozen table and targets stay with the slice, where the ECO is made.
      - ``make check-top-unchanged`` (DEF, netlist and SPEF equal to release 1.0's, GDS equal outside the slice, and its two bad cases)
+
+The release 1.2 ECO (Plan, section Release 1.2 ECO) was read in the same way for each rule that the new upper grid meets besides the drop itself.
+
+.. list-table:: Findings on the release 1.2 ECO
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - Straps of 2.0 um at a spacing of 1.0 um fill half or more of M8 and M9. A strap wider than the kit's maximum, or two straps closer than the spacing that wide metal needs, breaks the deck, and a density rule would need fill.
+     - medium
+     - Every strap is exactly the kit's greatest width and keeps at least the 1.0 um spacing for wide metal (2.0 um on M9). The kit's deck holds no density rule for M8 and M9, so none is added.
+     - sign-off's drc and routing checks on the top of 1.2
+   * - G2
+     - V8 arrays over 2.0 by 2.0 um crossings hold 306 cuts each. The grid generator's default cut pitch puts V8 cuts closer than the kit's spacing, and a new V7 array would change M7, which the frozen table keeps.
+     - medium
+     - V8 cuts use the 0.114 um pitch of the 1.0 grid. No V7 array is added or removed: the widened M8 straps keep their centres over the 1.1 arrays.
+     - sign-off's drc, and its frozen check with M1 to M7 kept
+   * - G3
+     - The top's supply pins are its M9 straps. A LEF that kept the 1.1 pins would send the chip's bumps to straps that no longer exist, and a bump between two straps reaches neither.
+     - high
+     - The new M9 straps are written as the supply pins, the old pin shapes on M8 and M9 are removed while those on M1, M2 and M6 stay, and every bump of the map lies on the centre line of a strap of its own net.
+     - ``make check-bump-map`` (fails with the nets' names swapped), ``make check-handoff`` (LEF read back against the GDS)
+   * - G4
+     - Signal wires on M7 now run under more M8 metal, so their capacitance rises. A top timed with the 1.1 parasitics would miss the change, most of all on the clock nets that feed the slices' hold budgets.
+     - medium
+     - The ECO stage extracts the parasitics again and writes them with the top's views, and every timing figure of 1.2 comes from them.
+     - sign-off's parasitics and slack checks, ``make flat-timing`` on release 1.2
+   * - G5
+     - The slices' M6 supply pins are reached through V6 from the M7 straps. A change there would move the slice's own share of the drop, which is judged inside its outline.
+     - low
+     - M7 and everything below it are kept, so each slice is fed as in 1.1. The slice's own sources stay at the top's M7 crossings, and its share is release 1.1's.
+     - sign-off's frozen check (layers M1 to M7, V1 to V6), the slice's sign-off of release 1.1

@@ -1,7 +1,34 @@
 Integration
 ===========
 
-FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.1`` from the final layouts of ``make signoff`` (``make handoff RELEASE=1.0`` writes those of release 1.0 into ``build/handoff-1.0``). Figures come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged, and release 1.1 leaves every figure here as it is, to within 0.3 ps and 0.1 mW (runs/eco1_2.rst).
+FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.2`` from the final layouts of ``make signoff`` (``make handoff RELEASE=1.0`` or ``RELEASE=1.1`` writes those of an earlier release into ``build/handoff-1.0`` or ``build/handoff-1.1``). Figures come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged. Release 1.1 leaves every figure here as it is, to within 0.3 ps and 0.1 mW (runs/eco1_2.rst), and release 1.2 moves the timing figures by the amounts given below.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 draws the top's M8 and M9 power straps again so that the static IR drop is met with the supplies fed only at the bump map of section Supply. The change is an ECO on the routed top of release 1.1. No cell, signal wire, signal pin or slice changed.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+   * - top GDS
+     - changed on M8, V8 and M9 only
+   * - top LEF
+     - the supply pins change on M8 and M9: VDD and VSS are M9 straps 2.0 um wide, a pair every 8 um, where 1.1 had 1.6 um straps every 10.8 um and also listed its M8 straps; the supply pin shapes on M1, M2 and M6, the signal pins, the outline and the obstructions are unchanged
+   * - bump map
+     - new, section Supply
+   * - pin file, outline, netlist
+     - unchanged
+   * - top SDC
+     - the same constraints; the port budgets refer to the register nearest the mean clock arrival, which in 1.2 is another register
+   * - top SPEF
+     - extracted again; the signal wires on M7 now lie under more M8 metal, and their total capacitance rose by 0.55%
+   * - top Liberty
+     - written again from the new parasitics
+   * - slice views and GDS
+     - release 1.1's, unchanged
 
 Changes in release 1.1
 ----------------------
@@ -63,7 +90,28 @@ The pin file (``fagaras_stu_pins.csv`` in the hand-off) gives each pin's name, d
 Supply
 ------
 
-``VDD`` and ``VSS`` are the only supplies. The block's supply pins are the M9 straps of its mesh, 1.6 um wide at a pitch of 10.8 um in each net, which run north to south over the whole outline. The mesh reaches down through M8 and M7 to the slices' M6 pins and to the top's own rails. The static IR drop figures assume that the chip holds every M9 strap at the supply voltage along its length. The block draws about 143 mW on 0.056 mm² (about 2.5 W/mm², an estimate), so the chip must contact the straps densely. Fed only at bumps 40 um apart in each net, the top's drop rose from 1.12% to 2.75% on VDD and 4.38% on VSS (runs/top_ir_bumps_1.rst), over the top's share of 2.0%.
+``VDD`` and ``VSS`` are the only supplies. The block's supply pins are the M9 straps of its mesh, 2.0 um wide, a pair every 8 um, which run north to south over the whole outline. The mesh reaches down through M8 and M7 to the slices' M6 pins and to the top's own rails. The chip must feed the straps from bumps in the array below. Every bump lies on the centre line of an M9 strap of its own net. The block draws about 143 mW on 0.056 mm² (about 2.5 W/mm², an estimate).
+
+.. list-table:: Supply bump map, in um from the block's lower left corner
+   :header-rows: 1
+
+   * - Net
+     - First bump
+     - Pitch in x and y
+     - Columns inside the outline
+     - Rows inside the outline
+   * - ``VDD``
+     - (23.5, 4.0)
+     - 40, 40
+     - x = 23.5, 63.5, 103.5, 143.5
+     - y = 4, 44, 84, ..., 324 (9 rows)
+   * - ``VSS``
+     - (3.5, 4.0)
+     - 40, 40
+     - x = 3.5, 43.5, 83.5, 123.5, 163.5
+     - the same rows as ``VDD``
+
+The array continues past the block's edges with the same pitch, so a chip bump grid of 20 um in x and 40 um in y, with the nets alternating along each row, serves the block when the block's origin sits on it as the table gives. The static IR drop of the top is signed off with the supplies fed at exactly these 81 points, one source a bump on its M9 strap (``signoff/fagaras_stu_bumps.toml``, written by ``make bump-sources`` from the map). Bumps outside the outline are not counted, and the chip's own grid above M9 adds nothing to that figure.
 
 Clocks
 ------
@@ -155,7 +203,7 @@ The clock gates are open while ``test_mode`` is high. The asynchronously asserte
 Hand-off views
 --------------
 
-.. list-table:: Views in ``build/handoff-1.1``
+.. list-table:: Views in ``build/handoff-1.2``
    :header-rows: 1
 
    * - Level

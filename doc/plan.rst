@@ -659,10 +659,10 @@ Layers and power
    * - ``fagaras_stu``
      - M2 to M7
      - M7 straps under an M8 and M9 mesh over the whole outline, down to the slices' M6 pins
-     - M9 straps, over which the sign-off feeds each net
+     - M9 straps, fed at the bump map from release 1.2 on
      - 2.0%
 
-The M7 straps were added because M8 vias could not reach the slices' M6 pins directly, which left the mesh cut off from them (runs/top_grid_1.rst). The drops of the two levels add, and 1.0% and 2.0% together meet the specification's 3% per rail. The top's IR run counts each slice with the power of its own run, which includes the slice's SRAMs, so the top's drop is computed under the full load. The top's drop is measured from its M9 straps, which the chip must contact along their length (Integration, section Supply). Fed instead at 32 points a net, as bumps 40 um apart would, the top's drop was 4.4% on VSS (runs/top_ir_bumps_1.rst).
+The M7 straps were added because M8 vias could not reach the slices' M6 pins directly, which left the mesh cut off from them (runs/top_grid_1.rst). The drops of the two levels add, and 1.0% and 2.0% together meet the specification's 3% per rail. The top's IR run counts each slice with the power of its own run, which includes the slice's SRAMs, so the top's drop is computed under the full load. In releases 1.0 and 1.1 the top's drop was measured with every M9 strap fed along its length. Fed instead at 32 points a net, as bumps 40 um apart would, it was 4.4% on VSS (runs/top_ir_bumps_1.rst). From release 1.2 on, the top is fed only at the bumps of its bump map, over a grid drawn for it (section Release 1.2 ECO).
 
 .. list-table:: SRAM power for IR (estimates)
    :header-rows: 1
@@ -934,3 +934,90 @@ The paths through the new cells start at the path register and end at the copy o
      - about two nets whose pins change for each new cell, and as many again that the router moves aside
 
 The frozen check leaves fill cells out of its figures, so the fill that makes way for the new cells is not counted. The top has no ECO in release 1.1, so its configuration has no frozen table and no ECO targets. What shows that the top is unchanged is the own check ``make check-top-unchanged``: its DEF, netlist and parasitics equal release 1.0's byte for byte, and its GDS differs only inside the slice. The ECO netlist is proved equal to the patched RTL by the equivalence tool (``make eco-equiv-slice``) and by the sign-off command's equivalence and RTL checks. The 1.0 netlist against the patched RTL fails that proof at ``copy_data[100]``, which shows that the proof sees the change.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 signs off the top's static IR drop with the supplies fed only at the chip's bumps, where releases 1.0 and 1.1 fed every M9 strap along its length. Fed at bumps, the 1.1 top drops over the top's 2.0% share, so release 1.2 draws the top's upper power grid again, as a scripted ECO on the routed top of release 1.1. The slice, every cell and every signal wire of the top stay as they are.
+
+Bump map
+~~~~~~~~
+
+The block requires the chip to place its supply bumps in the regular array below (Integration, section Supply). Each net has a bump every 40 um in x and in y, the pitch of the bump-fed run of release 1.0 (runs/top_ir_bumps_1.rst), which the block must not ask the chip to exceed. The VSS columns lie 20 um west of the VDD columns in the same rows, so every row alternates VDD and VSS every 20 um and the pattern continues past the block's edges. With both nets in every row, each point inside the bump array lies within 28.3 um of a bump of either net, and the worst points are the centres of the 40 um squares of one net.
+
+The origin was chosen for the corners and the band along the south edge, where the top's logic and both template tables draw most of the top's own current. The first row lies 4 um from the south edge, so the band is fed from the row at y = 4 um and the one at y = 44 um. The VSS columns at x = 3.5 um and 163.5 um put a VSS bump within 6 um of both south corners, and the link A template table at the west end of the band, which had the worst VSS drop when fed at points 30 um away (runs/top_ir_bumps_1.rst), lies 19 um from the nearest VSS bump and 26 um from the nearest VDD bump. The north row at y = 324 um is 11 um from the north edge. The array holds 36 VDD and 45 VSS bumps inside the outline.
+
+The bump columns fix the M9 straps. With the two nets 20 um apart, an odd number of strap pitches must fit between a VSS column and the next VDD column. Five pitches of 4 um, one pair of straps every 8 um, is the largest such number at which straps of the kit's greatest M9 width (2.0 um) keep the 1.0 um spacing that wide metal needs, since seven would leave 0.86 um. Every bump then lies on the centre line of a strap of its own net.
+
+Drop budget
+~~~~~~~~~~~
+
+The block draws 142.4 mW in the workload run of the sign-off command, 203 mA a rail: 5.7 mA a VDD bump and 4.5 mA a VSS bump on average. From a bump the current runs along its M9 strap, across the M8 straps, down the V8 and V7 arrays to the M7 straps over the 1.0 grid, and through V6 to the slices' M6 supply pins, or down to the top's own rails. The sign-off command feeds each slice's current at one node of each of the slice's M6 pins, so the worst point of each rail lies at a slice pin or beside the west template table.
+
+``make ir-study`` runs the router's own drop analysis on a final database with the sign-off's resistances, once as drawn and once with each layer of the upper grid made nearly ideal, and shows where the drop is taken. The router spreads a slice's current over all its pin shapes, so its figures are about half of the sign-off command's, and only their differences are used here.
+
+.. list-table:: Worst VDD drop fed at the bumps, router's analysis (``make ir-study``)
+   :header-rows: 1
+
+   * - Case
+     - Release 1.1 grid
+     - Release 1.2 grid
+   * - as drawn
+     - 1.20%
+     - 0.86%
+   * - M9 ideal
+     - 0.75%
+     - 0.64%
+   * - M8 ideal
+     - 0.77%
+     - 0.69%
+   * - M7 ideal
+     - 1.01%
+     - 0.81%
+   * - V7 and V8 ideal
+     - 1.12%
+     - 0.82%
+   * - M8 and M9 ideal
+     - 0.54%
+     - 0.54%
+
+On the 1.1 grid, M9 and M8 take 55% of the worst VDD drop between them, M7 16% and the V7 and V8 arrays 7%. What is left with M8 and M9 ideal (0.54%) is taken below M8: in M7, the via stacks, and the slices' M6 pins and the rails under them. The ECO may change only M8 and M9 and the vias between them, so the drop above M7 had to fall by about half to bring the sign-off figure under 2.0%. Each layer's metal per net sets its part of the drop, so the ECO raises it 1.7 times on M9 and 1.9 times on M8, as far as the kit's widths and spacings and the 1.1 V7 arrays allow.
+
+Upper grid
+~~~~~~~~~~
+
+.. list-table:: Upper grid, by release
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.1
+     - Release 1.2
+   * - M9
+     - 1.6 um straps, a pair every 10.8 um, 14.8% of the width a net
+     - 2.0 um straps, a pair every 8 um under the bump columns, 25% a net
+   * - M8
+     - 1.6 um straps, a pair every 10.8 um, 14.8% a net
+     - the 1.1 straps widened to 2.0 um on their centres, and one more 2.0 um strap between each pair of them, the nets in turn, 27.8% a net
+   * - V8
+     - 14 by 14 cuts at each crossing of a net's M8 and M9 straps
+     - 17 by 18 cuts at each crossing, at the same cut pitch of 0.114 um
+   * - V7
+     - 21 by 7 cuts where a net's M8 strap crosses its M7 strap
+     - unchanged
+
+The V7 arrays stay, because each holds M7 metal and the ECO may not change M7. The widened M8 straps keep their centres over them, and the added M8 straps reach M7 through M9 and the straps beside them. The kit's deck has no density rule for M8 and M9, so no fill is added there. ``flow/fagaras_stu/eco2.tcl`` (``make eco2-top``) removes the M8 and M9 straps, the V8 arrays and the M8 and M9 shapes of the supply pins of the 1.1 top (their shapes on M1, M2 and M6 stay), draws the new straps with the M9 straps as the supply pins, lets the grid generator add the V8 arrays between the existing shapes, checks the grid's connectivity, and extracts the parasitics again. The top's GDS is then merged again with the 1.1 slice.
+
+.. list-table:: ECO targets of the top
+   :header-rows: 1
+
+   * - Figure
+     - At most
+     - Reason
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - the grid change touches no cell
+   * - ``nets_rerouted``
+     - 2
+     - VDD and VSS, whose M8 and M9 straps are drawn again; no signal wire is routed again. The first run's target of 0 counted the two supply nets too and failed at 2 (runs/eco2_1.rst)
+
+Fed at the bump map, the top of release 1.2 drops 1.77% on VDD and 1.66% on VSS in the sign-off command's analysis, against 2.33% and 2.16% for the 1.1 grid, and the slice's 0.76% and 0.53% bring the sums to 2.54% and 2.19% (runs/eco2_1.rst, estimates). The frozen table keeps ports, netlist, placement, clock tree, pins, pin order and outline, and every layer from M1 to M7 with the vias V1 to V6. The signal wires on M7 now run under more M8 metal, so their extracted capacitance rises a little, and the top is timed again with the new parasitics.

@@ -39,6 +39,26 @@ fagaras_stu_eco1,setup_slack_ns,0.130557
 fagaras_stu_eco1,synth_cells,15934
 fagaras_stu_eco1,timed_endpoints,36370
 fagaras_stu_eco1,wire_length_um,313399
+fagaras_stu_eco2,bench_copies_per_kcycle,1500
+fagaras_stu_eco2,bench_first_copy_latency_slice0,11
+fagaras_stu_eco2,bench_first_copy_latency_slice1,11
+fagaras_stu_eco2,bench_first_copy_latency_slice2,13
+fagaras_stu_eco2,bench_first_copy_latency_slice3,13
+fagaras_stu_eco2,bench_headers_per_kcycle,1000
+fagaras_stu_eco2,cell_area_um2,4677.53
+fagaras_stu_eco2,core_area_um2,56135.9
+fagaras_stu_eco2,die_area_um2,56250.6
+fagaras_stu_eco2,excepted_endpoints,255
+fagaras_stu_eco2,exceptions,14
+fagaras_stu_eco2,hold_slack_ns,0.013571
+fagaras_stu_eco2,max_delays_ns,10.8889
+fagaras_stu_eco2,multicycles,21
+fagaras_stu_eco2,period_ns,0.8889
+fagaras_stu_eco2,power_mw,142.427
+fagaras_stu_eco2,setup_slack_ns,0.129966
+fagaras_stu_eco2,synth_cells,15934
+fagaras_stu_eco2,timed_endpoints,36370
+fagaras_stu_eco2,wire_length_um,313399
 stu_slice,bench_copies_per_kcycle,1500
 stu_slice,bench_first_copy_latency_slice0,11
 stu_slice,bench_first_copy_latency_slice1,11
