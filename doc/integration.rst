@@ -27,6 +27,8 @@ Release 1.2 draws the top's M8 and M9 power straps again so that the static IR d
      - extracted again; the signal wires on M7 now lie under more M8 metal, and their total capacitance rose by 0.55%
    * - top Liberty
      - written again from the new parasitics
+   * - timing figures
+     - top setup +130.0 ps at SS (+130.6 in 1.1), hold +13.6 ps at FF (unchanged), least flat margin at a slice pin 2.1 ps (2.7 in 1.1), worst clock slew 64.9 ps (64.6)
    * - slice views and GDS
      - release 1.1's, unchanged
 
@@ -111,7 +113,7 @@ Supply
      - x = 3.5, 43.5, 83.5, 123.5, 163.5
      - the same rows as ``VDD``
 
-The array continues past the block's edges with the same pitch, so a chip bump grid of 20 um in x and 40 um in y, with the nets alternating along each row, serves the block when the block's origin sits on it as the table gives. The static IR drop of the top is signed off with the supplies fed at exactly these 81 points, one source a bump on its M9 strap (``signoff/fagaras_stu_bumps.toml``, written by ``make bump-sources`` from the map). Bumps outside the outline are not counted, and the chip's own grid above M9 adds nothing to that figure.
+The array continues past the block's edges with the same pitch, so a chip bump grid of 20 um in x and 40 um in y, with the nets alternating along each row, serves the block when the block's origin sits on it as the table gives. The static IR drop of the top is signed off with the supplies fed at exactly these 81 points, one source a bump on its M9 strap (``signoff/fagaras_stu_bumps.toml``, written by ``make bump-sources`` from the map). Bumps outside the outline are not counted, and the chip's own grid above M9 adds nothing to that figure. Fed so, the top drops 1.77% on VDD and 1.66% on VSS, and 2.54% and 2.18% with a slice's own drop added (runs/eco2_2.rst, estimates).
 
 Clocks
 ------
