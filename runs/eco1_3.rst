@@ -62,8 +62,9 @@ Release 1.1
 Release 1.1 is commit 6b0bd84, and it carries the layouts of f1d3549's build. In the build of the clean run, with nothing rebuilt, the sign-off command ran with ``--release`` on both ECO configurations, and ``make handoff check-handoff`` built the hand-off set of release 1.1 and read it back::
 
     SIGNOFF PASS stu_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fagaras_stu_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     PASS check-handoff: 75 checks of 2 levels
 
-The two release runs were first started side by side. The slice's run empties its report folder when it starts, and the top's run reads the slice's report for its power, IR and levels checks, so those three failed with "there is no file build/signoff/stu_slice_eco1/report.json", and the record check then missed ``power_mw``. The top's release run was started again once the slice's had finished, and had not ended when this record was written. The slice's report carries ``"release": true`` and an empty list of checks not run. The clean run of commit 54cf490, whose release 1.1 configurations and layouts are those of 6b0bd84, passed both of them with the release bars (runs/eco2_2.rst).
+The two release runs were first started side by side. The slice's run empties its report folder when it starts, and the top's run reads the slice's report for its power, IR and levels checks, so those three failed with "there is no file build/signoff/stu_slice_eco1/report.json", and the record check then missed ``power_mw``. The top's release run was made again once the slice's had finished, and its line is the one above. Both reports carry ``"release": true`` and an empty list of checks not run. The clean run of commit 54cf490, whose release 1.1 configurations and layouts are those of 6b0bd84, passed both of them with the release bars as well (runs/eco2_2.rst).
 
 The hand-off set in ``build/handoff-1.1`` equals that of the clean run of f1d3549 file for file (LEF, Liberty, netlist and GDS compared). Its manifest names commit 6b0bd84 and notes uncommitted changes, because ``make signoff`` had written ``doc/bus_plan.rst`` again with the new commit in its first line.

@@ -62,3 +62,4 @@ eco1_top_signoff_3,fagaras_stu,sign-off (PASS),130.6,0.0,13.6,not run,0,4677.5,8
 eco1_slice_release_2,stu_slice,sign-off (PASS),34.8,0.0,9.8,not run,0,2647.7,75.2,eco1_3.rst
 eco2_top_signoff_1,fagaras_stu,sign-off (PASS),130.0,0.0,13.6,not run,0,4677.5,84.0,eco2_1.rst
 eco2_top_release_1,fagaras_stu,sign-off (PASS),130.0,0.0,13.6,not run,0,4677.5,84.0,eco2_2.rst
+eco1_top_release_2,fagaras_stu,sign-off (PASS),130.6,0.0,13.6,not run,0,4677.5,84.0,eco1_3.rst
