@@ -20,13 +20,13 @@ YOSYS := yosys
 
 # synthesis at the slow corner
 # $(call synthesize,top,folder,constraints,macros,black boxes,their timing views)
-synthesize = THREADS=$(THREADS) MACROS="$(4)" SYNTH_BLACKBOXES="$(5)" SYNTH_BLOCK_VIEWS="$(6)" \
-  $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(RTL_SOURCES) > $(2)/synth.log 2>&1 \
+synthesize = THREADS=$(THREADS) $(if $(GRADE),GRADE=$(GRADE)) MACROS="$(4)" SYNTH_BLACKBOXES="$(5)" SYNTH_BLOCK_VIEWS="$(6)" \
+  $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(SYNTH_SOURCES) > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; false; }
 
 # equivalence of a netlist with the RTL, guided by the stages of its synthesis
 # $(call prove_equal,top,netlist,stages,macros,folder)
-prove_equal = THREADS=$(THREADS) MACROS="$(4)" tools/equivalence.sh $(1) $(2) $(3) $(5) $(RTL_SOURCES)
+prove_equal = THREADS=$(THREADS) MACROS="$(4)" tools/equivalence.sh $(1) $(2) $(3) $(5) $(SYNTH_SOURCES)
 
 SYNTH_SCRIPTS := tools/tools.mk tools/synth.tcl
 EQUIV_SCRIPTS := tools/tools.mk tools/equivalence.sh tools/eqcheck.yaml tools/strip_netlist.py
