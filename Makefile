@@ -9,13 +9,9 @@ RTL_SOURCES := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rt
 SLICE_MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 TOP_MACROS := fakeram_256x64
 
-SLICE_SYNTH := build/synth/stu_slice
-TOP_SYNTH := build/synth/fagaras_stu
-SLICE_NETLIST := $(SLICE_SYNTH)/stu_slice.v
-TOP_NETLIST := $(TOP_SYNTH)/fagaras_stu.v
-
 # the release that the own checks, the bus plan and the hand-off judge; 1.1 is a functional ECO
-# of the slice on the layouts of 1.0, and 1.2 an ECO of the top's upper power grid on 1.1
+# of the slice on the layouts of 1.0, 1.2 an ECO of the top's upper power grid on 1.1, and 2.0
+# the 1.25 GHz grade, built again from synthesis on the RTL of 1.1
 RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 CHECKED_SLICE := build/stu_slice
@@ -35,10 +31,35 @@ CHECKED_TOP := build/eco2/fagaras_stu
 CHECKED_SOURCES := build/eco1/src
 CHECKED_LAYOUTS := eco2-top eco-sources
 RELEASE_CHECKS := check-top-unchanged check-bump-map
+else ifeq ($(RELEASE),2.0)
+GRADE := 1250
+CHECKED_SLICE := build/g1250/stu_slice
+CHECKED_TOP := build/g1250/fagaras_stu
+CHECKED_SOURCES := build/eco1/src
+CHECKED_LAYOUTS := final-top handoff-slice eco-sources
+RELEASE_CHECKS := check-bump-map grade-reset-bad grade-reset grade-reset-netlist
+SLICE_CONFIG := stu_slice_1250
+TOP_CONFIG := fagaras_stu_1250
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 1.0, 1.1, 1.2 or 2.0)
 endif
 CHECKED_RTL := $(addprefix $(CHECKED_SOURCES)/,$(RTL_SOURCES))
+
+# the sign-off configurations of the judged layouts, whose budgets the own checks read
+SLICE_CONFIG ?= stu_slice
+TOP_CONFIG ?= fagaras_stu
+
+# a later speed grade is synthesized from the patched sources of release 1.1, and laid out in
+# folders of its own
+GRADE ?=
+GRADE_BUILD := build$(if $(GRADE),/g$(GRADE))
+SYNTH_SOURCES = $(if $(GRADE),$(ECO_RTL_SOURCES),$(RTL_SOURCES))
+SYNTH_PATCHES := $(if $(GRADE),eco-sources)
+
+SLICE_SYNTH := $(GRADE_BUILD)/synth/stu_slice
+TOP_SYNTH := $(GRADE_BUILD)/synth/fagaras_stu
+SLICE_NETLIST := $(SLICE_SYNTH)/stu_slice.v
+TOP_NETLIST := $(TOP_SYNTH)/fagaras_stu.v
 
 include flow/layout.mk
 include flow/eco.mk
@@ -63,30 +84,30 @@ endef
 .PHONY: synth-slice synth-top synth-top-early equiv-slice early-slice early-top model check
 
 # synthesis
-synth-slice:
-	$(call when_changed,$(SLICE_SYNTH),$(RTL_SOURCES) constraints/stu_slice.sdc $(SYNTH_SCRIPTS),\
+synth-slice: $(SYNTH_PATCHES)
+	$(call when_changed,$(SLICE_SYNTH),$(SYNTH_SOURCES) constraints/stu_slice.sdc $(SYNTH_SCRIPTS),\
 	  $(call synthesize,stu_slice,$(SLICE_SYNTH),constraints/stu_slice.sdc,$(SLICE_MACROS),))
 
 # the top is synthesized after the slice is finished, and times its paths into the slices by
 # the slice's slow view
-synth-top: handoff-slice
-	$(call when_changed,$(TOP_SYNTH),$(RTL_SOURCES) constraints/fagaras_stu.sdc $(SLICE_VIEWS)/stu_slice_slow.lib \
+synth-top: handoff-slice $(SYNTH_PATCHES)
+	$(call when_changed,$(TOP_SYNTH),$(SYNTH_SOURCES) constraints/fagaras_stu.sdc $(SLICE_VIEWS)/stu_slice_slow.lib \
 	  $(SYNTH_SCRIPTS),\
 	  $(call synthesize,fagaras_stu,$(TOP_SYNTH),constraints/fagaras_stu.sdc,$(TOP_MACROS),stu_slice,\
 	    $(SLICE_VIEWS)/stu_slice_slow.lib))
 
 # the early checks of CI come before any slice layout, so that synthesis sees the slice as a
 # black box without timing
-TOP_EARLY_SYNTH := build/synth/fagaras_stu_early
+TOP_EARLY_SYNTH := $(GRADE_BUILD)/synth/fagaras_stu_early
 TOP_EARLY_NETLIST := $(TOP_EARLY_SYNTH)/fagaras_stu.v
 
-synth-top-early:
-	$(call when_changed,$(TOP_EARLY_SYNTH),$(RTL_SOURCES) constraints/fagaras_stu.sdc $(SYNTH_SCRIPTS),\
+synth-top-early: $(SYNTH_PATCHES)
+	$(call when_changed,$(TOP_EARLY_SYNTH),$(SYNTH_SOURCES) constraints/fagaras_stu.sdc $(SYNTH_SCRIPTS),\
 	  $(call synthesize,fagaras_stu,$(TOP_EARLY_SYNTH),constraints/fagaras_stu.sdc,$(TOP_MACROS),stu_slice,))
 
 # equivalence with the RTL, of the synthesized netlist unless another is named
 EQUIV_NETLIST ?= $(SLICE_NETLIST)
-EQUIV_DIR ?= build/equiv/stu_slice
+EQUIV_DIR ?= $(GRADE_BUILD)/equiv/stu_slice
 
 equiv-slice: synth-slice
 	$(call when_changed,$(EQUIV_DIR),$(EQUIV_NETLIST) $(SLICE_SYNTH)/inputs.sha256 $(EQUIV_SCRIPTS),\
@@ -98,11 +119,11 @@ EARLY_TOP ?= $(TOP_EARLY_NETLIST)
 
 early-slice:
 	$(if $(filter $(SLICE_NETLIST),$(EARLY_SLICE)),$(MAKE) synth-slice)
-	$(SIGNOFF) run signoff/stu_slice.toml --early $(EARLY_SLICE)
+	$(SIGNOFF) run signoff/$(SLICE_CONFIG).toml --early $(EARLY_SLICE)
 
 early-top:
 	$(if $(filter $(TOP_EARLY_NETLIST),$(EARLY_TOP)),$(MAKE) synth-top-early)
-	$(SIGNOFF) run signoff/fagaras_stu.toml --early $(EARLY_TOP)
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml --early $(EARLY_TOP)
 
 model:
 	$(MAKE) -C model
@@ -115,41 +136,55 @@ check-traces: trace-runs
 	python3 model/trace_check.py --expect-failure $(TRACE_BAD_CASES)
 	python3 model/trace_check.py $$(cat $(TRACE_DIR)/logs.txt)
 
-# continuous integration
+# continuous integration: lock, design and bench on every configuration, mutants and coverage
+# on the RTL that ships (release 1.1's, which the 1.25 GHz grade shares), and the grade's slice
+# through global placement with equivalence and both levels' early checks
+LOCKED_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2
+SHIPPED_CONFIGS := stu_slice_1250 fagaras_stu_1250
+
 check:
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) check-traces
-	$(SIGNOFF) run signoff/fagaras_stu.toml --only lock,design,bench,mutants,coverage
-	$(SIGNOFF) run signoff/stu_slice.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) eco-sources
-	$(SIGNOFF) run signoff/stu_slice_eco1.toml --only lock,design,bench,mutants,coverage
+	for config in $(LOCKED_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench || exit 1; \
+	done
+	for config in $(SHIPPED_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,mutants,coverage || exit 1; \
+	done
 	$(MAKE) check-bump-sources
-	$(MAKE) place-slice
-	$(MAKE) equiv-slice EQUIV_NETLIST=$(SLICE_PLACED_NETLIST)
-	$(MAKE) early-slice EARLY_SLICE=$(SLICE_PLACED_DEF)
-	$(MAKE) early-top
-	$(MAKE) check-floorplan
+	$(MAKE) place-slice RELEASE=2.0
+	$(MAKE) equiv-slice RELEASE=2.0 EQUIV_NETLIST=build/g1250/stu_slice/3_place/stu_slice.v
+	$(MAKE) early-slice RELEASE=2.0 EARLY_SLICE=build/g1250/stu_slice/3_place/stu_slice.def
+	$(MAKE) early-top RELEASE=2.0
+	$(MAKE) check-floorplan RELEASE=2.0
 
 # every level of every release to GDS, 1.0 from its floorplan, 1.1 and 1.2 by their ECO stages,
 # the sign-off command on each configuration, the project's own checks and the bus plan of the
 # judged release; a failure at one does not stop the others, and fails the whole at the end;
 # SIGNOFF_FLAGS can add --record or --release to every run
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2
+SIGNOFF_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2 stu_slice_1250 fagaras_stu_1250
 .PHONY: signoff bus-plan
 signoff:
 	$(MAKE) final-slice handoff-slice final-top eco-top eco2-top
+	$(MAKE) final-top handoff-slice RELEASE=2.0
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
-	$(MAKE) own-checks || failed=1; \
-	$(MAKE) bus-plan || failed=1; \
+	for release in 1.2 2.0; do \
+	  $(MAKE) own-checks RELEASE=$$release || failed=1; \
+	  $(MAKE) bus-plan RELEASE=$$release || failed=1; \
+	done; \
 	exit $$failed
 
 # the bus plan in the documents, from the flat timing run and the routed layouts; the bad
 # cases must end as they name, and old wire lists go first, so that none can pass for a new run
 BUS_PLAN := build/bus_plan-$(RELEASE)
+BUS_PLAN_DOC := doc/bus_plan$(if $(GRADE),_$(GRADE)).rst
+BUS_PLAN_ARGS := $(if $(GRADE),--output $(BUS_PLAN_DOC) --budgets signoff/$(SLICE_CONFIG).toml \
+  --limits signoff/$(SLICE_CONFIG).limits.toml --title "Slice buses of the $(GRADE) MHz grade")
 
 bus-plan:
 	python3 scripts/bus_plan.py --expect-failure tests/cases/bus_plan_bad/case.json
@@ -162,4 +197,4 @@ bus-plan:
 	    || exit 1; \
 	done
 	python3 scripts/bus_plan.py $$(git rev-parse --short HEAD) --flat $(FLAT) \
-	  --slice-wires $(BUS_PLAN)/stu_slice_wires.tsv --top-wires $(BUS_PLAN)/fagaras_stu_wires.tsv
+	  --slice-wires $(BUS_PLAN)/stu_slice_wires.tsv --top-wires $(BUS_PLAN)/fagaras_stu_wires.tsv $(BUS_PLAN_ARGS)

@@ -6,8 +6,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set constraint_mode $::env(SIGNOFF_MODE)
 }
 
+# speed grade, 1125 or 1250 MHz
+set grade 1125
+if {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+}
+
 # clk and reg_clk
-set clock_period 888.9
+set core_period [dict get {1125 888.9 1250 800.0} $grade]
+set clock_period $core_period
 set register_clock_period 5000.0
 if {$constraint_mode eq "shift"} {
   set clock_period 10000.0
@@ -86,7 +93,7 @@ if {$constraint_mode ne "shift"} {
 # resets
 # rst_n and reg_rst_n assert asynchronously and are released through synchronizers, so only their wire delay is bounded
 set reset_inputs [get_ports {rst_n reg_rst_n}]
-set_max_delay -ignore_clock_latency 888.9 -from $reset_inputs
+set_max_delay -ignore_clock_latency $core_period -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # scan, budgeted like the register port

@@ -6,8 +6,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set constraint_mode $::env(SIGNOFF_MODE)
 }
 
+# speed grade, 1125 or 1250 MHz
+set grade 1125
+if {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+}
+
 # clk
-set clock_period 888.9
+set clock_period [dict get {1125 888.9 1250 800.0} $grade]
 if {$constraint_mode eq "shift"} {
   set clock_period 10000.0
 }
@@ -48,21 +54,24 @@ set outside [at_mean_arrival clk]
 # south edge: header, own and passed copies, configuration
 set south_inputs [get_ports {hdr_valid* hdr_data* copy_credit pass_credit cfg_valid* cfg_write cfg_addr* cfg_wdata*}]
 set south_outputs [get_ports {hdr_credit* copy_valid copy_link copy_da_* copy_data* pass_valid pass_link pass_da_* pass_data* cfg_ack cfg_rdata*}]
-set_input_delay {*}$outside -max 590 $south_inputs
+set south_budget [dict get {1125 590 1250 485} $grade]
+set_input_delay {*}$outside -max $south_budget $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max 590 $south_outputs
+set_output_delay {*}$outside -max $south_budget $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # north edge: feedthroughs to and from the slice beyond
 set north_inputs [get_ports {north_hdr_credit north_copy_valid north_copy_link north_copy_da_* north_copy_data* north_cfg_ack north_cfg_rdata*}]
 set north_outputs [get_ports {north_hdr_valid north_hdr_data* north_copy_credit north_cfg_valid north_cfg_write north_cfg_addr* north_cfg_wdata*}]
-set_input_delay {*}$outside -max 300 $north_inputs
+set north_budget [dict get {1125 300 1250 315} $grade]
+set_input_delay {*}$outside -max $north_budget $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
-set_output_delay {*}$outside -max 300 $north_outputs
+set_output_delay {*}$outside -max $north_budget $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # reset from the top's distribution register
-set_input_delay {*}$outside -max 500 [get_ports rst]
+set reset_budget [dict get {1125 500 1250 400} $grade]
+set_input_delay {*}$outside -max $reset_budget [get_ports rst]
 set_input_delay {*}$outside -min 0 [get_ports rst]
 
 # scan, budgeted at half the shift period

@@ -125,8 +125,9 @@ picture-eco2-top: eco2-top
 
 # the bump map that the chip must give the top, from which the sign-off configuration of 1.2
 # takes its supply sources; the committed list must be the one that the map gives, and every
-# bump must land on an M9 strap of its own net. The bad case is the final DEF with the two
-# supply nets' names swapped, so that every bump lies on a strap of the other net.
+# bump must land on an M9 strap of its own net in the final top of the judged release, 1.2 or
+# 2.0. The bad case is the final DEF with the two supply nets' names swapped, so that every
+# bump lies on a strap of the other net.
 BUMP_MAP := --outline 167.706 335.412 --pitch 40 40 --vdd 23.5 4.0 --vss 3.5 4.0 --layer M9
 BUMP_SOURCES := signoff/fagaras_stu_bumps.toml
 
@@ -140,11 +141,11 @@ check-bump-sources:
 	python3 scripts/bump_map.py $(BUMP_MAP) --write $(CHECKS)/bumps.toml
 	cmp $(BUMP_SOURCES) $(CHECKS)/bumps.toml || { echo "$(BUMP_SOURCES) is not the list that the bump map gives"; false; }
 
-check-bump-map: eco2-top check-bump-sources
+check-bump-map: $(CHECKED_LAYOUTS) check-bump-sources
 	sed -e 's/^    - VDD /    - SWAPPED /' -e 's/^    - VSS /    - VDD /' -e 's/^    - SWAPPED /    - VSS /' \
-	  $(ECO2_TOP_FINAL)/fagaras_stu.def > $(CHECKS)/bump_bad.def
+	  $(CHECKED_TOP)/final/fagaras_stu.def > $(CHECKS)/bump_bad.def
 	python3 scripts/bump_map.py $(BUMP_MAP) --def $(CHECKS)/bump_bad.def --expect-failure
-	python3 scripts/bump_map.py $(BUMP_MAP) --def $(ECO2_TOP_FINAL)/fagaras_stu.def | tee $(CHECKS)/bump_map.txt; \
+	python3 scripts/bump_map.py $(BUMP_MAP) --def $(CHECKED_TOP)/final/fagaras_stu.def | tee $(CHECKS)/bump_map.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # The 1.1 top fed at the bump map, for comparison: its straps miss the bumps, so each bump

@@ -8,7 +8,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SLICES := 4
 
-handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) THREADS=$(THREADS)
+handoff_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) THREADS=$(THREADS) $(if $(GRADE),GRADE=$(GRADE))
 handoff_env_stu_slice = $(handoff_env) DESIGN=stu_slice BUILD_DIR=$(abspath $(CHECKED_SLICE)) \
   SDC_FILES=$(abspath constraints/stu_slice.sdc)
 handoff_env_fagaras_stu = $(handoff_env) DESIGN=fagaras_stu BUILD_DIR=$(abspath $(CHECKED_TOP)) \
@@ -47,7 +47,7 @@ handoff: $(CHECKED_LAYOUTS)
 	done
 	$(call handoff_level,stu_slice)
 	$(call handoff_level,fagaras_stu)
-	cp doc/bus_plan.rst $(HANDOFF)/
+	cp $(BUS_PLAN_DOC) $(HANDOFF)/
 	cp $(SLICE_CHAIN_REPORT) $(HANDOFF)/stu_slice/stu_slice_scan_chains.txt
 	cp $(TOP_CHAIN_REPORT) $(HANDOFF)/fagaras_stu/fagaras_stu_scan_chains.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(HANDOFF_CORNERS)

@@ -1,8 +1,8 @@
 LAYOUT_THREADS ?= 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
-SLICE_LAYOUT := build/stu_slice
-TOP_LAYOUT := build/fagaras_stu
+SLICE_LAYOUT := $(GRADE_BUILD)/stu_slice
+TOP_LAYOUT := $(GRADE_BUILD)/fagaras_stu
 SLICE_VIEWS := $(SLICE_LAYOUT)/abstract
 SLICE_REGFILE_LEF := $(SLICE_LAYOUT)/macros/fakeregfile_128x64.lef
 SLICE_PLACED_DEF := $(SLICE_LAYOUT)/3_place/stu_slice.def
@@ -17,10 +17,11 @@ TOP_FINAL := $(TOP_LAYOUT)/final
 SLICE_HANDOFF := $(SLICE_LAYOUT)/handoff
 
 LAYOUT_LIBRARY := flow/common.tcl flow/sizes.tcl flow/pins.tcl flow/scan.tcl
-SLICE_SETUP := $(LAYOUT_LIBRARY) flow/stu_slice/setup.tcl
-TOP_SETUP := $(LAYOUT_LIBRARY) flow/fagaras_stu/setup.tcl
+# a speed grade other than the first has settings of its own at each level
+SLICE_SETUP := $(LAYOUT_LIBRARY) flow/stu_slice/setup.tcl $(if $(GRADE),flow/stu_slice/grade_$(GRADE).tcl)
+TOP_SETUP := $(LAYOUT_LIBRARY) flow/fagaras_stu/setup.tcl $(if $(GRADE),flow/fagaras_stu/grade_$(GRADE).tcl)
 
-layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) THREADS=$(LAYOUT_THREADS)
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) THREADS=$(LAYOUT_THREADS) $(if $(GRADE),GRADE=$(GRADE))
 slice_env = $(layout_env) BUILD_DIR=$(abspath $(SLICE_LAYOUT)) NETLIST=$(abspath $(SLICE_NETLIST)) \
   SDC_FILES=$(abspath constraints/stu_slice.sdc) ROUTER_HOOKS=$(abspath $(PNR_HOOKS))
 top_env = $(layout_env) BUILD_DIR=$(abspath $(TOP_LAYOUT)) NETLIST=$(abspath $(TOP_NETLIST)) \
@@ -180,6 +181,8 @@ flat_env = $(layout_env) BUILD_DIR=$(abspath $(FLAT)) SDC_FILES=$(abspath constr
   SLICE_NETLIST=$(abspath $(CHECKED_SLICE))/handoff/stu_slice.v \
   SLICE_SPEF=$(abspath $(CHECKED_SLICE))/handoff/stu_slice_%corner%.spef
 
+FLAT_BUDGETS := $(if $(GRADE),--budgets signoff/$(SLICE_CONFIG).toml --limits signoff/$(SLICE_CONFIG).limits.toml)
+
 flat-timing: $(CHECKED_LAYOUTS)
 	python3 flow/flat_check.py --expect-failure tests/cases/flat_bad/case.json
 	rm -rf $(FLAT)/func $(FLAT)/shift
@@ -190,7 +193,7 @@ flat-timing: $(CHECKED_LAYOUTS)
 	      flow/flat_timing.tcl,$(FLAT)/$$mode/$$corner/stage.log) || exit 1; \
 	  done; \
 	done
-	python3 flow/flat_check.py $(FLAT) | tee $(FLAT)/check.log; exit $${PIPESTATUS[0]}
+	python3 flow/flat_check.py $(FLAT) $(FLAT_BUDGETS) | tee $(FLAT)/check.log; exit $${PIPESTATUS[0]}
 
 # floorplan and scan targets; the bad case must fail before the design is judged
 check-floorplan: place-slice

@@ -37,6 +37,9 @@ set scan_chains 8
 set scan_band 10.0
 set synchronizer_pattern *first_stage*
 
+# upper grid: M8 and M9 straps fed along their length
+set upper_grid straps
+
 # placement; the top rows of the band, where the wires to the slices' south pins turn,
 # are held to a lower density while the cells spread
 set place_density 0.60
@@ -65,3 +68,8 @@ set fill_after_route 0
 
 # final report, with the clock spread and the slices' clock offsets
 set final_clock_reports 1
+
+# settings of a later speed grade, over those above
+if {[info exists ::env(GRADE)]} {
+  source $::env(FLOW_DIR)/fagaras_stu/grade_$::env(GRADE).tcl
+}

@@ -71,3 +71,8 @@ set fill_after_route 1
 
 # final report, without clock figures
 set final_clock_reports 0
+
+# settings of a later speed grade, over those above
+if {[info exists ::env(GRADE)]} {
+  source $::env(FLOW_DIR)/stu_slice/grade_$::env(GRADE).tcl
+}
