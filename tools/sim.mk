@@ -81,3 +81,71 @@ reset-check-bad:
 # $(call simulate_bench,file list,bench,plusargs,log)
 simulate_bench = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(THREADS) \
   --build-threads $(THREADS) $(3) > $(4) 2>&1 < /dev/null
+
+# reset test of the 1.25 GHz grade, from an unknown start and from random starts of the design
+GRADE_RESET := build/grade-reset
+GRADE_RESET_BENCH := tests/fagaras_stu_grade_reset_tb.sv
+GRADE_RESET_RUN := +period_ns=0.8 +reg_period_ns=5
+GRADE_RESET_STARTS := 1 2 3 4 5 6 7 8
+GRADE_RESET_SECONDS := 600
+GRADE_RESET_PATCH := tests/cases/grade_reset_bad.patch
+
+.PHONY: grade-reset grade-reset-bad grade-reset-netlist
+
+# A start named by a number runs the design in two states from the simulator's random start of that
+# seed, and the start named unknown in four states. Each run must end in the verdict named.
+# $(call grade_reset_runs,file list,folder,PASS or FAIL,random starts)
+define grade_reset_runs
+@failed=0; \
+for start in unknown $(4); do \
+  options=; \
+  if [ $$start != unknown ]; then options="--two-state=random:$$start --two-state-module fagaras_stu +seed=$$start"; fi; \
+  log=$(2)/run.$$start.log; \
+  began=$$(date +%s%N); \
+  timeout $(GRADE_RESET_SECONDS) $(call simulate_bench,$(1),fagaras_stu_grade_reset_tb,$(GRADE_RESET_RUN) $$options,$$log); \
+  status=$$?; \
+  verdict=$$(tail -1 $$log | grep -E '^BENCH (PASS|FAIL)'); \
+  printf 'start %-8s %6d ms  %s\n' $$start $$((($$(date +%s%N) - began) / 1000000)) "$${verdict:-no verdict, exit $$status}"; \
+  if [ "$${verdict%%:*}" != "BENCH $(3)" ] || { [ $(3) = PASS ] && [ $$status != 0 ]; }; then failed=1; fi; \
+  if [ $(3) = FAIL ]; then grep -m1 '^ERROR at' $$log; fi; \
+done; \
+exit $$failed
+endef
+
+grade-reset: eco-sources
+	@mkdir -p $(GRADE_RESET)/rtl
+	@printf '%s\n' $(ECO_RTL_SOURCES) $(BENCH_MODELS) $(GRADE_RESET_BENCH) > $(GRADE_RESET)/rtl/files.f
+	$(call grade_reset_runs,$(GRADE_RESET)/rtl/files.f,$(GRADE_RESET)/rtl,PASS,$(GRADE_RESET_STARTS))
+
+# every run must fail on a copy of the grade's RTL in which the configuration master's busy flag is
+# left out of the core reset
+grade-reset-bad: eco-sources
+	@rm -rf $(GRADE_RESET)/bad && mkdir -p $(GRADE_RESET)/bad && cp -r $(ECO_SOURCES)/rtl $(GRADE_RESET)/bad/
+	patch -p1 -s -d $(GRADE_RESET)/bad < $(GRADE_RESET_PATCH)
+	@printf '%s\n' $(patsubst $(ECO_SOURCES)/%,$(GRADE_RESET)/bad/%,$(ECO_RTL_SOURCES)) $(BENCH_MODELS) $(GRADE_RESET_BENCH) \
+	  > $(GRADE_RESET)/bad/files.f
+	$(call grade_reset_runs,$(GRADE_RESET)/bad/files.f,$(GRADE_RESET)/bad,FAIL,$(GRADE_RESET_STARTS))
+
+# final netlists of both levels, stripped and modelled by the recipes of the latency runs, which a
+# second make writes into this folder through links to the netlists named
+GRADE_RESET_TOP ?= $(CHECKED_TOP)/final/fagaras_stu.v
+GRADE_RESET_SLICE ?= $(CHECKED_SLICE)/handoff/stu_slice.v
+GRADE_RESET_GATES := $(GRADE_RESET)/gates
+GRADE_RESET_GATE_STARTS := 1 2
+
+grade-reset-netlist:
+	@mkdir -p $(GRADE_RESET_GATES)/top/final $(GRADE_RESET_GATES)/slice/handoff
+	@for pair in top/final/fagaras_stu.v=$(abspath $(GRADE_RESET_TOP)) \
+	  slice/handoff/stu_slice.v=$(abspath $(GRADE_RESET_SLICE)); do \
+	  link=$(GRADE_RESET_GATES)/$${pair%%=*}; source=$${pair#*=}; \
+	  test -f $$source || { echo "no netlist $$source"; exit 1; }; \
+	  if [ "$$(readlink $$link)" != $$source ]; then \
+	    ln -sfn $$source $$link && rm -f $(GRADE_RESET_GATES)/netlist/$$(basename $$link); \
+	  fi; \
+	done
+	@$(MAKE) -s --no-print-directory -f $(ROOT_MAKEFILE) LATENCY=$(GRADE_RESET_GATES) CHECKS=$(GRADE_RESET_GATES) \
+	  CHECKED_TOP=$(GRADE_RESET_GATES)/top CHECKED_SLICE=$(GRADE_RESET_GATES)/slice \
+	  $(GRADE_RESET_GATES)/netlist/stu_slice.v $(GRADE_RESET_GATES)/netlist/fagaras_stu.v $(GRADE_RESET_GATES)/scan/cells.v
+	@printf '%s\n' $(GRADE_RESET_GATES)/scan/cells.v $(BENCH_MODELS) $(GRADE_RESET_GATES)/netlist/stu_slice.v \
+	  $(GRADE_RESET_GATES)/netlist/fagaras_stu.v $(GRADE_RESET_BENCH) > $(GRADE_RESET_GATES)/files.f
+	$(call grade_reset_runs,$(GRADE_RESET_GATES)/files.f,$(GRADE_RESET_GATES),PASS,$(GRADE_RESET_GATE_STARTS))
