@@ -489,7 +489,7 @@ At power-up both resets must be asserted, and ``rst_n`` must be released no earl
      - Clears
      - Keeps
    * - ``rst_n``
-     - 12 cycles of ``clk``, and at least two cycles of ``reg_clk``
+     - 12 cycles of ``clk``, or 13 in the 1.25 GHz grade (800 ps), and at least two cycles of ``reg_clk``
      - every header and copy in the block, input queues, egress buffers, credits, the core side of a register access in progress
      - slice tables, counters, DA templates, ``STAGE`` and ``RESULT`` registers
    * - ``reg_rst_n``
