@@ -231,3 +231,60 @@ The release 1.2 ECO (Plan, section Release 1.2 ECO) was read in the same way for
      - low
      - M7 and everything below it are kept, so each slice is fed as in 1.1. The slice's own sources stay at the top's M7 crossings, and its share is release 1.1's.
      - sign-off's frozen check (layers M1 to M7, V1 to V6), the slice's sign-off of release 1.1
+
+The 1.25 GHz grade (Plan, section 1.25 GHz grade) was read against the specification and the locked limits in the same way, for each rule that a shorter ``clk`` period meets at the outlines, pins and bump map of release 1.2. F1 to F5 come from that reading, and F6 to F9 are cases met while the grade was built and timed.
+
+.. list-table:: Findings on the 1.25 GHz grade
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - A core reset of 12 ``clk`` cycles lasts 9.6 ns at 800 ps, under the two ``reg_clk`` periods that the register port model needs. The bench's reset loop runs such resets, which can hold only one ``reg_clk`` edge.
+     - high
+     - The specification gives the grade a minimum of 13 cycles (Interface, section Resets). The locked bench stays as it is, and the grade's reset test applies 13-cycle resets in each phase of a register transfer, alone and together with ``reg_rst_n``. The README lists the locked bench's short reset at 800 ps as a known weakness.
+     - ``make grade-reset`` on the RTL, ``make grade-reset-netlist`` on the final netlists, ``make grade-reset-bad``
+   * - F2
+     - A pending row of ``*``, which lets the grade list any item while it is being closed, opens the configurations of releases 1.0 to 1.2 as well.
+     - medium
+     - Partly fixed. The row stays one ``*``, but every configuration of releases 1.0 to 1.2 must still end SIGNOFF PASS in each clean run with no pending row of its own, and the release run states it.
+     - the clean ``make signoff``
+   * - F3
+     - The limits held none of the compatibility. An area goal alone passes a top of 160 by 351.5 um, nothing holds the pin file, and a configuration without the bump points is fed along every M9 strap, which in releases 1.0 and 1.1 hid a drop of 2.33% at the bumps.
+     - high
+     - Area goals have a minimum as well as a maximum, the top's locked limits carry the 81 bump points as its IR sources, and the top of 2.0 has a frozen table against the final top of 1.2 that keeps ports, pins, pin order and outline.
+     - sign-off of ``fagaras_stu_1250`` (goals, frozen, ir), ``make check-bump-map`` on 2.0
+   * - F4
+     - The grade's bench, mutants, coverage and early runs would take CI from about 1,100 s to about 1,700 s.
+     - low
+     - Mutants and coverage run once, on the RTL that ships (release 1.1's, through the two 2.0 configurations). The other five configurations run lock, design and bench. The grade's slice goes through placement, equivalence and its early check, and the grade's top through its early check.
+     - ``.ci/run``, whose time is in runs/g1250_1.rst
+   * - F5
+     - The outlines are fixed, and the floorplan check allows 1.5 points over 53% and 48%, about 6.7% more cell area in the slice and 4.4% in the top. A synthesis that gains timing by upsizing, by 23% as seen on a kit block at 800 ps, would bring the slice to 58%.
+     - medium
+     - The plan gives that area budget. Timing is gained first with SLVT cells, which keep the footprint, and then by sizing within the budget. The cell ceilings stay at twice the estimates.
+     - ``make check-floorplan`` and ``make check-floorplan-top`` on 2.0 (slice at 53.0% at floorplan)
+   * - F6
+     - An SLVT cell chosen for setup at SS is faster still at FF, so a short path through it can lose hold, and flat timing reads hold inside a block a few ps worse than the block alone.
+     - medium
+     - Hold is repaired at FF with the flow's margins of 6 ps in the slice and 10 ps in the top, which cover the flat reading. The SLVT share stays small (0.61% of the slice's cells and 0.16% of the top's in the working build).
+     - sign-off's hold checks at FF in both modes, ``make flat-timing``, ``make check-slvt``
+   * - F7
+     - The counter file's read-modify-write takes one cycle with forwarding in S5. The 1.1 layout timed at 800 ps missed on its write path, from the S5 header register through the increment to the write data, by 49.5 ps. A restructured pipeline would need its forwarding proved again.
+     - high
+     - No RTL change. The 1.1 RTL synthesized at 800 ps and repaired by the flow closes the path, at +36.5 ps after routing, so the pipeline and its forwarding stay as proved.
+     - sign-off's setup checks of the slice at SS, the ``counters`` run, equivalence of the placed netlist with the RTL in CI
+   * - F8
+     - The register port crossings were thought to need new rules at the new clock ratio.
+     - none
+     - The ratio is 6.25, above the two ``clk`` edges per ``reg_clk`` period that the register port model assumes. The crossing paths stay bounded to one ``clk`` period, which the constraints take from the grade, now 800 ps.
+     - sign-off's timing and crossings checks of the top, the ``register_reset`` and ``core_reset`` runs, ``make grade-reset``
+   * - F9
+     - The multicycle of 11 ``clk`` cycles on the paths from ``scan_in`` and to ``scan_out`` in the ``func`` mode is 8.8 ns at 800 ps, no longer 9.8 ns.
+     - none
+     - Scan shift stays at 100 MHz in the ``shift`` mode, which times these paths at 10 ns without an exception, and 8.8 ns is still within the shift period in which they are used.
+     - sign-off's timing in the ``shift`` mode, ``make check-scan-slice`` and ``make check-scan-top`` on 2.0

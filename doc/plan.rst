@@ -1021,3 +1021,206 @@ The V7 arrays stay, because each holds M7 metal and the ECO may not change M7. T
      - VDD and VSS, whose M8 and M9 straps are drawn again; no signal wire is routed again. The first run's target of 0 counted the two supply nets too and failed at 2 (runs/eco2_1.rst)
 
 Fed at the bump map, the top of release 1.2 drops 1.77% on VDD and 1.66% on VSS in the sign-off command's analysis, against 2.33% and 2.16% for the 1.1 grid, and the slice's 0.76% and 0.53% bring the sums to 2.54% and 2.19% (runs/eco2_1.rst, estimates). The frozen table keeps ports, netlist, placement, clock tree, pins, pin order and outline, and every layer from M1 to M7 with the vias V1 to V6. The signal wires on M7 now run under more M8 metal, so their extracted capacitance rises a little, and the top is timed again with the new parasitics.
+
+1.25 GHz grade
+--------------
+
+Release 2.0 is a second speed grade of the block, with ``clk`` at 800 ps (1.25 GHz) where releases 1.0 to 1.2 run at 888.9 ps. Its function is release 1.1's, cycle for cycle, and it keeps the outlines, the top's pin file, the M9 supply pins and the bump map of release 1.2, so that a chip can take either grade in the same place. Both levels are synthesized and laid out again from the 1.1 RTL, in the patched copy that ``make eco-sources`` writes to ``build/eco1/src``.
+
+``make <target> RELEASE=2.0`` (or ``GRADE=1250``) builds the grade in ``build/g1250/``, with synthesis and the layouts of both levels in folders of their own. Both SDC files take the grade from the environment variable ``GRADE``, which is 1125 by default, and the grade's two sign-off configurations set it to 1250 in the variables of their modes. Each level's setup ends by sourcing ``flow/<level>/grade_1250.tcl``. The slice's file sets nothing, since the slice keeps its floorplan, tree and margins, and the top's selects the upper grid drawn for the bump map (section Power and grid). With these shared scripts, releases 1.0, 1.1 and 1.2 rebuild byte for byte against the clean run of commit 54cf490, in the final DEF, GDS, SPEF and netlist of each level and release and in the 1.1 slice's LEF and Liberty.
+
+No RTL change was needed. Timed at 800 ps with the budgets below, the final layout of the 1.1 slice passed all port paths and missed only inside, on the counter file write path from the S5 header register through the increment to the counter file's write data (-49.5 ps). After synthesis at 800 ps and the flow's repair, that path ends routing at +36.5 ps, and the counter pipeline keeps its forward, increment and write within the one cycle of S5 (section Counter pipeline).
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The specification keeps the outside budgets of the top's ports, and the inside shares shrink by the 88.9 ps of the period. ``egress_x_ready`` keeps 375 ps inside and still drives only the pop of the egress register and the output buffer's registered state.
+
+.. list-table:: Top port budgets at 800 ps
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside at 888.9 ps
+     - Inside at 800 ps
+   * - ``ingress_*``, both directions
+     - 355 ps
+     - 509 ps
+     - 420 ps
+   * - ``egress_a_*`` and ``egress_b_*``, both directions
+     - 400 ps
+     - 464 ps
+     - 375 ps
+   * - register port on ``reg_clk`` (5 ns), both directions
+     - 2,500 ps
+     - 2,475 ps
+     - 2,475 ps
+
+The slice again has one set of budgets for all four placements, derived as in section Slice port budgets. With T of 800 ps, S + N must be at least 800 - 25 + 25 = 800 ps, and 485 + 315 meets it with nothing to spare (at 888.9 ps the split left 1.1 ps). Hold budgets stay at 0 ps, and drivers and loads are unchanged.
+
+.. list-table:: Slice port budgets at 800 ps, in ps from the mean clock arrival at the slice's registers
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+     - Used inside the 1.1 layout
+     - At 888.9 ps, outside and inside
+   * - south edge (``hdr_*``, ``copy_*``, ``pass_*``, ``cfg_*``), both directions
+     - 485
+     - 290
+     - about 241 by inputs, 202 by outputs
+     - 590 and 273.9
+   * - north edge (``north_*``), both directions
+     - 315
+     - 460
+     - about 351 by inputs, 354 by outputs
+     - 300 and 563.9
+   * - ``rst``
+     - 400
+     - 375
+     - about 312
+     - 500 and 363.9
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` in shift mode
+     - 5000
+     - 4975
+     -
+     - 5000 and 4975
+
+The split rests on the final layout of the 1.1 slice, timed at 800 ps with these budgets at the slow corner in the functional mode. The longest south leg is ``hdr_valid`` and the longest north leg ``north_hdr_data``. On the top's side of a south-edge port, the flat timing in section Slice port budgets leaves 152.7 ps of the 590 ps on the header bus and 191.4 ps on the own copies, which puts the top's legs at about 437 ps and 399 ps. The header bus is the tightest pair. Its top leg and the slice's south input need about 678 ps of the 775 ps, and an outside budget of 485 ps shares the rest about evenly, 48 ps for the top and 49 ps for the slice. The north edge then gets 315 ps outside and 460 ps inside, 106 ps more than its longest leg. In the grade's own layout ``hdr_valid`` takes about 259 ps and keeps 30.9 ps.
+
+The reset budget is 400 ps outside and 375 ps inside, against about 312 ps inside the 1.1 slice. The top's distribution register for each slice stands beside the slice's ``rst`` pin, and the top bounds ``rst_n`` and ``reg_rst_n`` to one period of the grade. Flat timing checks the budgets in all four placements, and its results are in runs/g1250_1.rst and the README.
+
+Area at the fixed outlines
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the outlines fixed, the cells may grow only as far as the floorplan check allows, which is 1.5 points over the targets of 53% and 48% (section Floorplan).
+
+.. list-table:: Cell area budget at the outlines of release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Placeable core
+     - Macros
+     - Cells at the target
+     - Cells at 1.5 points over
+     - Growth allowed
+   * - ``stu_slice``
+     - 10,140.2 um²
+     - 3,089.9 um²
+     - 2,284 um² at 53%
+     - 2,436 um² at 54.5%
+     - 6.7%
+   * - ``fagaras_stu``, without the slices and channels
+     - 10,355.0 um²
+     - 1,404.5 um²
+     - 3,566 um² at 48%
+     - 3,721 um² at 49.5%
+     - 4.4%
+
+A synthesis that gains timing by upsizing would run far past this. A kit block grew by 23% at 800 ps, which would bring the slice to 58% (Design review, finding F5). Timing is therefore gained first with SLVT cells, which have the footprint of the LVT and RVT cells they replace, and then by sizing within the budget above. The SLVT share stays within 28% of the cells (``make check-slvt``), and the cell ceilings stay at twice the estimates. The slice synthesizes at 800 ps to 10,501 cells, against 10,387 for release 1.1 at 888.9 ps, and reaches 53.0% at floorplan. It holds 2,498 um² of cells after placement and 2,641.5 um² after routing, less than the 2,692.5 um² of release 1.0's routed slice.
+
+Clock trees and hold
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels keep the tree settings of release 1.0: LVT buffers ``BUFx4``, ``BUFx8`` and ``BUFx12f``, a maximum skew of 20 ps, clock wires estimated on M5, and a ``BUFx8`` of its own beside each SRAM clock pin. The clock slew limit stays at the project's 80 ps, now 10% of the period. ``make check-clock-slew`` reads it at every pin of both trees on the grade's final layouts, at the slow, typical and fast corners in both modes.
+
+Hold is repaired at the fast corner with the flow's margins of 6 ps in the slice and 10 ps in the top, because flat timing reads hold inside a block a few ps worse than the block alone. An SLVT cell that speeds a setup path at SS also shortens any hold path through it at FF, and the margins cover it (Design review, finding F6). In the working build the routed slice has +6.5 ps of hold at FF and the finished top +10.1 ps.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+The SRAM powers for the drop analysis scale with the clock, and the block's workload power of 142.4 mW in release 1.2 grows by about 11%, to some 158 mW. The shares stay at 1.0% for the slice and 2.0% for the top, 3% in all per rail.
+
+.. list-table:: SRAM power for IR at 1.25 GHz (estimates)
+   :header-rows: 1
+
+   * - Macro
+     - At 1.125 GHz (mW)
+     - At 1.25 GHz (mW)
+     - Count
+   * - ``fakeram_256x64``
+     - 3
+     - 3.34
+     - 10
+   * - ``fakeram_256x128``
+     - 5
+     - 5.56
+     - 4
+   * - ``fakeregfile_128x64``
+     - 3
+     - 3.34
+     - 4
+
+The grade's top is laid out again, and its grid for the bump map is drawn in the grid stage rather than as an ECO on a routed top (``flow/fagaras_stu/grid.tcl``, upper grid ``bumps``). It may therefore place V7 arrays wherever a net's M7 and M8 straps cross. M7 keeps its straps and centres, so each slice is fed at the same M7 crossings as before.
+
+.. list-table:: Upper grid of the top, by release
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.2
+     - Release 2.0
+   * - M9
+     - 2.0 um straps, a pair every 8 um under the bump columns, 25% a net
+     - the same straps, which are the supply pins, in the shapes of release 1.2
+   * - M8
+     - the 1.0 straps widened to 2.0 um and one more between each pair, 27.8% a net
+     - 2.0 um straps 1.0 um apart, one every 3 um with the nets in turn, 33.3% a net (about 32.6% with the ends trimmed)
+   * - V8
+     - 17 by 18 cuts at a pitch of 0.114 um, 940 arrays on VDD and 966 on VSS
+     - the same arrays, 1,100 and 1,176
+   * - V7
+     - 21 by 7 cuts under the 1.0 M8 straps only, 522 and 496
+     - 26 by 7 cuts at each crossing of a net's M7 and M8 straps, 926 and 896
+   * - M7
+     - 0.544 um straps, the kit's widest, a pair every 10.8 um
+     - the same on the same centres, the VSS straps starting 0.099 um lower to reach the lowest M8 strap
+   * - M6 and below
+     - those of release 1.0
+     - the same
+
+Supply metal takes 14.0% of the M7 tracks in both releases. Fed at the 81 bumps at release 1.2's power, the sign-off command's drop analysis, run on the new DEF with all else as in release 1.2, reads 1.50% on VDD and 1.37% on VSS, against 1.77% and 1.66% for the 1.2 grid. At 11% more power that is about 1.67% and 1.52%, within the top's 2.0%. The router's analysis, which reads about half of the sign-off figure (section Drop budget), gives the share of each layer.
+
+.. list-table:: Worst VDD drop fed at the bumps at release 1.2's power, router's analysis
+   :header-rows: 1
+
+   * - Case
+     - Release 1.2 grid
+     - Release 2.0 grid
+   * - as drawn
+     - 0.86%
+     - 0.76%
+   * - M9 ideal
+     - 0.64%
+     - 0.62%
+   * - M8 ideal
+     - 0.69%
+     - 0.60%
+   * - M7 ideal
+     - 0.81%
+     - 0.74%
+   * - V7 and V8 ideal
+     - 0.82%
+     - 0.72%
+   * - M8 and M9 ideal
+     - 0.54%
+     - 0.53%
+   * - M7 to M9 ideal
+     -
+     - 0.52%
+
+With M7 to M9 ideal the new grid still reads 0.52%, and the rest lies below M7. The worst VDD point is a small inverter on a short M1 and M2 rail stub east of the halo of the link B template table, fed through one M2 to M5 via stack that the upper grid cannot reach. Denser M5 straps there lowered that point but not the sign-off figure, and were left out. The signed-off drops of both levels are in runs/g1250_1.rst and the README.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` must run at least twice as fast as ``reg_clk``, and at 800 ps against 5 ns the ratio is 6.25 (5.6 at 888.9 ps). The register port crossings stay bounded to one ``clk`` period, which the constraints take from the grade and which is now 800 ps.
+
+A core reset must be long enough for its synchronizers and must last two ``reg_clk`` periods (10 ns) for the register port (section Minimum length). At 888.9 ps that gave 12 ``clk`` cycles. At 800 ps, 12 cycles last only 9.6 ns, so the grade's minimum is 13 cycles (10.4 ns), as Interface, section Resets, gives. The locked testbench's shortest core reset is 12 cycles of the run's period, under that minimum at 800 ps (Design review, finding F1). The grade therefore has a reset test of its own (``tests/fagaras_stu_grade_reset_tb.sv``). From a random start it applies 13-cycle core resets in each phase of a register transfer, alone and with ``reg_rst_n``, with an access in the first cycle after each reset. ``make grade-reset`` runs it on the RTL and ``make grade-reset-netlist`` on the final netlists of both levels, and ``make grade-reset-bad`` expects it to fail on a patched copy of the RTL.
+
+Scan shift stays at 100 MHz in the ``shift`` mode. In the ``func`` mode the paths from ``scan_in`` and to ``scan_out`` keep their multicycle of 11 ``clk`` cycles, which is 8.8 ns at 800 ps (9.8 ns at 888.9 ps) and still within the 10 ns shift period in which they are used.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+Added to the present CI, the grade's bench, mutants, coverage and early runs would take it from about 1,100 s to about 1,700 s (Design review, finding F4). ``make check`` therefore runs the mutation and coverage checks once, on the RTL that ships, which is release 1.1's, through the two configurations of release 2.0. The five configurations of releases 1.0 to 1.2 run the lock, design and bench checks only. The grade's slice goes through global placement with equivalence of its placed netlist and its early check, and the grade's top through its early check. The floorplan check runs on the grade, and the time of a CI run is in runs/g1250_1.rst.
