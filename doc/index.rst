@@ -11,10 +11,12 @@ FAGARAS-STU is the 802.1CB stream split and merge translation unit between the p
    * - `Interface <interface.rst>`_
      - ports, link word, tables, translation, register map, order and rate, resets, slice ports
    * - `Plan <plan.rst>`_
-     - levels and macros, units, pipeline, flow control, counter pipeline, table access ordering, register port crossing, resets, clocking and test, floorplan, budgets, verification
+     - levels and macros, units, pipeline, flow control, counter pipeline, table access ordering, register port crossing, resets, clocking and test, floorplan, budgets, verification, the releases after 1.0 and the 1.25 GHz grade
    * - `Design review <design_review.rst>`_
      - faults found in the plan, their fixes and the runs that cover them
    * - `Bus plan <bus_plan.rst>`_
      - each slice bus with its stations, feedthroughs, routed wire length per layer at both levels, and its worst flat slack and margin
+   * - `Bus plan of the 1.25 GHz grade <bus_plan_1250.rst>`_
+     - the same for release 2.0, timed at 800 ps
    * - `Integration <integration.rst>`_
      - outline, pins, supply, clocks, resets, scan, port budgets and hand-off views for the chip

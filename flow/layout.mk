@@ -32,7 +32,7 @@ top_env = $(layout_env) BUILD_DIR=$(abspath $(TOP_LAYOUT)) NETLIST=$(abspath $(T
 layout_step = $(1) $(PNR) -no_splash -exit $(2) > $(3) 2>&1 || { grep -E '^\[ERROR|^Error' $(3) | tail -5; false; }
 
 # $(call layout_picture,design,def,png,microns per pixel)
-layout_picture = QT_QPA_PLATFORM=offscreen $(layout_env) DESIGN=$(1) BUILD_DIR=$(abspath build/$(1)) \
+layout_picture = QT_QPA_PLATFORM=offscreen $(layout_env) DESIGN=$(1) BUILD_DIR=$(abspath $(GRADE_BUILD)/$(1)) \
   DEF=$(abspath $(2)) IMAGE=$(abspath $(3)) \
   SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) RESOLUTION=$(4) $(VIEWER) -no_splash -exit flow/image.tcl > $(3).log 2>&1
 
