@@ -40,6 +40,7 @@ CHECKED_LAYOUTS := final-top handoff-slice eco-sources
 RELEASE_CHECKS := check-bump-map grade-reset-bad grade-reset grade-reset-netlist
 SLICE_CONFIG := stu_slice_1250
 TOP_CONFIG := fagaras_stu_1250
+GRADE_TITLE := 1.25 GHz grade
 else
 $(error RELEASE is 1.0, 1.1, 1.2 or 2.0)
 endif
@@ -160,31 +161,56 @@ check:
 	$(MAKE) check-floorplan RELEASE=2.0
 
 # every level of every release to GDS, 1.0 from its floorplan, 1.1 and 1.2 by their ECO stages,
-# the sign-off command on each configuration, the project's own checks and the bus plan of the
-# judged release; a failure at one does not stop the others, and fails the whole at the end;
-# SIGNOFF_FLAGS can add --record or --release to every run
+# 2.0 from synthesis, the sign-off command on each configuration, the project's own checks and
+# the bus plans of releases 1.2 and 2.0; a failure at one does not stop the others, and fails
+# the whole at the end; SIGNOFF_FLAGS can add --record or --release to every run
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2 stu_slice_1250 fagaras_stu_1250
-.PHONY: signoff bus-plan
+SIGNOFF_JOBS ?= 2
+SIGNOFF_VERDICTS := build/signoff-verdicts
+.PHONY: signoff signoff-runs bus-plan $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
 signoff:
 	$(MAKE) final-slice handoff-slice final-top eco-top eco2-top
 	$(MAKE) final-top handoff-slice RELEASE=2.0
+	rm -rf $(SIGNOFF_VERDICTS)
 	@failed=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed=1; \
-	done; \
+	$(MAKE) -j $(SIGNOFF_JOBS) --no-print-directory signoff-runs || failed=1; \
 	for release in 1.2 2.0; do \
 	  $(MAKE) own-checks RELEASE=$$release || failed=1; \
 	  $(MAKE) bus-plan RELEASE=$$release || failed=1; \
 	done; \
 	exit $$failed
 
+# Two runs go side by side, each with its log in $(SIGNOFF_VERDICTS). A top's run reads the report
+# of its slice's run, so it follows that run, and the two tops of releases 1.1 and 1.2 follow
+# each other.
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  printf '%-20s %s\n' $$config "$$(tail -1 $(SIGNOFF_VERDICTS)/$$config.log)"; \
+	  [ "$$(cat $(SIGNOFF_VERDICTS)/$$config.status)" = 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+signoff-run-fagaras_stu: signoff-run-stu_slice
+signoff-run-fagaras_stu_eco1: signoff-run-stu_slice_eco1
+signoff-run-fagaras_stu_eco2: signoff-run-fagaras_stu_eco1
+signoff-run-fagaras_stu_1250: signoff-run-stu_slice_1250
+
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	@mkdir -p $(SIGNOFF_VERDICTS)
+	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_VERDICTS)/$*.log 2>&1; \
+	  echo $$? > $(SIGNOFF_VERDICTS)/$*.status; \
+	  echo "$*: $$(tail -1 $(SIGNOFF_VERDICTS)/$*.log)"
+
 # the bus plan in the documents, from the flat timing run and the routed layouts; the bad
 # cases must end as they name, and old wire lists go first, so that none can pass for a new run
 BUS_PLAN := build/bus_plan-$(RELEASE)
 BUS_PLAN_DOC := doc/bus_plan$(if $(GRADE),_$(GRADE)).rst
 BUS_PLAN_ARGS := $(if $(GRADE),--output $(BUS_PLAN_DOC) --budgets signoff/$(SLICE_CONFIG).toml \
-  --limits signoff/$(SLICE_CONFIG).limits.toml --title "Slice buses of the $(GRADE) MHz grade")
+  --limits signoff/$(SLICE_CONFIG).limits.toml --title "Slice buses of the $(GRADE_TITLE)" \
+  --budget-section "$(GRADE_TITLE)")
 
 bus-plan:
 	python3 scripts/bus_plan.py --expect-failure tests/cases/bus_plan_bad/case.json

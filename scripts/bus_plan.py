@@ -261,7 +261,7 @@ def list_table(title, header, rows):
 
 
 def bus_plan(commit, flat, slice_wires, top_wires, budgets="signoff/stu_slice.toml",
-             limits="signoff/stu_slice.limits.toml", title="Slice buses"):
+             limits="signoff/stu_slice.limits.toml", title="Slice buses", budget_section="Slice port budgets"):
     try:
         ports, uncertainty = load_budgets(ROOT / budgets, ROOT / limits)
         reports, digest = flat_reports(flat)
@@ -338,7 +338,7 @@ def bus_plan(commit, flat, slice_wires, top_wires, budgets="signoff/stu_slice.to
         "------",
         "",
         "A pin's slack is that of the worst flat path through it. The margins are taken against the "
-        "slice's port budgets (Plan, section Slice port budgets). Both are taken in every placement, "
+        f"slice's port budgets (Plan, section {budget_section}). Both are taken in every placement, "
         f"in both modes and at both corners. The worst setup slack is {overall('setup slack')}, and "
         f"the worst hold slack is {overall('hold slack')}. The least setup margin is "
         f"{overall('setup margin')}, and the least hold margin is {overall('hold margin')}. "
@@ -385,6 +385,7 @@ def main():
     parser.add_argument("--budgets", default="signoff/stu_slice.toml", help="the slice's sign-off configuration")
     parser.add_argument("--limits", default="signoff/stu_slice.limits.toml")
     parser.add_argument("--title", default="Slice buses")
+    parser.add_argument("--budget-section", default="Slice port budgets", help="the plan's section that derives the budgets")
     parser.add_argument("--expect-failure", metavar="CASE")
     args = parser.parse_args()
 
@@ -395,7 +396,7 @@ def main():
         return 1
     try:
         text = bus_plan(args.commit, ROOT / args.flat, ROOT / args.slice_wires, ROOT / args.top_wires,
-                        args.budgets, args.limits, args.title)
+                        args.budgets, args.limits, args.title, args.budget_section)
     except PlanError as error:
         print(f"bus_plan: {error}", file=sys.stderr)
         return 1
