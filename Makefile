@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+comma := ,
 .DEFAULT_GOAL := synth-top
 
 include tools/tools.mk
@@ -139,26 +140,45 @@ check-traces: trace-runs
 
 # continuous integration: lock, design and bench on every configuration, mutants and coverage
 # on the RTL that ships (release 1.1's, which the 1.25 GHz grade shares), and the grade's slice
-# through global placement with equivalence and both levels' early checks
+# through global placement with equivalence and both levels' early checks; the sign-off runs
+# and the layout steps go side by side, each with its log in $(CI_LOGS)
 LOCKED_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2
 SHIPPED_CONFIGS := stu_slice_1250 fagaras_stu_1250
+CI_JOBS ?= 4
+CI_LOGS := build/ci
+CI_RUNS := $(addprefix ci-signoff-,$(SHIPPED_CONFIGS)) ci-layout $(addprefix ci-signoff-,$(LOCKED_CONFIGS))
+.PHONY: check ci-runs ci-layout $(CI_RUNS)
 
 check:
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) check-traces
 	$(MAKE) eco-sources
-	for config in $(LOCKED_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench || exit 1; \
-	done
-	for config in $(SHIPPED_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,mutants,coverage || exit 1; \
-	done
 	$(MAKE) check-bump-sources
-	$(MAKE) place-slice RELEASE=2.0
-	$(MAKE) equiv-slice RELEASE=2.0 EQUIV_NETLIST=build/g1250/stu_slice/3_place/stu_slice.v
-	$(MAKE) early-slice RELEASE=2.0 EARLY_SLICE=build/g1250/stu_slice/3_place/stu_slice.def
-	$(MAKE) early-top RELEASE=2.0
-	$(MAKE) check-floorplan RELEASE=2.0
+	rm -rf $(CI_LOGS)
+	$(MAKE) -k -j $(CI_JOBS) --no-print-directory ci-runs
+
+ci-runs: $(CI_RUNS)
+
+$(addprefix ci-signoff-,$(LOCKED_CONFIGS) $(SHIPPED_CONFIGS)): ci-signoff-%:
+	@mkdir -p $(CI_LOGS)
+	@checks=lock,design,bench$(if $(filter $*,$(SHIPPED_CONFIGS)),$(comma)mutants$(comma)coverage); \
+	if $(SIGNOFF) run signoff/$*.toml --only $$checks > $(CI_LOGS)/$*.log 2>&1; then \
+	  echo "$*: $$(tail -1 $(CI_LOGS)/$*.log)"; \
+	else \
+	  grep -E '^(FAIL|ERROR)' -A3 $(CI_LOGS)/$*.log; echo "$*: $$(tail -1 $(CI_LOGS)/$*.log)"; false; \
+	fi
+
+ci-layout:
+	@mkdir -p $(CI_LOGS)
+	@if { $(MAKE) place-slice RELEASE=2.0 \
+	  && $(MAKE) equiv-slice RELEASE=2.0 EQUIV_NETLIST=build/g1250/stu_slice/3_place/stu_slice.v \
+	  && $(MAKE) early-slice RELEASE=2.0 EARLY_SLICE=build/g1250/stu_slice/3_place/stu_slice.def \
+	  && $(MAKE) early-top RELEASE=2.0 \
+	  && $(MAKE) check-floorplan RELEASE=2.0; } > $(CI_LOGS)/layout.log 2>&1; then \
+	  grep -E '^(SIGNOFF|PASS .*(utilization|chains)|[0-9]+ passed)' $(CI_LOGS)/layout.log; \
+	else \
+	  tail -30 $(CI_LOGS)/layout.log; false; \
+	fi
 
 # every level of every release to GDS, 1.0 from its floorplan, 1.1 and 1.2 by their ECO stages,
 # 2.0 from synthesis, the sign-off command on each configuration, the project's own checks and
