@@ -63,3 +63,8 @@ eco1_slice_release_2,stu_slice,sign-off (PASS),34.8,0.0,9.8,not run,0,2647.7,75.
 eco2_top_signoff_1,fagaras_stu,sign-off (PASS),130.0,0.0,13.6,not run,0,4677.5,84.0,eco2_1.rst
 eco2_top_release_1,fagaras_stu,sign-off (PASS),130.0,0.0,13.6,not run,0,4677.5,84.0,eco2_2.rst
 eco1_top_release_2,fagaras_stu,sign-off (PASS),130.6,0.0,13.6,not run,0,4677.5,84.0,eco1_3.rst
+g1250_slice_place_1,stu_slice,global placement,-44.1,-131.6,not run,1,not routed,2498.4,55.1,g1250_1.rst
+g1250_slice_route_1,stu_slice,detailed route,26.1,0.0,6.5,6,0,2641.5,56.5,g1250_1.rst
+g1250_top_final_1,fagaras_stu,final,53.9,0.0,10.1,3,0,4714.2,59.1,g1250_1.rst
+g1250_slice_signoff_1,stu_slice,sign-off (PASS),30.1,0.0,6.4,not run,0,2596.0,74.6,g1250_1.rst
+g1250_top_signoff_1,fagaras_stu,sign-off (FAIL),55.5,0.0,10.0,not run,0,4623.1,83.9,g1250_1.rst

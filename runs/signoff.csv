@@ -19,6 +19,26 @@ fagaras_stu,setup_slack_ns,0.130557
 fagaras_stu,synth_cells,15934
 fagaras_stu,timed_endpoints,36370
 fagaras_stu,wire_length_um,313399
+fagaras_stu_1250,bench_copies_per_kcycle,1500
+fagaras_stu_1250,bench_first_copy_latency_slice0,11
+fagaras_stu_1250,bench_first_copy_latency_slice1,11
+fagaras_stu_1250,bench_first_copy_latency_slice2,13
+fagaras_stu_1250,bench_first_copy_latency_slice3,13
+fagaras_stu_1250,bench_headers_per_kcycle,1000
+fagaras_stu_1250,cell_area_um2,4623.13
+fagaras_stu_1250,core_area_um2,56135.9
+fagaras_stu_1250,die_area_um2,56250.6
+fagaras_stu_1250,excepted_endpoints,255
+fagaras_stu_1250,exceptions,14
+fagaras_stu_1250,hold_slack_ns,0.010004
+fagaras_stu_1250,max_delays_ns,10.8
+fagaras_stu_1250,multicycles,21
+fagaras_stu_1250,period_ns,0.8
+fagaras_stu_1250,power_mw,157.677
+fagaras_stu_1250,setup_slack_ns,0.055529
+fagaras_stu_1250,synth_cells,16076
+fagaras_stu_1250,timed_endpoints,36370
+fagaras_stu_1250,wire_length_um,323536
 fagaras_stu_eco1,bench_copies_per_kcycle,1500
 fagaras_stu_eco1,bench_first_copy_latency_slice0,11
 fagaras_stu_eco1,bench_first_copy_latency_slice1,11
@@ -78,6 +98,25 @@ stu_slice,setup_slack_ns,0.03463
 stu_slice,synth_cells,10373
 stu_slice,timed_endpoints,23032
 stu_slice,wire_length_um,204439
+stu_slice_1250,bench_copies_per_kcycle,1500
+stu_slice_1250,bench_first_copy_latency_slice0,11
+stu_slice_1250,bench_first_copy_latency_slice1,11
+stu_slice_1250,bench_first_copy_latency_slice2,13
+stu_slice_1250,bench_first_copy_latency_slice3,13
+stu_slice_1250,bench_headers_per_kcycle,1000
+stu_slice_1250,cell_area_um2,2595.97
+stu_slice_1250,core_area_um2,7686.5
+stu_slice_1250,die_area_um2,10238.9
+stu_slice_1250,excepted_endpoints,32
+stu_slice_1250,exceptions,6
+stu_slice_1250,hold_slack_ns,0.006416
+stu_slice_1250,multicycles,21
+stu_slice_1250,period_ns,0.8
+stu_slice_1250,power_mw,34.6969
+stu_slice_1250,setup_slack_ns,0.030098
+stu_slice_1250,synth_cells,10497
+stu_slice_1250,timed_endpoints,23032
+stu_slice_1250,wire_length_um,202853
 stu_slice_eco1,bench_copies_per_kcycle,1500
 stu_slice_eco1,bench_first_copy_latency_slice0,11
 stu_slice_eco1,bench_first_copy_latency_slice1,11
