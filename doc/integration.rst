@@ -1,7 +1,55 @@
 Integration
 ===========
 
-FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.2`` from the final layouts of ``make signoff`` (``make handoff RELEASE=1.0`` or ``RELEASE=1.1`` writes those of an earlier release into ``build/handoff-1.0`` or ``build/handoff-1.1``). Figures come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged. Release 1.1 leaves every figure here as it is, to within 0.3 ps and 0.1 mW (runs/eco1_2.rst), and release 1.2 moves the timing figures by the amounts given below.
+FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS, in two speed grades: release 1.2 at 1.125 GHz and release 2.0 at 1.25 GHz. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.2`` from the final layouts of ``make signoff``, and ``make handoff RELEASE=2.0`` those of the 1.25 GHz grade into ``build/handoff-2.0`` (``RELEASE=1.0`` or ``RELEASE=1.1`` writes those of an earlier release). Figures of release 1.2 come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged. Release 1.1 leaves every figure here as it is, to within 0.3 ps and 0.1 mW (runs/eco1_2.rst), and release 1.2 moves the timing figures by the amounts given below. Where release 2.0 differs, the next section gives its figure.
+
+The 1.25 GHz grade
+------------------
+
+Release 2.0 has release 1.1's function, cycle for cycle at every port, and the outline, pins, supply pins and bump map of release 1.2, so a chip can take either grade in the same place with no change but its clock and its core reset length. Both levels were synthesized and laid out again at 800 ps, so every view except the pin file is new. The figures below come from the sign-off runs of runs/g1250_1.rst.
+
+.. list-table:: Release 2.0 against release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - ``clk``
+     - 1.125 GHz (888.9 ps)
+     - 1.25 GHz (800 ps)
+   * - ``reg_clk``, scan shift
+     - 200 MHz, 100 MHz
+     - the same
+   * - ``rst_n`` minimum
+     - 12 ``clk`` cycles, and at least two ``reg_clk`` cycles
+     - 13 ``clk`` cycles, and at least two ``reg_clk`` cycles
+   * - ``clk`` insertion delay, SS and FF
+     - 322 ps and 194 ps
+     - 335 ps and 202 ps
+   * - ``reg_clk`` insertion delay, SS and FF
+     - 99 ps and 60 ps
+     - 88 ps and 54 ps
+   * - port budgets outside the block
+     - 355 ps ingress, 400 ps egress, 2.5 ns register port
+     - the same, in ps; inside the block 420 ps and 375 ps remain
+   * - outline, pins, pin file, pin order
+     - 167.706 by 335.412 um, the pin file of section Pins
+     - equal; the LEF's 881 pins and the pin file are the same as release 1.2's, and sign-off's frozen check found no change in ports, pins, pin order or outline
+   * - supply pins and bump map
+     - M9 straps 2.0 um wide, a pair every 8 um, the map of section Supply
+     - equal; the grid below M9 is drawn again (Plan, section 1.25 GHz grade)
+   * - power on the workload (estimate)
+     - 142.4 mW
+     - 157.7 mW
+   * - static IR drop fed at the bump map, top and with a slice's drop added (estimates)
+     - 1.77% and 2.54% on VDD, 1.66% and 2.18% on VSS
+     - 1.66% and 2.51% on VDD, 1.52% and 2.11% on VSS
+   * - scan chains
+     - 8 chains of 3,519 to 3,525 flops
+     - the same lengths and order of levels
+   * - GDS, LEF obstructions, netlists, Liberty, SPEF, SDC
+     - as released
+     - new for both levels; the slice's SDC carries the budgets of Plan, section 1.25 GHz grade
 
 Changes in release 1.2
 ----------------------
@@ -148,7 +196,7 @@ Resets
      - Clock that must run during it
    * - ``rst_n``
      - low, asserted asynchronously
-     - 12 cycles of ``clk`` and at least two cycles of ``reg_clk``
+     - 12 cycles of ``clk`` (13 in release 2.0) and at least two cycles of ``reg_clk``
      - ``clk``
    * - ``reg_rst_n``
      - low, asserted asynchronously
