@@ -141,10 +141,11 @@ check-traces: trace-runs
 # continuous integration: lock, design and bench on every configuration, mutants and coverage
 # on the RTL that ships (release 1.1's, which the 1.25 GHz grade shares), and the grade's slice
 # through global placement with equivalence and both levels' early checks; the sign-off runs
-# and the layout steps go side by side, each with its log in $(CI_LOGS)
+# and the layout steps all start at once, each with its log in $(CI_LOGS); every compile of the
+# locked bench of release 1.1 takes minutes
 LOCKED_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2
 SHIPPED_CONFIGS := stu_slice_1250 fagaras_stu_1250
-CI_JOBS ?= 4
+CI_JOBS ?= 8
 CI_LOGS := build/ci
 CI_RUNS := $(addprefix ci-signoff-,$(SHIPPED_CONFIGS)) ci-layout $(addprefix ci-signoff-,$(LOCKED_CONFIGS))
 .PHONY: check ci-runs ci-layout $(CI_RUNS)
