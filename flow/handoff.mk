@@ -27,9 +27,10 @@ $(call layout_step,$(handoff_env_$(1)) PIN_FILE=$(abspath $(HANDOFF))/$(1)/$(1)_
   $(HANDOFF_RUN)/$(1)_pins.log)
 endef
 
-# views of both levels from the final layouts. The slice's LEF, Liberty, netlist and parasitics
-# are the files that the top was built with.
-handoff: $(CHECKED_LAYOUTS)
+# views of both levels from the final layouts, with the first-copy latency through each slice on
+# the RTL and the final netlists. The slice's LEF, Liberty, netlist and parasitics are the files
+# that the top was built with.
+handoff: $(CHECKED_LAYOUTS) latency
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS)) $(HANDOFF_RUN)
 	cp $(CHECKED_SLICE)/abstract/stu_slice.lef \
@@ -48,6 +49,7 @@ handoff: $(CHECKED_LAYOUTS)
 	$(call handoff_level,stu_slice)
 	$(call handoff_level,fagaras_stu)
 	cp $(BUS_PLAN_DOC) $(HANDOFF)/
+	cp $(LATENCY)/result.txt $(HANDOFF)/first_copy_latency.txt
 	cp $(SLICE_CHAIN_REPORT) $(HANDOFF)/stu_slice/stu_slice_scan_chains.txt
 	cp $(TOP_CHAIN_REPORT) $(HANDOFF)/fagaras_stu/fagaras_stu_scan_chains.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(HANDOFF_CORNERS)
