@@ -121,6 +121,23 @@ Own checks in the working build
 
 ``make own-checks RELEASE=2.0`` passed every check but the IR sum, which had no sign-off report yet, and ``grade-reset-netlist``, whose first attempt ran beside another run of the same target in the same folder and found its simulation builds half written. Run alone, it passed.
 
+CI rehearsals
+-------------
+
+The first rehearsal of ``.ci/run`` in a fresh clone with an empty ``HOME`` ran the sign-off checks one configuration after another, beside the two sign-off runs above. It had spent 45 minutes when it reached the fourth configuration and was stopped. The 1.0 benches build and run in about two minutes, but each build of the 1.1 testbench, whose largest generated C++ file is 20.8 MB against 8.9 MB for 1.0, took 15 to 20 minutes of one core.
+
+The second rehearsal ran the seven sign-off runs and the layout steps four at a time, beside the clean run's layouts, and passed in 2,553 s::
+
+    stu_slice         bench 148 s
+    fagaras_stu       bench 107 s
+    stu_slice_eco1    bench 1151 s
+    fagaras_stu_eco1  bench 1194 s
+    fagaras_stu_eco2  bench 1224 s, started last
+    stu_slice_1250    bench 1103 s, mutants 1398 s, coverage 1578 s
+    fagaras_stu_1250  bench 1304 s, mutants 1338 s, coverage 1568 s
+
+``fagaras_stu_eco2`` waited for a free job, so CI now starts all eight at once.
+
 Not checked here
 ----------------
 
