@@ -68,3 +68,5 @@ g1250_slice_route_1,stu_slice,detailed route,26.1,0.0,6.5,6,0,2641.5,56.5,g1250_
 g1250_top_final_1,fagaras_stu,final,53.9,0.0,10.1,3,0,4714.2,59.1,g1250_1.rst
 g1250_slice_signoff_1,stu_slice,sign-off (PASS),30.1,0.0,6.4,not run,0,2596.0,74.6,g1250_1.rst
 g1250_top_signoff_1,fagaras_stu,sign-off (FAIL),55.5,0.0,10.0,not run,0,4623.1,83.9,g1250_1.rst
+g1250_slice_release_1,stu_slice,sign-off (PASS),30.1,0.0,6.4,not run,0,2596.0,74.6,g1250_2.rst
+g1250_top_release_1,fagaras_stu,sign-off (PASS),55.5,0.0,10.0,not run,0,4623.1,83.9,g1250_2.rst
