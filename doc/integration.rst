@@ -6,7 +6,7 @@ FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu
 The 1.25 GHz grade
 ------------------
 
-Release 2.0 has release 1.1's function, cycle for cycle at every port, and the outline, pins, supply pins and bump map of release 1.2, so a chip can take either grade in the same place with no change but its clock and its core reset length. Both levels were synthesized and laid out again at 800 ps, so every view except the pin file is new. The figures below come from the sign-off runs of runs/g1250_1.rst.
+Release 2.0 has release 1.1's function, cycle for cycle at every port, and the outline, pins, supply pins and bump map of release 1.2, so a chip can take either grade in the same place with no change but its clock and its core reset length. Both levels were synthesized and laid out again at 800 ps, so every view except the pin file is new. The figures below come from the sign-off runs of the clean run of release 2.0 (runs/g1250_2.rst), whose layouts equal those of runs/g1250_1.rst.
 
 .. list-table:: Release 2.0 against release 1.2
    :header-rows: 1
