@@ -42,8 +42,19 @@ RELEASE_CHECKS := check-bump-map grade-reset-bad grade-reset grade-reset-netlist
 SLICE_CONFIG := stu_slice_1250
 TOP_CONFIG := fagaras_stu_1250
 GRADE_TITLE := 1.25 GHz grade
+else ifeq ($(RELEASE),2.1)
+GRADE := 1250
+SPARES := 1
+CHECKED_SLICE := build/g1250_spares/stu_slice
+CHECKED_TOP := build/g1250_spares/fagaras_stu
+CHECKED_SOURCES := build/eco1/src
+CHECKED_LAYOUTS := final-top handoff-slice eco-sources
+RELEASE_CHECKS := check-bump-map grade-reset-bad grade-reset grade-reset-netlist check-spares
+SLICE_CONFIG := stu_slice_1250_spares
+TOP_CONFIG := fagaras_stu_1250_spares
+GRADE_TITLE := 1.25 GHz grade with spare cells
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 2.0)
+$(error RELEASE is 1.0, 1.1, 1.2, 2.0 or 2.1)
 endif
 CHECKED_RTL := $(addprefix $(CHECKED_SOURCES)/,$(RTL_SOURCES))
 
@@ -52,13 +63,15 @@ SLICE_CONFIG ?= stu_slice
 TOP_CONFIG ?= fagaras_stu
 
 # a later speed grade is synthesized from the patched sources of release 1.1, and laid out in
-# folders of its own
+# folders of its own; the grade with spare cells shares the grade's slice netlist, and its top
+# is synthesized against its own slice's views
 GRADE ?=
-GRADE_BUILD := build$(if $(GRADE),/g$(GRADE))
+SPARES ?=
+GRADE_BUILD := build$(if $(GRADE),/g$(GRADE))$(if $(SPARES),_spares)
 SYNTH_SOURCES = $(if $(GRADE),$(ECO_RTL_SOURCES),$(RTL_SOURCES))
 SYNTH_PATCHES := $(if $(GRADE),eco-sources)
 
-SLICE_SYNTH := $(GRADE_BUILD)/synth/stu_slice
+SLICE_SYNTH := build$(if $(GRADE),/g$(GRADE))/synth/stu_slice
 TOP_SYNTH := $(GRADE_BUILD)/synth/fagaras_stu
 SLICE_NETLIST := $(SLICE_SYNTH)/stu_slice.v
 TOP_NETLIST := $(TOP_SYNTH)/fagaras_stu.v

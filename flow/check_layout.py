@@ -166,7 +166,7 @@ class Checker:
         self.results.append((name, passed, detail))
         print(f"{'PASS' if passed else 'FAIL'} {self.level} {name}: {detail}")
 
-    def utilization(self, design):
+    def utilization(self, design, spare_area=0.0):
         core = design.core(self.masters)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         cells = macros = 0.0
@@ -186,8 +186,15 @@ class Checker:
             placeable -= (min(hull[2], core[2]) - max(hull[0], core[0])) * (hull[3] - hull[1])
         value = 100.0 * (cells + macros) / placeable
         target = TARGETS[self.level]["utilization"]
-        self.record("utilization", abs(value - target) <= UTILIZATION_TOLERANCE,
-                    f"{value:.1f}% of {placeable:.0f} um2 against {target:.0f}% +/- {UTILIZATION_TOLERANCE}")
+        if not spare_area:
+            self.record("utilization", abs(value - target) <= UTILIZATION_TOLERANCE,
+                        f"{value:.1f}% of {placeable:.0f} um2 against {target:.0f}% +/- {UTILIZATION_TOLERANCE}")
+            return
+        # spare cells are placed after the floorplan, so the placed layout gives their area
+        spared = value + 100.0 * spare_area / placeable
+        self.record("utilization", max(abs(value - target), abs(spared - target)) <= UTILIZATION_TOLERANCE,
+                    f"{value:.1f}% of {placeable:.0f} um2, {spared:.1f}% with {spare_area:.1f} um2 of spare cells, "
+                    f"against {target:.0f}% +/- {UTILIZATION_TOLERANCE}")
 
     def keepouts(self, design, halo):
         blocks = []
@@ -418,7 +425,9 @@ def check(level, floorplan, placed, setup, extra_lefs):
     halo = float(flow_setting(setup, "macro_halo"))
     first = Design(floorplan)
     last = Design(placed)
-    checker.utilization(first)
+    spare_area = sum(masters[master].width * masters[master].height
+                     for name, (master, x, y, orient) in last.components.items() if name.startswith("spare_"))
+    checker.utilization(first, spare_area)
     checker.keepouts(last, halo)
     checker.pin_sides(last)
     if level == "stu_slice":

@@ -16,6 +16,13 @@ handoff_env_fagaras_stu = $(handoff_env) DESIGN=fagaras_stu BUILD_DIR=$(abspath 
 
 .PHONY: handoff check-handoff
 
+# the spare list of each level comes from its final DEF, in a release with spare cells
+spare_list_stu_slice = $(SLICE_SPARE_LAYOUT)
+spare_list_fagaras_stu = $(TOP_SPARE_LAYOUT)
+check_spare_lists = $(if $(SPARES),$(foreach level,$(HANDOFF_LEVELS), \
+  python3 scripts/check_spares.py $(level) $(spare_list_$(level)) --verify-list $(HANDOFF)/$(level)/$(level)_spares.tsv \
+    > $(HANDOFF_CHECK)/$(level)/spare_list.txt || failed=1;))
+
 # constraints of each mode and the pin table of one level
 # $(call handoff_level,design)
 define handoff_level
@@ -28,8 +35,8 @@ $(call layout_step,$(handoff_env_$(1)) PIN_FILE=$(abspath $(HANDOFF))/$(1)/$(1)_
 endef
 
 # views of both levels from the final layouts, with the first-copy latency through each slice on
-# the RTL and the final netlists. The slice's LEF, Liberty, netlist and parasitics are the files
-# that the top was built with.
+# the RTL and the final netlists, and a spare list of each level where it has spare cells. The
+# slice's LEF, Liberty, netlist and parasitics are the files that the top was built with.
 handoff: $(CHECKED_LAYOUTS) latency
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS)) $(HANDOFF_RUN)
@@ -52,6 +59,8 @@ handoff: $(CHECKED_LAYOUTS) latency
 	cp $(LATENCY)/result.txt $(HANDOFF)/first_copy_latency.txt
 	cp $(SLICE_CHAIN_REPORT) $(HANDOFF)/stu_slice/stu_slice_scan_chains.txt
 	cp $(TOP_CHAIN_REPORT) $(HANDOFF)/fagaras_stu/fagaras_stu_scan_chains.txt
+	$(if $(SPARES),$(foreach level,$(HANDOFF_LEVELS),\
+	  python3 scripts/check_spares.py $(level) $(spare_list_$(level)) --write-list $(HANDOFF)/$(level)/$(level)_spares.tsv &&) true)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(HANDOFF_CORNERS)
 
 HANDOFF_BAD := tests/cases/handoff_bad
@@ -81,8 +90,9 @@ check_timing = $(call layout_step,$(check_env) DESIGN=$(1) SIGNOFF_MODE=$$mode C
   $(2)/$(strip $(8)).log)
 
 # every view read back as its user reads it, LEF and Liberty in a layout session, netlist,
-# parasitics and constraints in a timing session for each mode and corner, and the GDS in KLayout.
-# The bad case must fail in exactly the checks that it names before the hand-off is judged.
+# parasitics and constraints in a timing session for each mode and corner, the GDS in KLayout, and
+# each spare list against its final DEF. The bad cases must fail in exactly the checks that they
+# name before the hand-off is judged.
 check-handoff: handoff
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)/bad $(addprefix $(HANDOFF_CHECK)/,$(HANDOFF_LEVELS))
@@ -100,6 +110,8 @@ check-handoff: handoff
 	  $(foreach corner,$(HANDOFF_BAD_CORNERS),$(HANDOFF_CHECK)/bad/timing_$(corner).txt) | LC_ALL=C sort \
 	  | diff - $(HANDOFF_BAD)/failing.txt || { echo "the bad case failed other checks than it names"; false; }
 	$(KLAYOUT_PYTHON) scripts/check_gds.py --expect-failure $(HANDOFF_BAD)/gds.json
+	$(if $(SPARES),python3 scripts/check_spares.py stu_slice $(spare_list_stu_slice) \
+	  --expect-failure $(SPARES_BAD)/list.json --work $(HANDOFF_CHECK)/bad/spares)
 	@failed=0; \
 	$(foreach level,$(HANDOFF_LEVELS),\
 	  folder=$(abspath $(HANDOFF))/$(level); \
@@ -114,7 +126,7 @@ check-handoff: handoff
 	$(KLAYOUT_PYTHON) scripts/check_gds.py $(HANDOFF)/fagaras_stu/fagaras_stu.gds --top fagaras_stu --block stu_slice \
 	  --count $(HANDOFF_SLICES) --lef $(HANDOFF)/fagaras_stu/fagaras_stu.lef $(HANDOFF)/stu_slice/stu_slice.lef \
 	  --black-boxes '$(HANDOFF_BLACK_BOXES)' --result $(HANDOFF_CHECK)/fagaras_stu/gds.txt \
-	  > $(HANDOFF_CHECK)/fagaras_stu/gds.log 2>&1 || failed=1; \
+	  > $(HANDOFF_CHECK)/fagaras_stu/gds.log 2>&1 || failed=1;$(check_spare_lists) \
 	cat $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECK)/$(level)/*.txt) > $(HANDOFF_CHECK)/result.txt; \
 	grep '^FAIL' $(HANDOFF_CHECK)/result.txt; \
 	checks=$$(grep -c '^PASS\|^FAIL' $(HANDOFF_CHECK)/result.txt); \

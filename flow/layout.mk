@@ -21,7 +21,8 @@ LAYOUT_LIBRARY := flow/common.tcl flow/sizes.tcl flow/pins.tcl flow/scan.tcl
 SLICE_SETUP := $(LAYOUT_LIBRARY) flow/stu_slice/setup.tcl $(if $(GRADE),flow/stu_slice/grade_$(GRADE).tcl)
 TOP_SETUP := $(LAYOUT_LIBRARY) flow/fagaras_stu/setup.tcl $(if $(GRADE),flow/fagaras_stu/grade_$(GRADE).tcl)
 
-layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) THREADS=$(LAYOUT_THREADS) $(if $(GRADE),GRADE=$(GRADE))
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) THREADS=$(LAYOUT_THREADS) $(if $(GRADE),GRADE=$(GRADE)) \
+  $(if $(SPARES),SPARES=1)
 slice_env = $(layout_env) BUILD_DIR=$(abspath $(SLICE_LAYOUT)) NETLIST=$(abspath $(SLICE_NETLIST)) \
   SDC_FILES=$(abspath constraints/stu_slice.sdc) ROUTER_HOOKS=$(abspath $(PNR_HOOKS))
 top_env = $(layout_env) BUILD_DIR=$(abspath $(TOP_LAYOUT)) NETLIST=$(abspath $(TOP_NETLIST)) \
@@ -70,7 +71,7 @@ grid-slice: floorplan-slice
 
 place-slice: grid-slice
 	$(call when_changed,$(SLICE_LAYOUT)/3_place,$(SLICE_LAYOUT)/2_grid/stu_slice.odb \
-	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/stu_slice/place.tcl,\
+	  constraints/stu_slice.sdc $(SLICE_SETUP) flow/stu_slice/place.tcl $(if $(SPARES),flow/spares.tcl),\
 	  $(call layout_step,$(slice_env),flow/stu_slice/place.tcl,$(SLICE_LAYOUT)/3_place/stage.log))
 
 # views, netlist, parasitics and constraints of the finished slice for the level above; each
@@ -128,7 +129,7 @@ grid-top: floorplan-top
 
 place-top: grid-top
 	$(call when_changed,$(TOP_LAYOUT)/3_place,$(TOP_LAYOUT)/2_grid/fagaras_stu.odb \
-	  constraints/fagaras_stu.sdc $(TOP_SETUP) $(PNR_HOOKS) flow/fagaras_stu/place.tcl,\
+	  constraints/fagaras_stu.sdc $(TOP_SETUP) $(PNR_HOOKS) flow/fagaras_stu/place.tcl $(if $(SPARES),flow/spares.tcl),\
 	  $(call layout_step,$(top_env),flow/fagaras_stu/place.tcl,$(TOP_LAYOUT)/3_place/stage.log))
 
 picture-top: place-top
@@ -212,3 +213,12 @@ layout-sizes: synth-slice synth-top
 
 pin-order:
 	python3 flow/pin_order.py
+
+# both levels with their spare clusters marked, drawn from the final DEF
+.PHONY: picture-spares
+
+picture-spares: final-top
+	python3 flow/spare_picture.py $(SLICE_FINAL)/stu_slice.def $(SLICE_FINAL)/stu_slice_spares.png --resolution 0.1 \
+	  --lef $(KIT_LEFS) $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+	python3 flow/spare_picture.py $(TOP_FINAL)/fagaras_stu.def $(TOP_FINAL)/fagaras_stu_spares.png --resolution 0.25 \
+	  --lef $(KIT_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_VIEWS)/stu_slice.lef

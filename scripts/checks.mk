@@ -96,6 +96,45 @@ check-clock-slew: $(CHECKED_LAYOUTS)
 	  --level stu_slice constraints/stu_slice.sdc --level fagaras_stu constraints/fagaras_stu.sdc \
 	  | tee $(CLOCK_SLEW)/result.txt; exit $${PIPESTATUS[0]}
 
+# spare cells of both levels, once every broken copy of the slice fails for the reason it names;
+# the copies are made from the final DEF in $(CHECKS)/spares_bad
+SPARE_REACH_UM := 25
+SPARE_SLVT_REACH_UM := 12
+SPARES_BAD := tests/cases/spares_bad
+KIT_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLICE_SPARE_LAYOUT = --def $(CHECKED_SLICE)/final/stu_slice.def \
+  --lef $(KIT_LEFS) $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TOP_SPARE_LAYOUT = --def $(CHECKED_TOP)/final/fagaras_stu.def \
+  --lef $(KIT_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(CHECKED_SLICE)/abstract/stu_slice.lef
+SLICE_SPARES = stu_slice $(SLICE_SPARE_LAYOUT) --record $(CHECKED_SLICE)/3_place/spares.tsv \
+  --chains $(CHECKED_SLICE)/3_place/scan_chains.txt --reach $(SPARE_REACH_UM) \
+  --slvt-edges south,north --slvt-macros fakeregfile_128x64 --slvt-reach $(SPARE_SLVT_REACH_UM)
+TOP_SPARES = fagaras_stu $(TOP_SPARE_LAYOUT) --record $(CHECKED_TOP)/3_place/spares.tsv \
+  --chains $(CHECKED_TOP)/3_place/scan_chains.txt --reach $(SPARE_REACH_UM) \
+  --slvt-edges south --slvt-reach $(SPARE_SLVT_REACH_UM)
+
+.PHONY: check-spares
+
+# dont_touch of the spares, which the DEF does not carry, read from the final database
+# $(call spare_flags,design,layout folder,more environment,result without .txt)
+spare_flags = rm -f $(4).txt && $(call layout_step,$(layout_env) DESIGN=$(1) BUILD_DIR=$(abspath $(2)) \
+  ODB=$(abspath $(2))/final/$(1).odb RESULT=$(abspath $(4)).txt $(3),flow/spare_flags.tcl,$(4).log)
+
+check-spares:
+	@mkdir -p $(CHECKS)
+	rm -rf $(CHECKS)/spares_bad
+	python3 scripts/check_spares.py $(SLICE_SPARES) --expect-failure $(SPARES_BAD)/layout.json --work $(CHECKS)/spares_bad
+	python3 scripts/check_spares.py $(SLICE_SPARES) --netlist $(CHECKED_SLICE)/final/stu_slice.v \
+	  | tee $(CHECKS)/spares_stu_slice.txt; exit $${PIPESTATUS[0]}
+	python3 scripts/check_spares.py $(TOP_SPARES) --netlist $(CHECKED_TOP)/final/fagaras_stu.v \
+	  | tee $(CHECKS)/spares_fagaras_stu.txt; exit $${PIPESTATUS[0]}
+	$(call spare_flags,stu_slice,$(CHECKED_SLICE),BAD_COPY=1,$(CHECKS)/spare_flags_bad)
+	grep -q '^FAIL' $(CHECKS)/spare_flags_bad.txt || { echo "FAIL the bad copy passed the dont_touch check"; false; }
+	$(call spare_flags,stu_slice,$(CHECKED_SLICE),,$(CHECKS)/spare_flags_stu_slice)
+	$(call spare_flags,fagaras_stu,$(CHECKED_TOP),,$(CHECKS)/spare_flags_fagaras_stu)
+	cat $(CHECKS)/spare_flags_stu_slice.txt $(CHECKS)/spare_flags_fagaras_stu.txt
+	! grep -h '^FAIL' $(CHECKS)/spare_flags_stu_slice.txt $(CHECKS)/spare_flags_fagaras_stu.txt
+
 # every own check in turn, each with its log in $(CHECKS), then the flat timing and layout checks
 ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS := check-slvt check-ir check-scan-slice check-scan-top check-clock-slew \

@@ -11,6 +11,15 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# spare clusters of the metal-only ECO base, fixed before the cells are placed; SLVT gates
+# beside the port registers along the south edge; the channels and the north strip, kept
+# for repeaters and ties by soft blockages, take clusters too
+if {[info exists ::env(SPARES)]} {
+  source $::env(FLOW_DIR)/spares.tcl
+  file mkdir $build_dir/3_place
+  insert_spares {south} {} 12.0 0 $build_dir/3_place/spares.tsv
+}
+
 # a buffer at every port, which sign-off asks for where a port switches
 buffer_ports -inputs -outputs
 
@@ -48,7 +57,7 @@ set block [ord::get_db_block]
 set placed_ties 0
 foreach tie [$block getInsts] {
   set master [$tie getMaster]
-  if {![regexp {^TIE(LO|HI)} [$master getName] -> level]} {
+  if {![regexp {^TIE(LO|HI)} [$master getName] -> level] || [string match spare_* [$tie getName]]} {
     continue
   }
   set output [[$tie findITerm [expr {$level eq "LO" ? "L" : "H"}]] getMTerm]

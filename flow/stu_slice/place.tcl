@@ -7,6 +7,15 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# spare clusters of the metal-only ECO base, fixed before the cells are placed; SLVT gates
+# beside the port registers, the feedthrough stations and the counter stage, and none in
+# front of the macro pins
+if {[info exists ::env(SPARES)]} {
+  source $::env(FLOW_DIR)/spares.tcl
+  file mkdir $build_dir/3_place
+  insert_spares {south north} [instances_of fakeregfile_128x64] 12.0 1 $build_dir/3_place/spares.tsv
+}
+
 # a buffer at every port, so that the top sees one small load or one strong driver at
 # each pin whatever the wire behind it
 buffer_ports -inputs -outputs
