@@ -14,6 +14,10 @@ module fagaras_stu_grade_reset_tb;
   localparam int RESULT_READ = 2;
   localparam int KINDS = 6;
 
+  localparam int CORE_ALONE = 0;
+  localparam int PORT_ALONE = 1;
+  localparam int BOTH = 2;
+
   // run settings
   real period_ns = 0.8;
   real reg_period_ns = 5.0;
@@ -417,10 +421,16 @@ module fagaras_stu_grade_reset_tb;
   always @(negedge egress_b_valid) b_valid_fell_at = $realtime;
   always @(negedge reg_ack) ack_fell_at = $realtime;
 
+  realtime ack_rose_at = -1;
+  always @(posedge reg_ack) ack_rose_at = $realtime;
+
   int core_pending = 0;
   int port_pending = 0;
   int header_slice = 0;
   bit header_after = 1;
+  bit block_after = 0;
+  int block_target;
+  bit block_link;
 
   task automatic leave_watch(int resets_now);
     repeat (3) @(posedge clk);
@@ -431,7 +441,7 @@ module fagaras_stu_grade_reset_tb;
   endtask
 
   // core reset
-  task automatic core_reset();
+  task automatic core_reset(real length = CORE_RESET_CYCLES * period_ns);
     bit ready_was;
     bit a_was;
     bit b_was;
@@ -460,9 +470,14 @@ module fagaras_stu_grade_reset_tb;
     if (ready_was && ready_fell_at != fell_at) fail("ingress_ready did not fall in the time step of rst_n");
     if (a_was && a_valid_fell_at != fell_at) fail("egress_a_valid did not fall in the time step of rst_n");
     if (b_was && b_valid_fell_at != fell_at) fail("egress_b_valid did not fall in the time step of rst_n");
-    #(CORE_RESET_CYCLES * period_ns - 0.001);
+    #(length - 0.001);
     rst_n = 1'b1;
-    if (header_after) begin
+    if (block_after) begin
+      bit [255:0] header = make_header(block_target, 5'd0, HELD_ROW);
+      loose[header[63:50]] = 1;
+      offers.push_back(header);
+      ready_low[block_link] = 1;
+    end else if (header_after) begin
       offers.push_back(make_header(header_slice, port_on(header_slice % 2 == 1, core_resets)));
       header_slice = (header_slice + 1) % SLICES;
     end
@@ -496,9 +511,16 @@ module fagaras_stu_grade_reset_tb;
     port_resetting = 0;
   endtask
 
-  // At start-up rst_n must not be released before reg_rst_n, so it starts late enough to end with it.
+  // Both resets start together at power-up, and rst_n is released up to eight reg_clk cycles after reg_rst_n.
+  // An INFO read raised in the first cycle after reg_rst_n waits for the core to leave reset.
+  int info_target;
+  bit [31:0] info_at_start;
+
   task automatic start_up();
+    real late;
     #(1.0 + below(1000) / 1000.0);
+    late = below(8 * int'(reg_period_ns * 1000.0)) / 1000.0;
+    info_target = seed % (TOP + 1);
     header_after = 0;
     core_pending = 1;
     port_pending = 1;
@@ -509,22 +531,37 @@ module fagaras_stu_grade_reset_tb;
       end
       begin
         wait (!reg_rst_n);
-        if (REGISTER_RESET_CYCLES * reg_period_ns > CORE_RESET_CYCLES * period_ns)
-          #(REGISTER_RESET_CYCLES * reg_period_ns - CORE_RESET_CYCLES * period_ns);
-        core_reset();
+        core_reset(REGISTER_RESET_CYCLES * reg_period_ns + late);
         core_pending = 0;
       end
     join_none
-    wait (!core_pending && !port_pending);
-    header_after = 1;
-    wait (!core_resetting);
-    @(negedge clk);
-    if (ingress_ready !== 1'b1) fail($sformatf("ingress_ready is %b in the first cycle after the start-up reset", ingress_ready));
+
+    fork
+      begin
+        bit completed;
+        wait (!port_pending);
+        access(0, info_target, 9, '0, info_at_start, completed);
+      end
+      begin
+        wait (!core_pending && !port_pending);
+        header_after = 1;
+        wait (!core_resetting);
+        @(negedge clk);
+        if (ingress_ready !== 1'b1)
+          fail($sformatf("ingress_ready is %b in the first cycle after the start-up reset", ingress_ready));
+      end
+    join
   endtask
 
   // first accesses after start-up
   task automatic first_accesses();
     bit [31:0] value;
+    bit completed;
+    access(0, info_target, 9, '0, value, completed);
+    reads_checked += completed;
+    if (completed && value !== info_at_start)
+      fail($sformatf("INFO of target %0d read %08h while rst_n was held at start-up, and %08h after", info_target,
+                     info_at_start, value));
     check_read(TOP, 12, '0, "first access after start-up");
     for (int target = 0; target <= TOP; target++) begin
       value = random_word();
@@ -624,6 +661,14 @@ module fagaras_stu_grade_reset_tb;
     return $sformatf("rst_n with reg_rst_n %s%0.1f", overlap[overlap_index] < 0 ? "" : "+", overlap[overlap_index]);
   endfunction
 
+  function automatic string reset_name(int resets, int overlap_index);
+    case (resets)
+      CORE_ALONE: return "rst_n alone";
+      PORT_ALONE: return "reg_rst_n alone";
+      default: return both_resets(overlap_index);
+    endcase
+  endfunction
+
   int swept_step = 0;
   bit swept_done;
   bit swept_completed;
@@ -646,7 +691,7 @@ module fagaras_stu_grade_reset_tb;
     end
   endtask
 
-  task automatic swept_case(int kind, int offset, int overlap_index);
+  task automatic swept_case(int kind, int offset, int resets, int overlap_index);
     int step = swept_step;
     int target = kind_target(kind, step);
     int table_id = kind_table(kind, step);
@@ -654,7 +699,8 @@ module fagaras_stu_grade_reset_tb;
     int post_target = (step + 1) % (TOP + 1);
     int marker = 2 + step % 2;
     int stall = step % 3;
-    bit with_port = overlap_index >= 0;
+    bit with_core = resets != PORT_ALONE;
+    bit with_port = resets != CORE_ALONE;
     real phase = 0.2 + 0.06 * ((offset * 7 + step) % 11);
     real gap = 0;
     bit [31:0] command = '0;
@@ -667,8 +713,7 @@ module fagaras_stu_grade_reset_tb;
     int requests_then;
 
     case_name = $sformatf("%s, %s at %0.1f clk cycles into the access", kind_name(kind),
-                          with_port ? both_resets(overlap_index) : "rst_n alone",
-                          offset + phase);
+                          reset_name(resets, overlap_index), offset + phase);
     cases++;
     swept_step++;
 
@@ -703,10 +748,10 @@ module fagaras_stu_grade_reset_tb;
 
     // An idle port starts the access at the next reg_clk edge, so the positions of the resets repeat.
     repeat (6) @(negedge reg_clk);
-    if (with_port) gap = port_reset_gap(overlap_index);
+    if (resets == BOTH) gap = port_reset_gap(overlap_index);
     swept_done = 0;
     requests_then = requests;
-    core_pending = 1;
+    core_pending = with_core;
     port_pending = with_port;
     fork
       begin
@@ -719,7 +764,8 @@ module fagaras_stu_grade_reset_tb;
       begin
         automatic int since = requests_then;
         automatic real delay = (offset + phase) * period_ns + (gap < 0 ? -gap : 0);
-        reset_after(1, since, delay);
+        automatic bit enabled = with_core;
+        if (enabled) reset_after(1, since, delay);
       end
       begin
         automatic int since = requests_then;
@@ -733,6 +779,8 @@ module fagaras_stu_grade_reset_tb;
     wait (swept_done && (with_port ? !port_pending : !core_pending));
     check_read(post_target, marker, stage[post_target][marker], "first access after the reset");
     wait (!core_pending && !port_pending);
+    ready_low[0] = 0;
+    ready_low[1] = 0;
     rdata = swept_rdata;
     completed = swept_completed;
 
@@ -812,8 +860,9 @@ module fagaras_stu_grade_reset_tb;
     result[target] = seen;
   endtask
 
-  // clk cycles swept for each kind, from reg_req rising until two reg_clk cycles after reg_ack fell
+  // clk cycles swept for each kind, from reg_req rising until the settle count after reg_ack fell has run out
   int span [KINDS];
+  int ack_after [KINDS];
 
   task automatic measure(int kind);
     bit [31:0] rdata;
@@ -824,7 +873,8 @@ module fagaras_stu_grade_reset_tb;
     repeat (6) @(negedge reg_clk);
     if (kind / 2 == RESULT_READ) access(0, target, 4, '0, rdata, completed);
     else access(1, target, 8, command_word(0, target == TOP ? keeper_template[0] : 1, kind / 2 == TABLE_WRITE), rdata, completed);
-    span[kind] = int'(($realtime - request_rose_at + 2 * reg_period_ns) / period_ns);
+    span[kind] = int'(($realtime - request_rose_at + 4 * reg_period_ns) / period_ns);
+    ack_after[kind] = int'((ack_rose_at - request_rose_at) / period_ns);
     if (kind / 2 == TABLE_READ) result[target] = target == TOP ? template_table[0][keeper_template[0]] : entry_table[target][1];
   endtask
 
@@ -833,8 +883,12 @@ module fagaras_stu_grade_reset_tb;
     if (kind / 2 == RESULT_READ)
       for (int target = 0; target <= TOP; target++)
         if (kind_target(kind, target) == target) check_keepers_of(target, "before the result reads");
-    for (int offset = start; offset < span[kind]; offset += stride) swept_case(kind, offset, -1);
-    for (int offset = start; offset < span[kind]; offset += 4 * stride) swept_case(kind, offset, (offset / 4 + kind) % 7);
+    for (int offset = start; offset < span[kind]; offset += stride) swept_case(kind, offset, CORE_ALONE, 0);
+    for (int offset = start; offset < span[kind]; offset += stride) swept_case(kind, offset, PORT_ALONE, 0);
+
+    // the overlap moves on by one with each seed, so seven seeds give every overlap at every cycle
+    for (int offset = start; offset < span[kind]; offset += stride)
+      swept_case(kind, offset, BOTH, (offset + kind + seed) % 7);
   endtask
 
   // Four split headers of fifteen copies each use up a slice's egress credits on a stalled link, so a
@@ -844,8 +898,7 @@ module fagaras_stu_grade_reset_tb;
   localparam int HELD_ENTRY = 240;
   localparam int HELD_MODES = 5;
 
-  task automatic block_slice(int slice, bit link);
-    bit [255:0] header;
+  task automatic prepare_block(int slice, bit link);
     bit [63:0] path [2];
     for (int word = HELD_WORD; word < HELD_WORD + 8; word++) begin
       for (int k = 0; k < 2; k++)
@@ -858,6 +911,11 @@ module fagaras_stu_grade_reset_tb;
     end
     write_table(slice, 0, HELD_ROW, {64'd0, 1'b1, 2'd1, 37'd0, 9'(2 * HELD_WORD), 4'd15, 11'd0});
     write_table(slice, 2, (int'(HELD_ROW) * 4 + slice) >> 4, {64'd0, random_word(), random_word()});
+  endtask
+
+  task automatic block_slice(int slice, bit link);
+    bit [255:0] header;
+    prepare_block(slice, link);
     ready_low[link] = 1;
     for (int k = 0; k < 4; k++) begin
       header = make_header(slice, 5'd0, HELD_ROW);
@@ -945,9 +1003,149 @@ module fagaras_stu_grade_reset_tb;
     wait_copies();
   endtask
 
+  // The command is abandoned by reg_rst_n and rst_n follows while it is still held. The read that waits behind it
+  // starts once the settle count after reg_rst_n has run out, and the steps of rst_n move the core's first cycle out
+  // of reset across the two reg_clk cycles before that start, one clk cycle at a time.
+  localparam int ABANDON_STEPS = 12;
+
+  task automatic abandoned_case(int slice, int step);
+    int index = HELD_ENTRY + slice;
+    int post_target = 2 + (slice + step) % 2;
+    int marker = 2 + step % 2;
+    bit link = (slice + step) % 2;
+    bit [63:0] written = entry_value();
+    bit [63:0] earlier;
+    bit [31:0] command;
+
+    case_name = $sformatf("slice %0d table write held behind link %s, abandoned by reg_rst_n, rst_n %0d.4 clk cycles after",
+                          slice, link ? "B" : "A", step + 3);
+    cases++;
+    if (!entry_known[slice][index]) begin
+      write_table(slice, 0, index, {64'd0, entry_value()});
+      remember(slice, 0, index);
+    end
+    earlier = entry_table[slice][index];
+    block_slice(slice, link);
+    stage_word(slice, written);
+    write_register(post_target, marker, random_word() | 32'h1);
+    repeat (6) @(negedge reg_clk);
+    swept_done = 0;
+    command = command_word(0, index, 1);
+    fork
+      begin
+        automatic int where = slice;
+        automatic bit [31:0] wdata = command;
+        swept_access(1, where, 8, wdata);
+      end
+    join_none
+    repeat (30) @(negedge reg_clk);
+    if (swept_done) fail("bench fault: the command was not held");
+
+    register_reset();
+    core_pending = 1;
+    fork
+      begin
+        automatic real delay = (step + 3.4) * period_ns;
+        #(delay);
+        core_reset();
+        core_pending = 0;
+      end
+    join_none
+    check_read(post_target, marker, stage[post_target][marker], "first access after the resets");
+    wait (!core_pending && swept_done);
+
+    if (swept_completed) fail("the abandoned command was acknowledged");
+    set_word(slice, 0, index, written, 1, earlier);
+    remember(slice, 0, index);
+    repeat (100) @(negedge clk);
+    resolve(slice, 0, index);
+    wait_copies();
+  endtask
+
+  // A slice table write meets rst_n near its acknowledge. A split header on a stalled link is offered in the first
+  // cycle after the reset, so a command performed again after the reset waits behind it, and STAGE0 is written as
+  // soon as reg_ack has fallen. The word must still take the data staged before the command, and RESULT must keep
+  // the word read before it.
+  localparam int ACKNOWLEDGE_CYCLES = 24;
+
+  task automatic acknowledged_case(int slice, int offset);
+    int index = HELD_ENTRY + slice;
+    bit link = slice % 2;
+    bit [63:0] written = entry_value();
+    bit [31:0] restaged;
+    bit [31:0] rdata;
+    bit [63:0] seen;
+    bit completed;
+    int requests_then;
+    real phase = 0.2 + 0.06 * ((offset * 7 + slice) % 11);
+
+    case_name = $sformatf("slice %0d table write, rst_n at %0.1f clk cycles into the access and a split header after it",
+                          slice, offset + phase);
+    cases++;
+    if (!entry_known[slice][index]) begin
+      write_table(slice, 0, index, {64'd0, entry_value()});
+      remember(slice, 0, index);
+    end
+    prepare_block(slice, link);
+    check_table(slice, 0, index, {64'd0, entry_table[slice][index]}, "before the reset");
+    stage_word(slice, written);
+    repeat (6) @(negedge reg_clk);
+    swept_done = 0;
+    requests_then = requests;
+    core_pending = 1;
+    block_after = 1;
+    block_target = slice;
+    block_link = link;
+    fork
+      begin
+        automatic int where = slice;
+        automatic bit [31:0] wdata = command_word(0, index, 1);
+        swept_access(1, where, 8, wdata);
+      end
+      begin
+        automatic int since = requests_then;
+        automatic real delay = (offset + phase) * period_ns;
+        reset_after(1, since, delay);
+      end
+      begin
+        automatic bit held_link = link;
+        wait (!core_pending);
+        repeat (30) @(negedge reg_clk);
+        ready_low[held_link] = 0;
+      end
+    join_none
+
+    wait (swept_done && !core_pending);
+    block_after = 0;
+
+    // The new STAGE0 would read as a command for the missing table 3, so a command that takes its fields from the
+    // last access would clear RESULT.
+    do begin
+      restaged = random_word();
+      restaged[16] = 1'b0;
+      restaged[13:12] = 2'd3;
+    end while (restaged == stage[slice][0]);
+    write_register(slice, 0, restaged);
+    wait (!ready_low[link]);
+    repeat (100) @(negedge clk);
+    for (int k = 0; k < 2; k++) begin
+      access(0, slice, 4 + k, '0, rdata, completed);
+      seen[32 * k +: 32] = rdata;
+    end
+    if (seen !== result[slice])
+      fail($sformatf("RESULT1 and RESULT0 of target %0d hold %016h, not %016h", slice, seen, result[slice]));
+    result[slice] = seen;
+
+    if (!swept_completed) fail("the access was not acknowledged");
+    set_word(slice, 0, index, written, 0, '0);
+    remember(slice, 0, index);
+    resolve(slice, 0, index);
+    wait_copies();
+  endtask
+
   initial begin : watchdog
     wait (started);
-    #(reg_period_ns * 100_000 / stride);
+    #(reg_period_ns * 400_000 / stride);
     fail("watchdog: the test is still running");
     finish();
   end
@@ -981,6 +1179,9 @@ module fagaras_stu_grade_reset_tb;
     for (int kind = 0; kind < KINDS; kind++) sweep(kind);
 
     for (int k = (seed - 1) % stride; k < SLICES * HELD_MODES; k += stride) held_case(k % SLICES, k % HELD_MODES);
+    for (int k = (seed - 1) % stride; k < SLICES * ABANDON_STEPS; k += stride) abandoned_case(k % SLICES, k / SLICES);
+    for (int k = (seed - 1) % stride; k < ACKNOWLEDGE_CYCLES; k += stride)
+      acknowledged_case(k % SLICES, ack_after[0] - ACKNOWLEDGE_CYCLES + 2 + k);
 
     case_name = "final read-back";
     for (int target = 0; target <= TOP; target++) check_keepers_of(target, "kept through the resets");
