@@ -88,15 +88,28 @@ GRADE_RESET_BENCH := tests/fagaras_stu_grade_reset_tb.sv
 GRADE_RESET_RUN := +period_ns=0.8 +reg_period_ns=5
 GRADE_RESET_STARTS := 1 2 3 4 5 6 7 8
 GRADE_RESET_SECONDS := 600
-GRADE_RESET_PATCH := tests/cases/grade_reset_bad.patch
+
+# bad copies of the grade's RTL, each with one reset term of the register port left out
+# the configuration master's busy flag is left out of the core reset
+GRADE_RESET_PATCHES := tests/cases/grade_reset_bad.patch
+# the configuration master's ack is left out of the core reset
+GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_core_ack.patch
+# a slice's hold is left out of the core reset
+GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_hold.patch
+# the register side's request is left out of the register port reset
+GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_request.patch
+# reg_ack is driven without its gate
+GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_ack_gate.patch
+# the output stage of the reg_ack gate synchronizer has no asynchronous set
+GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_reg_gate.patch
 
 .PHONY: grade-reset grade-reset-bad grade-reset-netlist
 
 # A start named by a number runs the design in two states from the simulator's random start of that
-# seed, and the start named unknown in four states. Each run must end in the verdict named.
+# seed, and the start named unknown in four states. A run that does not end in the verdict named
+# sets failed.
 # $(call grade_reset_runs,file list,folder,PASS or FAIL,random starts)
 define grade_reset_runs
-@failed=0; \
 for start in unknown $(4); do \
   options=; \
   if [ $$start != unknown ]; then options="--two-state=random:$$start --two-state-module fagaras_stu +seed=$$start"; fi; \
@@ -108,23 +121,29 @@ for start in unknown $(4); do \
   printf 'start %-8s %6d ms  %s\n' $$start $$((($$(date +%s%N) - began) / 1000000)) "$${verdict:-no verdict, exit $$status}"; \
   if [ "$${verdict%%:*}" != "BENCH $(3)" ] || { [ $(3) = PASS ] && [ $$status != 0 ]; }; then failed=1; fi; \
   if [ $(3) = FAIL ]; then grep -m1 '^ERROR at' $$log; fi; \
-done; \
-exit $$failed
+done
 endef
 
 grade-reset: eco-sources
 	@mkdir -p $(GRADE_RESET)/rtl
 	@printf '%s\n' $(ECO_RTL_SOURCES) $(BENCH_MODELS) $(GRADE_RESET_BENCH) > $(GRADE_RESET)/rtl/files.f
-	$(call grade_reset_runs,$(GRADE_RESET)/rtl/files.f,$(GRADE_RESET)/rtl,PASS,$(GRADE_RESET_STARTS))
+	@failed=0; \
+	$(call grade_reset_runs,$(GRADE_RESET)/rtl/files.f,$(GRADE_RESET)/rtl,PASS,$(GRADE_RESET_STARTS)); \
+	exit $$failed
 
-# every run must fail on a copy of the grade's RTL in which the configuration master's busy flag is
-# left out of the core reset
+# every run must fail on each bad copy, in a folder named after its patch
 grade-reset-bad: eco-sources
-	@rm -rf $(GRADE_RESET)/bad && mkdir -p $(GRADE_RESET)/bad && cp -r $(ECO_SOURCES)/rtl $(GRADE_RESET)/bad/
-	patch -p1 -s -d $(GRADE_RESET)/bad < $(GRADE_RESET_PATCH)
-	@printf '%s\n' $(patsubst $(ECO_SOURCES)/%,$(GRADE_RESET)/bad/%,$(ECO_RTL_SOURCES)) $(BENCH_MODELS) $(GRADE_RESET_BENCH) \
-	  > $(GRADE_RESET)/bad/files.f
-	$(call grade_reset_runs,$(GRADE_RESET)/bad/files.f,$(GRADE_RESET)/bad,FAIL,$(GRADE_RESET_STARTS))
+	@rm -rf $(GRADE_RESET)/bad && mkdir -p $(GRADE_RESET)/bad
+	@failed=0; \
+	for patch in $(GRADE_RESET_PATCHES); do \
+	  copy=$(GRADE_RESET)/bad/$$(basename $$patch .patch); \
+	  mkdir -p $$copy && cp -r $(ECO_SOURCES)/rtl $$copy/ && patch -p1 -s -d $$copy < $$patch || exit 1; \
+	  printf '%s\n' $(patsubst $(ECO_SOURCES)/%,$$copy/%,$(ECO_RTL_SOURCES)) $(BENCH_MODELS) $(GRADE_RESET_BENCH) \
+	    > $$copy/files.f; \
+	  echo "$$patch"; \
+	  $(call grade_reset_runs,$$copy/files.f,$$copy,FAIL,$(GRADE_RESET_STARTS)); \
+	done; \
+	exit $$failed
 
 # final netlists of both levels, stripped and modelled by the recipes of the latency runs, which a
 # second make writes into this folder through links to the netlists named
@@ -148,4 +167,6 @@ grade-reset-netlist:
 	  $(GRADE_RESET_GATES)/netlist/stu_slice.v $(GRADE_RESET_GATES)/netlist/fagaras_stu.v $(GRADE_RESET_GATES)/scan/cells.v
 	@printf '%s\n' $(GRADE_RESET_GATES)/scan/cells.v $(BENCH_MODELS) $(GRADE_RESET_GATES)/netlist/stu_slice.v \
 	  $(GRADE_RESET_GATES)/netlist/fagaras_stu.v $(GRADE_RESET_BENCH) > $(GRADE_RESET_GATES)/files.f
-	$(call grade_reset_runs,$(GRADE_RESET_GATES)/files.f,$(GRADE_RESET_GATES),PASS,$(GRADE_RESET_GATE_STARTS))
+	@failed=0; \
+	$(call grade_reset_runs,$(GRADE_RESET_GATES)/files.f,$(GRADE_RESET_GATES),PASS,$(GRADE_RESET_GATE_STARTS)); \
+	exit $$failed
