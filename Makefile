@@ -52,15 +52,18 @@ CHECKED_LAYOUTS := final-top handoff-slice eco-sources
 RELEASE_CHECKS := check-bump-map grade-reset-bad grade-reset grade-reset-netlist check-spares
 SLICE_CONFIG := stu_slice_1250_spares
 TOP_CONFIG := fagaras_stu_1250_spares
+SLICE_LIMITS := signoff/stu_slice_1250.limits.toml
 GRADE_TITLE := 1.25 GHz grade with spare cells
 else
 $(error RELEASE is 1.0, 1.1, 1.2, 2.0 or 2.1)
 endif
 CHECKED_RTL := $(addprefix $(CHECKED_SOURCES)/,$(RTL_SOURCES))
 
-# the sign-off configurations of the judged layouts, whose budgets the own checks read
+# the sign-off configurations of the judged layouts, whose budgets the own checks read, and the
+# locked limits of the slice's configuration
 SLICE_CONFIG ?= stu_slice
 TOP_CONFIG ?= fagaras_stu
+SLICE_LIMITS ?= signoff/$(SLICE_CONFIG).limits.toml
 
 # a later speed grade is synthesized from the patched sources of release 1.1, and laid out in
 # folders of its own; the grade with spare cells shares the grade's slice netlist, and its top
@@ -195,30 +198,32 @@ ci-layout:
 	fi
 
 # every level of every release to GDS, 1.0 from its floorplan, 1.1 and 1.2 by their ECO stages,
-# 2.0 from synthesis, the sign-off command on each configuration, the project's own checks and
-# the bus plans of releases 1.2 and 2.0; a failure at one does not stop the others, and fails
-# the whole at the end; SIGNOFF_FLAGS can add --record or --release to every run
+# 2.0 and 2.1 from synthesis, the sign-off command on each configuration, the project's own checks
+# and the bus plans of releases 1.2, 2.0 and 2.1; a failure at one does not stop the others, and
+# fails the whole at the end; SIGNOFF_FLAGS can add --record or --release to every run
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2 stu_slice_1250 fagaras_stu_1250
-SIGNOFF_JOBS ?= 2
+SIGNOFF_CONFIGS := stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2 stu_slice_1250_spares fagaras_stu_1250_spares \
+  stu_slice fagaras_stu stu_slice_1250 fagaras_stu_1250
+SIGNOFF_JOBS ?= 3
 SIGNOFF_VERDICTS := build/signoff-verdicts
 .PHONY: signoff signoff-runs bus-plan $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
 signoff:
 	$(MAKE) final-slice handoff-slice final-top eco-top eco2-top
 	$(MAKE) final-top handoff-slice RELEASE=2.0
+	$(MAKE) final-top handoff-slice RELEASE=2.1
 	rm -rf $(SIGNOFF_VERDICTS)
 	@failed=0; \
 	$(MAKE) -j $(SIGNOFF_JOBS) --no-print-directory signoff-runs || failed=1; \
-	for release in 1.2 2.0; do \
+	for release in 1.2 2.0 2.1; do \
 	  $(MAKE) own-checks RELEASE=$$release || failed=1; \
 	  $(MAKE) bus-plan RELEASE=$$release || failed=1; \
 	done; \
 	exit $$failed
 
-# Two runs go side by side, each with its log in $(SIGNOFF_VERDICTS). A top's run reads the report
-# of its slice's run, so it follows that run, and the two tops of releases 1.1 and 1.2 follow
-# each other.
+# Three runs go side by side, each with its log in $(SIGNOFF_VERDICTS), the longest chain first. A
+# top's run reads the report of its slice's run, so it follows that run, and the two tops of
+# releases 1.1 and 1.2 follow each other.
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -231,6 +236,7 @@ signoff-run-fagaras_stu: signoff-run-stu_slice
 signoff-run-fagaras_stu_eco1: signoff-run-stu_slice_eco1
 signoff-run-fagaras_stu_eco2: signoff-run-fagaras_stu_eco1
 signoff-run-fagaras_stu_1250: signoff-run-stu_slice_1250
+signoff-run-fagaras_stu_1250_spares: signoff-run-stu_slice_1250_spares
 
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_VERDICTS)
@@ -241,10 +247,10 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 # the bus plan in the documents, from the flat timing run and the routed layouts; the bad
 # cases must end as they name, and old wire lists go first, so that none can pass for a new run
 BUS_PLAN := build/bus_plan-$(RELEASE)
-BUS_PLAN_DOC := doc/bus_plan$(if $(GRADE),_$(GRADE)).rst
+BUS_PLAN_DOC := doc/bus_plan$(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares).rst
 BUS_PLAN_ARGS := $(if $(GRADE),--output $(BUS_PLAN_DOC) --budgets signoff/$(SLICE_CONFIG).toml \
-  --limits signoff/$(SLICE_CONFIG).limits.toml --title "Slice buses of the $(GRADE_TITLE)" \
-  --budget-section "$(GRADE_TITLE)")
+  --limits $(SLICE_LIMITS) --title "Slice buses of the $(GRADE_TITLE)" \
+  --budget-section "1.25 GHz grade")
 
 bus-plan:
 	python3 scripts/bus_plan.py --expect-failure tests/cases/bus_plan_bad/case.json

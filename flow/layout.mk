@@ -182,7 +182,7 @@ flat_env = $(layout_env) BUILD_DIR=$(abspath $(FLAT)) SDC_FILES=$(abspath constr
   SLICE_NETLIST=$(abspath $(CHECKED_SLICE))/handoff/stu_slice.v \
   SLICE_SPEF=$(abspath $(CHECKED_SLICE))/handoff/stu_slice_%corner%.spef
 
-FLAT_BUDGETS := $(if $(GRADE),--budgets signoff/$(SLICE_CONFIG).toml --limits signoff/$(SLICE_CONFIG).limits.toml)
+FLAT_BUDGETS := $(if $(GRADE),--budgets signoff/$(SLICE_CONFIG).toml --limits $(SLICE_LIMITS))
 
 flat-timing: $(CHECKED_LAYOUTS)
 	python3 flow/flat_check.py --expect-failure tests/cases/flat_bad/case.json

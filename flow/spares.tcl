@@ -67,7 +67,7 @@ proc spare_packing {cells rows} {
 }
 
 # rows by height, each {y orient {x0 x1 ...}}, and per row the spans already taken
-proc spare_row_table {avoid_soft} {
+proc spare_row_table {avoid_soft keepouts} {
   global spare_row_y spare_row_orient spare_row_spans spare_row_taken spare_row_height
   set block [ord::get_db_block]
   set by_y {}
@@ -105,6 +105,10 @@ proc spare_row_table {avoid_soft} {
   }
   foreach box $boxes {
     spare_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    spare_take [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
   }
 }
 
@@ -230,8 +234,9 @@ proc spare_uncovered {samples centres reach} {
 # uncovered samples in the band just above is kept, then the one that covers most; this fills
 # channels and strips along their length. Clusters that others make redundant are then dropped.
 # A cluster gets SLVT gates when its centre lies within slvt_reach of a named core edge or of a
-# named macro. Soft blockages keep clusters out only where avoid_soft is set.
-proc insert_spares {slvt_edges slvt_macros slvt_reach avoid_soft record} {
+# named macro. Soft blockages keep clusters out only where avoid_soft is set, and keepouts, boxes
+# in microns, keep them out always; the cells there are still covered from outside.
+proc insert_spares {slvt_edges slvt_macros slvt_reach avoid_soft keepouts record} {
   global spare_rows spare_reach spare_sample_step
   global spare_row_y spare_row_orient spare_row_spans spare_row_height
   set block [ord::get_db_block]
@@ -240,7 +245,7 @@ proc insert_spares {slvt_edges slvt_macros slvt_reach avoid_soft record} {
   set reach [dbu $spare_reach]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
 
-  spare_row_table $avoid_soft
+  spare_row_table $avoid_soft $keepouts
   lassign [spare_packing [spare_cells L] $spare_rows] width slots
 
   set places {}

@@ -17,7 +17,16 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 if {[info exists ::env(SPARES)]} {
   source $::env(FLOW_DIR)/spares.tcl
   file mkdir $build_dir/3_place
-  insert_spares {south} {} 12.0 0 $build_dir/3_place/spares.tsv
+
+  # The rows under the template tables hold the skid and select logic of the west bytes of the
+  # ingress link, packed to the full, and a cluster among them cost those paths over 100 ps at
+  # placement. A cluster may stand there only at the die's west end.
+  set end_room 4.0
+  set tables [instances_of fakeram_256x64]
+  set under_west [expr {[microns [[[ord::get_db_block] getCoreArea] xMin]] + $end_room}]
+  set under_east [tcl::mathfunc::max {*}[lmap table $tables {microns [[$table getBBox] xMax]}]]
+  set under_top [tcl::mathfunc::min {*}[lmap table $tables {microns [[$table getBBox] yMin]}]]
+  insert_spares {south} {} 12.0 0 [list [list $under_west 0 $under_east $under_top]] $build_dir/3_place/spares.tsv
 }
 
 # a buffer at every port, which sign-off asks for where a port switches

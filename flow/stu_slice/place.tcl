@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 if {[info exists ::env(SPARES)]} {
   source $::env(FLOW_DIR)/spares.tcl
   file mkdir $build_dir/3_place
-  insert_spares {south north} [instances_of fakeregfile_128x64] 12.0 1 $build_dir/3_place/spares.tsv
+  insert_spares {south north} [instances_of fakeregfile_128x64] 12.0 1 {} $build_dir/3_place/spares.tsv
 }
 
 # a buffer at every port, so that the top sees one small load or one strong driver at
