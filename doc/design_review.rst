@@ -288,3 +288,50 @@ The 1.25 GHz grade (Plan, section 1.25 GHz grade) was read against the specifica
      - none
      - Scan shift stays at 100 MHz in the ``shift`` mode, which times these paths at 10 ns without an exception, and 8.8 ns is still within the shift period in which they are used.
      - sign-off's timing in the ``shift`` mode, ``make check-scan-slice`` and ``make check-scan-top`` on 2.0
+
+The spare cells of release 2.1 (Plan, section Spare cells (release 2.1)) were read against the requirements and the rest of the plan once, for the three kinds of failure together. H1 to H4 come from that reading, and H5 to H7 are cases met while the spares were placed and checked.
+
+.. list-table:: Findings on the spare cells of release 2.1
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - Two spare flip-flops in each of the slice's clusters with their clock pins tied low are 36 registers that no clock reaches. The timer reports each as an unclocked register pin, and the sign-off command's constrained check and CI's early checks fail at both levels.
+     - high
+     - Each spare flip-flop's clock pin is put on the ungated ``clk`` before the tree is built, so the tree balances it. Its data input is tied and its ``SE`` is on ``scan_en``. The flip-flops are fixed but not dont_touch, since a dont_touch flip-flop stops the tree builder.
+     - sign-off of ``stu_slice_1250_spares`` and ``fagaras_stu_1250_spares`` (clocks, constrained), CI's early checks, ``make check-spares`` (clock rule, and its bad copy with a clock pin tied low)
+   * - H2
+     - A fix on the counter stage moves one NAND2 onto a spare 25 um away. At SS an LVT ``NAND2x1`` takes about 28 ps against 24 ps in SLVT, and the wire adds about 4.3 fF to the spare and to the stage that drives it, so the fix costs 30 to 40 ps on a path that closed with about 30 ps.
+     - medium
+     - Clusters within 12 um of the slice's south and north core edges and of its counter file, and of the top's south edge, hold SLVT gates, which have the LVT footprint. The SLVT share counts them.
+     - ``make check-spares`` (SLVT rule, and its bad copy with an SLVT cluster turned LVT), ``make check-slvt``
+   * - H3
+     - With every top cluster in the south band, which ends at y = 58.4 um, a tie cell in the north strip is at least 273 um from a cluster and a repeater in the row channel at least 131 um, against the rule of 25 um.
+     - high
+     - Clusters also stand in the centre channel (9), across the row channel (6) and along the north strip (4). They add about 0.4 point of the top's 1.0 point of spare utilization.
+     - ``make check-spares`` on the 2.1 top (largest distance 21.5 um)
+   * - H4
+     - An ECO adds a register on a control bit with a spare flip-flop and leaves it unstitched, so the block no longer has full scan and the chain check of the layout fails or must be loosened.
+     - medium
+     - The spare flip-flops are stitched into the chains in the base layout with their data inputs tied. An ECO that uses one moves only its data input and loads its output, so the chains stay as they are.
+     - ``make check-scan-slice`` and ``make check-scan-top`` on 2.1, ``make check-spares`` (scan rule)
+   * - H5
+     - The top's channels and north strip are soft placement blockages, which keep global placement out of them. Insertion that treats every blockage as taken finds no rows for a cluster in the centre channel and stops.
+     - low
+     - In the top, soft blockages are open to clusters. In the slice they stay closed, since there they keep the SRAM pin faces free for the router.
+     - the place stage of both levels, ``make check-spares`` (distance)
+   * - H6
+     - A cluster in the middle of the 2.16 um strip under the template tables, which is packed with the skid and select logic of the ingress link's west bytes, left those bytes' select paths to the dispatch registers at -87.8 ps at placement, against +63.7 ps in release 2.0.
+     - medium
+     - A cluster stands in that strip only at its two ends, at the die's west edge and east of the tables. At placement the worst register path of the top is then +7.8 ps and the select paths +20.3 ps, and all close after the tree and repair.
+     - runs/spares_1.rst, sign-off of ``fagaras_stu_1250_spares``
+   * - H7
+     - A cluster 12.04 um from the slice's north edge was judged by the insertion from its planned centre and by the check from the centre of its placed cells, which differ by up to a site after each row snaps the cluster to its own sites. A cluster nearer the bound could come out SLVT by one and LVT by the other.
+     - low
+     - The insertion takes the flavor from the centre of the placed cells' bounding box, as the check does.
+     - ``make check-spares`` (SLVT rule)

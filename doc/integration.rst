@@ -1,7 +1,44 @@
 Integration
 ===========
 
-FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS, in two speed grades: release 1.2 at 1.125 GHz and release 2.0 at 1.25 GHz. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.2`` from the final layouts of ``make signoff``, and ``make handoff RELEASE=2.0`` those of the 1.25 GHz grade into ``build/handoff-2.0`` (``RELEASE=1.0`` or ``RELEASE=1.1`` writes those of an earlier release). Figures of release 1.2 come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged. Release 1.1 leaves every figure here as it is, to within 0.3 ps and 0.1 mW (runs/eco1_2.rst), and release 1.2 moves the timing figures by the amounts given below. Where release 2.0 differs, the next section gives its figure.
+FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS, in two speed grades: release 1.2 at 1.125 GHz and release 2.1 at 1.25 GHz, which is release 2.0 with spare cells for metal-only ECOs. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.2`` from the final layouts of ``make signoff``, and ``make handoff RELEASE=2.1`` those of the 1.25 GHz grade into ``build/handoff-2.1`` (``RELEASE=1.0``, ``1.1`` or ``2.0`` writes those of an earlier release). Figures of release 1.2 come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged. Release 1.1 leaves every figure here as it is, to within 0.3 ps and 0.1 mW (runs/eco1_2.rst), and release 1.2 moves the timing figures by the amounts given below. Where the 1.25 GHz grade differs, section The 1.25 GHz grade gives its figure, and the next section gives what release 2.1 adds to release 2.0.
+
+Release 2.1 and its spare cells
+-------------------------------
+
+Release 2.1 is release 2.0 with spare cells at both levels, and replaces it as the 1.25 GHz grade. A chip takes it exactly as it takes release 2.0: the same function, clocks, reset lengths, port budgets, outline, pins, pin file, supply pins and bump map, with every view but the pin file written again from the new layouts. The hand-off set adds a spare list for each level (``stu_slice_spares.tsv``, ``fagaras_stu_spares.tsv``), generated from the final DEF, with each spare's instance, cell, position in um and tie net.
+
+.. list-table:: Spare cells of release 2.1
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+   * - ``stu_slice``, each of the four
+     - 18
+     - 324
+     - 42.5 um²
+   * - ``fagaras_stu``, its own logic
+     - 42
+     - 756
+     - 99.2 um²
+
+A cluster holds two ``INVx1``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, three ``AO22x1``, an ``XOR2x1``, an ``XNOR2x1``, two ``SDFHx1`` scan flip-flops, a ``TIEHIx1`` and a ``TIELOx1``. Every standard cell of either level lies within 25 um of each of these cells. Clusters beside the port registers, the feedthrough stations and the slice's counter stage have SLVT gates (Plan, section Spare cells (release 2.1)).
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A logic fix on release 2.1 is made on the routed databases of the level it touches, keeping every base layer. The fix is found as for release 1.1 (synthesis of the new RTL, and the changed cones mapped onto the spares nearest the logic they join), and is written as a script on the routed database with its own sign-off configuration. That configuration has the same limits and a frozen table that keeps ``base_layers``, ports, pins, pin order and outline. The script:
+
+#. clears dont_touch on each spare gate it uses, and on its cluster's tie net where it disconnects an input from it;
+#. moves the spare's inputs from ``spare_cNN_low`` to their new nets and connects its output, leaving the other spares of the cluster as they are;
+#. for a spare flip-flop, moves only its ``D`` input to the new logic and connects its ``QN``, which already feeds the next scan input of its chain, so that the chain, ``SE`` and the scan order stay as they are. Its clock pin is already on a leaf of the ungated ``clk`` tree. A flip-flop that needs a gated clock is moved to a leaf net of that clock gate, and the skew and hold of that net are timed again;
+#. destroys the wires of every net whose pins changed, and routes them again with the placement fixed;
+#. extracts the parasitics again and times both modes at SS and FF, in the level alone and in flat timing of both levels. A fix in the slice changes all four placements, so its slice budgets are checked in each;
+#. runs the scan shift simulation of the level's chains again, and the level's sign-off with the ECO configuration.
+
+Spare gates driven from a cluster's ``TIEHI`` need its output connected first. The spare list names the tie net of each spare, so a script can find the spares of one cluster by query.
 
 The 1.25 GHz grade
 ------------------

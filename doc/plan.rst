@@ -1216,7 +1216,9 @@ Clocks, resets and test
 
 ``clk`` must run at least twice as fast as ``reg_clk``, and at 800 ps against 5 ns the ratio is 6.25 (5.6 at 888.9 ps). The register port crossings stay bounded to one ``clk`` period, which the constraints take from the grade and which is now 800 ps.
 
-A core reset must be long enough for its synchronizers and must last two ``reg_clk`` periods (10 ns) for the register port (section Minimum length). At 888.9 ps that gave 12 ``clk`` cycles. At 800 ps, 12 cycles last only 9.6 ns, so the grade's minimum is 13 cycles (10.4 ns), as Interface, section Resets, gives. The locked testbench's shortest core reset is 12 cycles of the run's period, under that minimum at 800 ps (Design review, finding F1). The grade therefore has a reset test of its own (``tests/fagaras_stu_grade_reset_tb.sv``). From a random start it applies 13-cycle core resets in each phase of a register transfer, alone and with ``reg_rst_n``, with an access in the first cycle after each reset. ``make grade-reset`` runs it on the RTL and ``make grade-reset-netlist`` on the final netlists of both levels, and ``make grade-reset-bad`` expects it to fail on a patched copy of the RTL.
+A core reset must be long enough for its synchronizers and must last two ``reg_clk`` periods (10 ns) for the register port (section Minimum length). At 888.9 ps that gave 12 ``clk`` cycles. At 800 ps, 12 cycles last only 9.6 ns, so the grade's minimum is 13 cycles (10.4 ns), as Interface, section Resets, gives. The locked testbench's shortest core reset is 12 cycles of the run's period, under that minimum at 800 ps (Design review, finding F1). The grade therefore has a reset test of its own (``tests/fagaras_stu_grade_reset_tb.sv``). For six kinds of register access (a write and a read of a slice table and of a top table, and reads of a ``RESULT`` register), it applies a 13-cycle ``rst_n`` alone, a 4-cycle ``reg_rst_n`` alone and both together at every ``clk`` cycle of the transfer, until four ``reg_clk`` cycles after ``reg_ack`` falls, with an access in the first cycle after each reset. The overlap of the two resets moves on by one step with each seed, so the eight random starts and the unknown start together take every overlap at every cycle. Further cases abandon a command held in a slice with ``reg_rst_n`` and then reset the core while it is still held, reset the core around the acknowledge of a slice table write with a header offered right after, and release ``rst_n`` up to 40 ns after ``reg_rst_n`` at power-up with an access in the first cycle. ``make grade-reset`` runs it on the RTL and ``make grade-reset-netlist`` on the final netlists of both levels.
+
+``make grade-reset-bad`` expects it to fail on six patched copies of the RTL, each with one reset term of the register port left out: the configuration master's ``busy`` and ``ack``, a slice's held command, the register side's request, the gate of ``reg_ack``, and the output stage of that gate's synchronizer. Seventeen other reset terms of the register port change nothing that a port or a register read can show, and their removal passes the test. Each is cleared within the reset by registers that the same reset clears, or its only effect is an access performed a second time with the same staged data, which Interface, section Resets, allows. Two of them, the settle count of the register side and the top's pending template access, show only as unknown values in the four-state run.
 
 Scan shift stays at 100 MHz in the ``shift`` mode. In the ``func`` mode the paths from ``scan_in`` and to ``scan_out`` keep their multicycle of 11 ``clk`` cycles, which is 8.8 ns at 800 ps (9.8 ns at 888.9 ps) and still within the 10 ns shift period in which they are used.
 
@@ -1224,3 +1226,108 @@ Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Added to the present CI, the grade's bench, mutants, coverage and early runs would take it from about 1,100 s to about 1,700 s (Design review, finding F4). ``make check`` therefore runs the mutation and coverage checks once, on the RTL that ships, which is release 1.1's, through the two configurations of release 2.0. The five configurations of releases 1.0 to 1.2 run the lock, design and bench checks only. The grade's slice goes through global placement with equivalence of its placed netlist and its early check, and the grade's top through its early check. The floorplan check runs on the grade, and the time of a CI run is in runs/g1250_1.rst.
+
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 is the 1.25 GHz grade with spare cells at both levels, so that a logic fix found after the masks are made can be done in the metal layers alone. Its RTL, function, clocks, budgets, outlines, pin file, M9 supply pins and bump map are those of release 2.0, and it is judged by the same locked limits and testbench. ``make <target> RELEASE=2.1`` builds it in ``build/g1250_spares/``. The slice is laid out again from the slice netlist of release 2.0, which is the same synthesis, and the top is synthesized again against the views of the 2.1 slice. The sign-off configurations are ``stu_slice_1250_spares`` and ``fagaras_stu_1250_spares``. Each keeps the ports, pins, pin order and outline of release 2.0's final layout of its level in a frozen table, and holds no figure of the cells or nets.
+
+Cluster mix
+~~~~~~~~~~~
+
+Every cluster holds the same 18 cells. The mix follows the fixes this block has needed and what a one-bit fix needs in general. The release 1.1 ECO added two inverters, a NAND, a NOR and three two-input selects at the path register (section Release 1.1 ECO). A select is an ``AO22`` with an inverter on its select line, so three ``AO22`` and two inverters make one such fix. An ``AOI22`` and an ``OAI22`` give an and-or or or-and term with its inversion, ``XOR2`` and ``XNOR2`` a compare or a parity bit, and the buffer a repeater for a moved net. Two scan flip-flops allow a pipeline bit or a small state change, and each cluster ties its own inputs and gives an ECO a constant of either value.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width (um)
+   * - ``INVx1``
+     - 2
+     - 0.162
+   * - ``BUFx2``
+     - 1
+     - 0.270
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.324
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.540
+   * - ``AO22x1``
+     - 3
+     - 0.486
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 0.648
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 1.350
+   * - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - 0.162
+
+The cells add up to 8.748 um of row, 2.362 um² a cluster, packed into three rows of 3.294 um. Gates are x1 drives, which the design's own repair uses, rather than the xp cells that synthesis does not use. The flip-flops are the RVT scan flop of the design's registers, and the ties are LVT as in the design.
+
+Gates are LVT, except in the clusters beside the paths that set the period, where an LVT gate and its wire would cost 30 to 40 ps that those paths do not have (Design review, finding H2). A cluster takes SLVT gates, which have the LVT footprint, when its centre lies within 12 um of the core's south edge (the port registers) or north edge (the feedthrough stations), or of the counter file (the counter stage) in the slice, and of the south edge (the port registers) in the top.
+
+Placement and count
+~~~~~~~~~~~~~~~~~~~
+
+Every standard cell of a level, wherever it stands, must lie within 25 um (Manhattan, between cell centres) of a cluster, which holds every spare type. The clusters are placed by ``flow/spares.tcl`` in the place stage, after the floorplan's tap cells and the grid and before the port buffers and global placement. It samples the rows every 2 um along every fourth row, and places clusters greedily until every sample lies within 20 um of a cluster centre. At the first uncovered sample from the south, places toward the north and east are tried, and the one that leaves the fewest uncovered samples just above it is kept, so that clusters follow channels and strips along their length. A cluster stands at the free sites nearest its place, found by query over the rows, clear of macros, partitions, tap cells and (in the slice) the soft keep-outs at the SRAM pin faces. Clusters that others make redundant are then dropped. Half a cluster's extent and the sample pitch add less than 3.5 um to the 20 um, so every cell lies within 25 um of each spare type.
+
+The top's channels and north strip hold repeaters and tie cells, so clusters stand there too (Design review, finding H3). The rows under the two template tables are a strip 2.16 um high that holds the skid and select logic of the west bytes of the ingress link. With a cluster in its middle, the select paths of those bytes to the dispatch registers read -87.8 ps at placement, against +63.7 ps in release 2.0 (runs/spares_1.rst). A cluster may therefore stand there only at the strip's two ends, at the die's west edge and east of the tables, which between them cover the strip.
+
+.. list-table:: Spare clusters of release 2.1
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Where
+     - SLVT clusters
+     - Spare area
+     - Share of the level's cell area
+   * - ``stu_slice``
+     - 18
+     - over the logic and beside the macro columns
+     - 7
+     - 42.5 um²
+     - 1.6%
+   * - ``fagaras_stu``
+     - 42
+     - 23 in the south band, 9 in the centre channel, 6 in the row channel, 4 in the north strip
+     - 7
+     - 99.2 um²
+     - 2.1%
+
+Utilization at the floorplan stays that of release 2.0, since the spares come after it. With the spares it rises by 0.5 point in the slice and 1.0 point in the top, within the floorplan check's 1.5 points, which ``make check-floorplan`` and ``make check-floorplan-top`` now check with the spares as well.
+
+.. list-table:: Utilization with and without the spares
+   :header-rows: 1
+
+   * - Level
+     - Target
+     - At floorplan
+     - With the spares
+   * - ``stu_slice``
+     - 53% +/- 1.5
+     - 53.0%
+     - 53.5%
+   * - ``fagaras_stu``, without the slices and channels
+     - 48% +/- 1.5
+     - 48.1%
+     - 49.1%
+
+Connections
+~~~~~~~~~~~
+
+The spares are placed ``FIXED`` and named ``spare_cNN_<cell>_<n>``, with the ties ``spare_cNN_tiehi`` and ``spare_cNN_tielo``. Every gate input and every flip-flop data input is on the net ``spare_cNN_low`` of its cluster's ``TIELO``, and the ``TIEHI`` output and every gate output are left open. Gates, ties and the tie nets are dont_touch, so placement, repair, the clock tree and fill never move, size or buffer them. The flip-flops are not dont_touch, because a dont_touch flip-flop stops the tree builder.
+
+Each spare flip-flop's clock pin is put on the level's ungated ``clk`` before the tree is built, so the tree balances it like any other register and no register is left unclocked (Design review, finding H1). Its ``SE`` pin is on ``scan_en``.
+
+The spare flip-flops are stitched into the scan chains in the base layout, with their data inputs tied (Design review, finding H4). The chain stitch takes every scan flop of ``clk`` by location, so the slice's eight chains hold 36 spare flip-flops among 5,131 and the top's 84 among its own registers. In shift mode they shift like any other chain flop, and ``make check-scan-slice`` and ``make check-scan-top`` flush every chain with them in it. An ECO that uses a spare flip-flop moves only its ``D`` input from the tie to the new logic and loads its ``QN``, which already feeds the next scan input. The chains, ``SE`` and the scan order then stay as they are, full scan survives, and the ECO reruns the scan shift simulation only to confirm it.
+
+The RTL does not change. In functional mode a spare changes no output, since its outputs are open or feed only scan inputs, and the sign-off command's equivalence and RTL checks pass on the final netlists with no entry for the spares.
+
+``make check-spares RELEASE=2.1`` reads each level's final DEF, netlist and database. It checks the count and mix of every cluster, that every spare is ``FIXED`` with the master, site and orientation of its insertion, the ties, the open outputs, the clock of every spare flip-flop back to ``clk`` through the tree's buffers, its place in a scan chain, the SLVT clusters against the rule above, dont_touch on the gates and ties and not on the flip-flops, and the largest distance from a functional cell to each spare type. Seven broken copies of the slice's DEF must fail first: one with a cluster removed, one with a spare input floating, one with a spare moved, one with a spare flip-flop's clock pin tied low, one with a spare sized, one with an SLVT cluster turned LVT and one with a spare output used.

@@ -70,3 +70,10 @@ g1250_slice_signoff_1,stu_slice,sign-off (PASS),30.1,0.0,6.4,not run,0,2596.0,74
 g1250_top_signoff_1,fagaras_stu,sign-off (FAIL),55.5,0.0,10.0,not run,0,4623.1,83.9,g1250_1.rst
 g1250_slice_release_1,stu_slice,sign-off (PASS),30.1,0.0,6.4,not run,0,2596.0,74.6,g1250_2.rst
 g1250_top_release_1,fagaras_stu,sign-off (PASS),55.5,0.0,10.0,not run,0,4623.1,83.9,g1250_2.rst
+spares_slice_place_1,stu_slice,global placement,4.6,0.0,not run,not read,not routed,2545.7,55.6,spares_1.rst
+spares_top_place_1,fagaras_stu,global placement,1.5,0.0,not run,not read,not routed,4040.8,52.6,spares_1.rst
+spares_top_final_1,fagaras_stu,final,35.5,0.0,11.5,not read,0,4778.1,59.7,spares_1.rst
+spares_slice_place_2,stu_slice,global placement,-2.6,-2.6,not run,6,not routed,2543.3,55.6,spares_1.rst
+spares_top_place_2,fagaras_stu,global placement,-7.4,-7.4,not run,4,not routed,3987.5,52.1,spares_1.rst
+spares_slice_final_1,stu_slice,final,43.6,0.0,9.9,2,0,2745.2,57.5,spares_1.rst
+spares_top_final_2,fagaras_stu,final,29.1,0.0,11.7,3,0,4727.4,59.2,spares_1.rst

@@ -20,7 +20,8 @@ if {[info exists ::env(SPARES)]} {
 
   # The rows under the template tables hold the skid and select logic of the west bytes of the
   # ingress link, packed to the full, and a cluster among them cost those paths over 100 ps at
-  # placement. A cluster may stand there only at the die's west end.
+  # placement. A cluster may stand there only at the strip's ends, at the die's west edge or
+  # east of the tables.
   set end_room 4.0
   set tables [instances_of fakeram_256x64]
   set under_west [expr {[microns [[[ord::get_db_block] getCoreArea] xMin]] + $end_room}]

@@ -1,0 +1,107 @@
+Release 2.1: spare clusters in the layouts of the 1.25 GHz grade
+================================================================
+
+These runs were made in the working build, from commit 272ee58 onwards, to insert the spare clusters of release 2.1 at both levels, to read the paths near them at placement, and to take both levels through the flow once before their sign-off runs. The cluster mix, count and rules are derived in the plan (section Spare cells (release 2.1)).
+
+.. image:: spares_1.png
+   :width: 200
+
+.. image:: spares_1_slice.png
+   :width: 200
+
+The pictures are drawn by ``make picture-spares RELEASE=2.1`` from the final DEFs: the top (left) and the slice (right), with macros and slices in green, standard cells in grey, spare cells in red (SLVT gates) or yellow (LVT gates) and each cluster framed.
+
+Insertion
+---------
+
+The first insertion put clusters on a diamond lattice of 20 um and filled what it left. In the top it stopped at once::
+
+    Error: place.tcl, 20 spares: no free rows for a cluster near 79.92 76.005
+
+The top's channels and north strip are soft placement blockages, which the insertion took as occupied. In the top, soft blockages are now open to clusters, and in the slice they stay closed, since there they keep the SRAM pin faces free (Design review, finding H5). The lattice then gave 49 clusters in the top, with pairs of clusters a few microns apart along the centre channel, where a lattice point every 40 um left gaps that the fill closed with a second cluster. A greedy cover that takes, at each uncovered sample, the place that leaves the fewest uncovered samples just above it, and then drops clusters that others make redundant, gives 18 clusters in the slice and 40 in the top. A lattice ahead of that greedy cover gave 40 to 45 in the top for no gain, and was left out.
+
+Placement
+---------
+
+With the 40 clusters, the top's placement read the select paths of the ingress link's west bytes to the dispatch registers 150 ps worse than in release 2.0::
+
+    2.0   path  63.7 u_ingress.read_pointer$_DFF_P_/QN -> u_dispatch.east_data[251]$_DFF_P_/D
+    2.1   path -87.8 u_ingress.read_pointer$_DFF_P_/QN -> u_dispatch.east_data[239]$_DFF_P_/D
+          path -81.7 u_ingress.read_pointer$_DFF_P_/QN -> u_dispatch.east_data[245]$_DFF_P_/D
+          path -71.4 u_ingress.read_pointer$_DFF_P_/QN -> u_dispatch.west_data[239]$_DFF_P_/D
+
+The select gate of bit 239 (``OAI22xp33`` at 11.1, 2.4 um) stands in the strip of eight rows under the template tables, which holds about 700 cells of the ingress skid and select logic, and drove a 46 um wire to a buffer above the tables (207 ps in that gate alone). Cluster ``spare_c00`` stood in the same strip at x = 16.4 um, taking three of its eight rows, and ``spare_c19`` in the rows above the tables. Placed again with no cluster in the strip under the tables, the top's worst register path at placement was +43.8 ps, and with none above them +42.7 ps, against +40.4 ps in release 2.0. The placement of that strip answers to any obstacle in it, so the cluster's site was moved, not the pitch: a cluster may stand in the strip only at its two ends, where the rows leave the die's west edge and where they pass east of the tables. The top then has 42 clusters, and its worst register path at placement is +7.8 ps (``u_ingress.write_pointer`` to a credit counter of ``u_dispatch``), with the select paths at +20.3 ps. In the slice the worst paths at placement were the same as release 2.0's (+4.6 ps at SS, against -44.1 ps for 2.0 before repair), and no cluster stood on them.
+
+.. list-table:: Worst register path of the top at placement, SS (the flow's estimate)
+   :header-rows: 1
+
+   * - Layout
+     - Worst register path
+     - Ingress select to dispatch
+   * - release 2.0
+     - +40.4 ps
+     - +63.7 ps
+   * - 2.1, cluster in the middle of the strip under the tables
+     - -87.8 ps
+     - -87.8 ps
+   * - 2.1, no cluster in that strip (coverage not met)
+     - +43.8 ps
+     - over +43.8 ps
+   * - 2.1, no cluster in the rows above the tables (coverage not met)
+     - +42.7 ps
+     - over +42.7 ps
+   * - 2.1, clusters at the strip's ends only (kept)
+     - +7.8 ps
+     - +20.3 ps
+
+Finished layouts
+----------------
+
+Both levels went through the tree, routing and the finishing stage with release 2.0's settings. Routing ended with no router violation and no antenna violation at either level.
+
+.. list-table:: The flow's final reports, release 2.0 against 2.1
+   :header-rows: 1
+
+   * - Figure
+     - Slice 2.0
+     - Slice 2.1
+     - Top 2.0
+     - Top 2.1
+   * - setup, SS
+     - +26.1 ps
+     - +43.6 ps
+     - +53.9 ps
+     - +29.1 ps
+   * - hold, FF
+     - +6.5 ps
+     - +9.9 ps
+     - +10.1 ps
+     - +11.7 ps
+   * - cell area
+     - 2,641.5 um²
+     - 2,745.2 um²
+     - 4,714.2 um²
+     - 4,727.4 um²
+   * - register skew, SS
+     -
+     -
+     - 12.4 ps
+     - 23.9 ps
+
+The slice gained setup. The top lost 24.8 ps, all of it on the paths from ``egress_a_ready`` and ``egress_b_ready`` to the enables of the link's skid clock gates, which were already the top's closest paths at the tree in release 2.0 (+42.9 ps there). Such a gate is clocked one gated branch ahead of the registers' mean arrival, from which the port budgets count, so these paths keep only what that branch leaves of the 375 ps inside. Across the layouts made here the gate on ``u_link_b.u_skid1_gate`` read +66.4 ps (2.0), +37.5 ps (40 clusters) and +47.4 ps (42 clusters) after routing, and the worst of the four gates +29.1 ps. The spare flip-flops are not the cause: with their clock pins taken off the net before the tree, the same placement gave -1.9 ps on that gate at the tree, against +24.1 ps with them. The spread follows the tree's branches to the gates, which move with every placement. It is listed as an open item.
+
+Checks
+------
+
+``make check-spares RELEASE=2.1`` on the final layouts, after its seven bad copies failed::
+
+    PASS stu_slice distance: 15214 functional cells, each within 21.44 um of a spare of every kind
+    PASS spares stu_slice: 9 of 9 rules, 18 clusters, 324 cells, 42.5 um2
+    PASS fagaras_stu distance: 28513 functional cells, each within 22.03 um of a spare of every kind
+    PASS spares fagaras_stu: 9 of 9 rules, 42 clusters, 756 cells, 99.2 um2
+    PASS stu_slice dont_touch: 288 spare gates and ties dont_touch, 36 spare flops free
+    PASS fagaras_stu dont_touch: 672 spare gates and ties dont_touch, 84 spare flops free
+
+The spares are 1.6% of the slice's standard-cell area and 2.1% of the top's. The nearest SLVT cluster to its 12 um bound is ``spare_c11`` of the slice, at 12.04 um (LVT).
+
+``make flat-timing RELEASE=2.1``: setup and hold met in all four runs, and every slice pin within its budget. The least margins are 41.5 ps for setup (``u_slice1/hdr_data[247]``, 30.8 ps in 2.0) and 0.0 ps for hold at SS (``u_slice1/pass_da_index[5]``, 2.5 ps at FF), against 8.2 ps and 4.6 ps in 2.0. The hold margin at that pin is the slice's output hold budget of 0 ps read from the latest register clock of the slice in flat timing, and it is listed as an open item.
