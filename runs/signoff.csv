@@ -39,6 +39,26 @@ fagaras_stu_1250,setup_slack_ns,0.055529
 fagaras_stu_1250,synth_cells,16076
 fagaras_stu_1250,timed_endpoints,36370
 fagaras_stu_1250,wire_length_um,323536
+fagaras_stu_1250_spares,bench_copies_per_kcycle,1500
+fagaras_stu_1250_spares,bench_first_copy_latency_slice0,11
+fagaras_stu_1250_spares,bench_first_copy_latency_slice1,11
+fagaras_stu_1250_spares,bench_first_copy_latency_slice2,13
+fagaras_stu_1250_spares,bench_first_copy_latency_slice3,13
+fagaras_stu_1250_spares,bench_headers_per_kcycle,1000
+fagaras_stu_1250_spares,cell_area_um2,4636.38
+fagaras_stu_1250_spares,core_area_um2,56135.9
+fagaras_stu_1250_spares,die_area_um2,56250.6
+fagaras_stu_1250_spares,excepted_endpoints,255
+fagaras_stu_1250_spares,exceptions,14
+fagaras_stu_1250_spares,hold_slack_ns,0.010803
+fagaras_stu_1250_spares,max_delays_ns,10.8
+fagaras_stu_1250_spares,multicycles,21
+fagaras_stu_1250_spares,period_ns,0.8
+fagaras_stu_1250_spares,power_mw,158.344
+fagaras_stu_1250_spares,setup_slack_ns,0.02939
+fagaras_stu_1250_spares,synth_cells,16197
+fagaras_stu_1250_spares,timed_endpoints,36538
+fagaras_stu_1250_spares,wire_length_um,319849
 fagaras_stu_eco1,bench_copies_per_kcycle,1500
 fagaras_stu_eco1,bench_first_copy_latency_slice0,11
 fagaras_stu_eco1,bench_first_copy_latency_slice1,11
@@ -117,6 +137,25 @@ stu_slice_1250,setup_slack_ns,0.030098
 stu_slice_1250,synth_cells,10497
 stu_slice_1250,timed_endpoints,23032
 stu_slice_1250,wire_length_um,202853
+stu_slice_1250_spares,bench_copies_per_kcycle,1500
+stu_slice_1250_spares,bench_first_copy_latency_slice0,11
+stu_slice_1250_spares,bench_first_copy_latency_slice1,11
+stu_slice_1250_spares,bench_first_copy_latency_slice2,13
+stu_slice_1250_spares,bench_first_copy_latency_slice3,13
+stu_slice_1250_spares,bench_headers_per_kcycle,1000
+stu_slice_1250_spares,cell_area_um2,2699.69
+stu_slice_1250_spares,core_area_um2,7686.5
+stu_slice_1250_spares,die_area_um2,10238.9
+stu_slice_1250_spares,excepted_endpoints,32
+stu_slice_1250_spares,exceptions,6
+stu_slice_1250_spares,hold_slack_ns,0.008821
+stu_slice_1250_spares,multicycles,21
+stu_slice_1250_spares,period_ns,0.8
+stu_slice_1250_spares,power_mw,34.8388
+stu_slice_1250_spares,setup_slack_ns,0.043222
+stu_slice_1250_spares,synth_cells,10497
+stu_slice_1250_spares,timed_endpoints,23104
+stu_slice_1250_spares,wire_length_um,205953
 stu_slice_eco1,bench_copies_per_kcycle,1500
 stu_slice_eco1,bench_first_copy_latency_slice0,11
 stu_slice_eco1,bench_first_copy_latency_slice1,11
