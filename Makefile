@@ -154,17 +154,32 @@ check-traces: trace-runs
 	python3 model/trace_check.py --expect-failure $(TRACE_BAD_CASES)
 	python3 model/trace_check.py $$(cat $(TRACE_DIR)/logs.txt)
 
-# continuous integration: lock, design and bench on every configuration, mutants and coverage
-# on the RTL that ships (release 1.1's, which the 1.25 GHz grade shares), and the grade's slice
-# through global placement with equivalence and both levels' early checks; the sign-off runs
-# and the layout steps all start at once, each with its log in $(CI_LOGS); every compile of the
-# locked bench of release 1.1 takes minutes
-LOCKED_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2
-SHIPPED_CONFIGS := stu_slice_1250 fagaras_stu_1250
+# continuous integration: lock and design on every configuration, the bench once for each RTL and
+# testbench, mutants and coverage through both levels of release 2.1 on the RTL that ships, and the
+# 2.1 slice through global placement with equivalence and both levels' early checks; the parts all
+# start at once, each with its log in $(CI_LOGS)
+CI_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2 stu_slice_1250 fagaras_stu_1250 \
+  stu_slice_1250_spares fagaras_stu_1250_spares
 CI_JOBS ?= 8
 CI_LOGS := build/ci
-CI_RUNS := $(addprefix ci-signoff-,$(SHIPPED_CONFIGS)) ci-layout $(addprefix ci-signoff-,$(LOCKED_CONFIGS))
-.PHONY: check ci-runs ci-layout $(CI_RUNS)
+CI_PLACED := build/g1250_spares/stu_slice/3_place
+
+# Every check that simulates builds the testbench of its own, and one build of the testbench of
+# releases 1.1 to 2.1 takes 20 minutes of one core, 25 with coverage, so the mutants and coverage
+# of each level go in runs of their own. The mutant runs get six cores each, which leaves two for
+# the coverage builds that finish last. A slice's bench check runs some of its top's runs on the
+# same testbench and RTL, and its extra bench counts only in coverage and mutants, so the bench
+# runs through the top.
+# part:configuration:checks:cores
+CI_SIGNOFF_RUNS := mutants-top:fagaras_stu_1250_spares:mutants:6 \
+  mutants-slice:stu_slice_1250_spares:mutants:6 \
+  bench-coverage-top:fagaras_stu_1250_spares:bench,coverage:8 \
+  coverage-slice:stu_slice_1250_spares:coverage:5 \
+  bench-1.0:fagaras_stu:bench:4
+ci_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(CI_SIGNOFF_RUNS))))
+CI_SIGNOFF_PARTS := $(foreach run,$(CI_SIGNOFF_RUNS),ci-signoff-$(firstword $(subst :, ,$(run))))
+CI_RUNS := $(CI_SIGNOFF_PARTS) ci-layout ci-early-top ci-design
+.PHONY: check ci-runs ci-design ci-layout ci-early-top $(CI_SIGNOFF_PARTS)
 
 check:
 	python3 -m pytest -q tests/test_model.py
@@ -176,26 +191,46 @@ check:
 
 ci-runs: $(CI_RUNS)
 
-$(addprefix ci-signoff-,$(LOCKED_CONFIGS) $(SHIPPED_CONFIGS)): ci-signoff-%:
-	@mkdir -p $(CI_LOGS)
-	@checks=lock,design,bench$(if $(filter $*,$(SHIPPED_CONFIGS)),$(comma)mutants$(comma)coverage); \
-	if $(SIGNOFF) run signoff/$*.toml --only $$checks > $(CI_LOGS)/$*.log 2>&1; then \
-	  echo "$*: $$(tail -1 $(CI_LOGS)/$*.log)"; \
-	else \
-	  grep -E '^(FAIL|ERROR)' -A3 $(CI_LOGS)/$*.log; echo "$*: $$(tail -1 $(CI_LOGS)/$*.log)"; false; \
-	fi
+# a part's log, its failures, and its verdict with its time
+# $(call ci_part,part,commands,lines to print when it passes)
+define ci_part
+@mkdir -p $(CI_LOGS)
+@start=$$(date +%s); \
+if { $(2); } > $(CI_LOGS)/$(1).log 2>&1; then \
+  status=0; $(if $(3),grep -E '$(3)' $(CI_LOGS)/$(1).log;) \
+else \
+  status=1; grep -E '^(FAIL|ERROR)' -A3 $(CI_LOGS)/$(1).log || tail -30 $(CI_LOGS)/$(1).log; \
+fi; \
+echo "$(1): $$(tail -1 $(CI_LOGS)/$(1).log) ($$(($$(date +%s) - start)) s)"; \
+exit $$status
+endef
 
-ci-layout:
+$(CI_SIGNOFF_PARTS): ci-signoff-%:
+	$(call ci_part,$*,$(SIGNOFF) run signoff/$(call ci_field,$*,2).toml --only $(call ci_field,$*,3) \
+	  -j $(call ci_field,$*,4) --out $(CI_LOGS)/$*)
+
+ci-design:
 	@mkdir -p $(CI_LOGS)
-	@if { $(MAKE) place-slice RELEASE=2.0 \
-	  && $(MAKE) equiv-slice RELEASE=2.0 EQUIV_NETLIST=build/g1250/stu_slice/3_place/stu_slice.v \
-	  && $(MAKE) early-slice RELEASE=2.0 EARLY_SLICE=build/g1250/stu_slice/3_place/stu_slice.def \
-	  && $(MAKE) early-top RELEASE=2.0 \
-	  && $(MAKE) check-floorplan RELEASE=2.0; } > $(CI_LOGS)/layout.log 2>&1; then \
-	  grep -E '^(SIGNOFF|PASS .*(utilization|chains)|[0-9]+ passed)' $(CI_LOGS)/layout.log; \
-	else \
-	  tail -30 $(CI_LOGS)/layout.log; false; \
-	fi
+	@failed=0; \
+	for config in $(CI_CONFIGS); do \
+	  log=$(CI_LOGS)/design-$$config.log; \
+	  start=$$(date +%s); \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design -j 2 --out $(CI_LOGS)/design-$$config > $$log 2>&1 \
+	    || { failed=1; grep -E '^(FAIL|ERROR)' -A3 $$log; }; \
+	  echo "design-$$config: $$(tail -1 $$log) ($$(($$(date +%s) - start)) s)"; \
+	done; \
+	exit $$failed
+
+# the part fails if the placement reports no spare cells
+ci-layout:
+	$(call ci_part,layout,$(MAKE) place-slice RELEASE=2.1 \
+	  && grep '^spares:' $(CI_PLACED)/stage.log \
+	  && $(MAKE) equiv-slice RELEASE=2.1 EQUIV_NETLIST=$(CI_PLACED)/stu_slice.v \
+	  && $(MAKE) early-slice RELEASE=2.1 EARLY_SLICE=$(CI_PLACED)/stu_slice.def \
+	  && $(MAKE) check-floorplan RELEASE=2.1,^(spares:|SIGNOFF|PASS .*(utilization|chains)))
+
+ci-early-top:
+	$(call ci_part,early-top,$(MAKE) early-top RELEASE=2.1)
 
 # every level of every release to GDS, 1.0 from its floorplan, 1.1 and 1.2 by their ECO stages,
 # 2.0 and 2.1 from synthesis, the sign-off command on each configuration, the project's own checks
