@@ -105,3 +105,89 @@ Checks
 The spares are 1.6% of the slice's standard-cell area and 2.1% of the top's. The nearest SLVT cluster to its 12 um bound is ``spare_c11`` of the slice, at 12.04 um (LVT).
 
 ``make flat-timing RELEASE=2.1``: setup and hold met in all four runs, and every slice pin within its budget. The least margins are 41.5 ps for setup (``u_slice1/hdr_data[247]``, 30.8 ps in 2.0) and 0.0 ps for hold at SS (``u_slice1/pass_da_index[5]``, 2.5 ps at FF), against 8.2 ps and 4.6 ps in 2.0. The hold margin at that pin is the slice's output hold budget of 0 ps read from the latest register clock of the slice in flat timing, and it is listed as an open item.
+
+Sign-off
+--------
+
+The first run of ``signoff run signoff/stu_slice_1250_spares.toml --release`` failed on three checks that could not run::
+
+    ERROR macros       14 of 15 items passed
+            error run: signoff itself failed (FileNotFoundError(2, 'No such file or directory'))
+    ERROR gatesim      0 of 1 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for stu_slice_1250_spares: run once with --record, and commit it
+
+The patched sources in ``build/eco1/src`` were being copied again by ``make eco-sources`` while the run read them, since the grade's reset test was being edited at the same time. Every other check passed. The runs that recorded the figures went on once the test was committed. The slice's run, in a folder of its own, passed (``SIGNOFF PASS stu_slice_1250_spares: 29 passed``). The top's run started beside it and read the slice's earlier report, so its levels check failed and nothing else::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail stu_slice: build/signoff/stu_slice_1250_spares/report.json says FAIL
+    SIGNOFF FAIL fagaras_stu_1250_spares (not signed off): 29 passed; failed: levels
+
+Run alone once the slice's passing report stood in its place, the levels check passed. Both runs wrote their figures to runs/signoff.csv.
+
+.. list-table:: Sign-off figures, release 2.0 (runs/g1250_2.rst) against the working build of 2.1
+   :header-rows: 1
+
+   * - Figure
+     - Slice 2.0
+     - Slice 2.1
+     - Top 2.0
+     - Top 2.1
+   * - setup at SS
+     - +30.1 ps
+     - +43.2 ps
+     - +55.5 ps
+     - +29.4 ps
+   * - hold at FF
+     - +6.4 ps
+     - +8.8 ps
+     - +10.0 ps
+     - +10.8 ps
+   * - port registers from the mean clock arrival
+     - 6.7 ps
+     - 11.9 ps
+     - 5.6 ps
+     - 6.5 ps
+   * - static IR drop, VDD and VSS (estimates)
+     - 0.849% and 0.586%
+     - 0.849% and 0.586%
+     - 1.663% and 1.521%
+     - 1.671% and 1.528%
+   * - power on the workload
+     - 34.7 mW
+     - 34.8 mW
+     - 157.7 mW
+     - 158.3 mW
+   * - cells from synthesis
+     - 10,497
+     - 10,497
+     - 16,076
+     - 16,197
+   * - mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+The top's setup path at sign-off is the one of the flow's report, ``egress_a_ready`` to the enable of ``u_link_a.u_head_gate``, and the loss against 2.0 is explained under Finished layouts. The slice's port register furthest from the mean is a spare flip-flop (``spare_c17_dff_1``), which the sign-off command counts among its 2,750 port registers, 11.9 ps early against the 40 ps allowed. Its top synthesizes to 121 more cells than 2.0's, against the views of the 2.1 slice. Equivalence and the RTL checks passed at both levels with no entry for the spares.
+
+CI
+--
+
+The sign-off command's bench check runs only the testbench of the design file, the same ``fagaras_stu_tb`` at both levels, while a slice's extra bench counts only in coverage and mutants. CI therefore runs the bench once for each RTL and testbench, through ``fagaras_stu`` (release 1.0) and ``fagaras_stu_1250_spares`` (the RTL and testbench of 1.1 to 2.1), and coverage and mutants through both 2.1 configurations, each level's mutants in a run of their own with ``--out`` and ``-j``. Timed alone with four cores, each check that simulates builds its own copy of the 1.1 testbench, about 19 minutes for a plain build and 25 with coverage:
+
+.. list-table:: Checks of the 2.1 configurations timed alone
+   :header-rows: 1
+
+   * - Check
+     - Time
+   * - ``stu_slice_1250_spares`` coverage
+     - 1,523 s
+   * - ``stu_slice_1250_spares`` mutants
+     - 1,479 s
+   * - ``fagaras_stu_1250_spares`` bench
+     - about 1,183 s
+   * - ``fagaras_stu_1250_spares`` mutants
+     - 1,423 s
+
+Three rehearsals of ``.ci/run`` in a fresh clone with an empty ``HOME`` passed, in 1,877 s, 1,798 s and 1,654 s, the last at commit 768ff81 with the final structure and a load of 6 to 21 from other runs. The longest parts were the two coverage runs (1,632 s and 1,617 s), set by their coverage builds, so CI stays over 20 minutes; the design checks of all nine configurations took 117 s, the 2.1 slice through placement, equivalence, early check and floorplan check 92 s, and the 2.1 top's early check 90 s.
