@@ -1227,6 +1227,8 @@ Continuous integration
 
 Added to the present CI, the grade's bench, mutants, coverage and early runs would take it from about 1,100 s to about 1,700 s (Design review, finding F4). ``make check`` therefore runs the mutation and coverage checks once, on the RTL that ships, which is release 1.1's, through the two configurations of release 2.0. The five configurations of releases 1.0 to 1.2 run the lock, design and bench checks only. The grade's slice goes through global placement with equivalence of its placed netlist and its early check, and the grade's top through its early check. The floorplan check runs on the grade, and the time of a CI run is in runs/g1250_1.rst.
 
+With release 2.1, CI runs the lock and design checks on all nine configurations and the bench once for each RTL and testbench, through ``fagaras_stu`` for release 1.0 and ``fagaras_stu_1250_spares`` for the one that releases 1.1 to 2.1 share, since the bench check runs the design file's testbench alone, which both levels share. Coverage and mutants run through both configurations of 2.1, each in a sign-off run of its own, so that their testbench builds go side by side. The 2.1 slice is placed with its spares, and both 2.1 levels take their early checks. Each coverage build of the shared testbench takes about 26 minutes of one core, which keeps CI near 28 minutes (runs/spares_1.rst).
+
 Spare cells (release 2.1)
 -------------------------
 
