@@ -191,3 +191,12 @@ The sign-off command's bench check runs only the testbench of the design file, t
      - 1,423 s
 
 Three rehearsals of ``.ci/run`` in a fresh clone with an empty ``HOME`` passed, in 1,877 s, 1,798 s and 1,654 s, the last at commit 768ff81 with the final structure and a load of 6 to 21 from other runs. The longest parts were the two coverage runs (1,632 s and 1,617 s), set by their coverage builds, so CI stays over 20 minutes; the design checks of all nine configurations took 117 s, the 2.1 slice through placement, equivalence, early check and floorplan check 92 s, and the 2.1 top's early check 90 s.
+
+Own checks
+----------
+
+``make own-checks RELEASE=2.1`` in the working build passed 16 of 16 once a stale report was moved aside. Its first pass failed ``check-ir`` on the report of an earlier, partial run of ``fagaras_stu_1250`` left in ``build/signoff``, which the check reads with every other report there::
+
+    check-ir             FAIL  FAIL ir: build/signoff/fagaras_stu_1250/report.json: the ir check has no drop items
+
+With that folder moved out, ``make check-ir RELEASE=2.1`` passed (sums 2.520% on VDD and 2.114% on VSS). The scan shift passed through all eight chains of each level with the spare flip-flops in them, the clock slew is 62.8 ps at worst, the SLVT share 1.36% in the slice, 0.47% in the top and 1.08% flat, and the first-copy latency 11, 11, 13 and 13 cycles on the RTL and the final netlists. ``make handoff check-handoff RELEASE=2.1`` built and read back the hand-off set, 77 checks passed, the two spare lists among them. Its pin files are byte for byte those of release 2.0, and every pin of both LEFs (1,487 and 881) is written exactly as in release 2.0's.
