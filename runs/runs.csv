@@ -77,3 +77,5 @@ spares_slice_place_2,stu_slice,global placement,-2.6,-2.6,not run,6,not routed,2
 spares_top_place_2,fagaras_stu,global placement,-7.4,-7.4,not run,4,not routed,3987.5,52.1,spares_1.rst
 spares_slice_final_1,stu_slice,final,43.6,0.0,9.9,2,0,2745.2,57.5,spares_1.rst
 spares_top_final_2,fagaras_stu,final,29.1,0.0,11.7,3,0,4727.4,59.2,spares_1.rst
+spares_slice_release_1,stu_slice,sign-off (PASS),43.2,0.0,8.8,not run,0,2699.7,75.9,spares_2.rst
+spares_top_release_1,fagaras_stu,sign-off (PASS),29.4,0.0,10.8,not run,0,4636.4,83.9,spares_2.rst
