@@ -3,7 +3,7 @@ Interface
 
 FAGARAS-STU takes one header per clock from the parser on the ingress link, translates it for 802.1CB stream splitting and merging, and sends one or more copies to the queue manager on two egress links. A 32-bit register port on its own clock loads the tables. This document gives everything that can be seen at the ports and registers. It is the reference for the testbench and the reference model.
 
-It describes release 1.1. Release 1.0 differs only in VLAN action 3, which it handles as keep (see Translation).
+It describes release 1.1, which is also the function of release 1.2 (the 1.125 GHz grade) and of releases 2.0 and 2.1. Release 1.0 differs only in VLAN action 3, which it handles as keep (see Translation). Release 2.2, the 1.25 GHz grade that ships, differs only in a header without an R-TAG that meets a valid merge entry, and in ``INFO`` bit 8 of each slice (see Merge entries by release).
 
 Clocks and ports
 ----------------
@@ -168,7 +168,7 @@ A link word is 256 bits. The window holds the first 24 bytes of the frame as the
    * - ``[42]``
      - sequence number valid
    * - ``[44:43]``
-     - role applied: 0 pass, 1 split, 2 merge, 3 pass because the entry is not valid
+     - role applied: 0 pass, 1 split, 2 merge, 3 pass because the entry is not valid (from release 2.2, also a merge entry met without an R-TAG)
    * - ``[48:45]``
      - copy index within the split list, 0 for other roles
    * - ``[49]``
@@ -277,7 +277,7 @@ Each header is looked up in its slice by its handle, and gives copies by its ent
      - input
      - input R-TAG's, if any
      - none
-   * - merge
+   * - merge (from release 2.2, only with an R-TAG)
      - one
      - rebuilt, R-TAG removed, VLAN by the entry
      - entry's compound handle
@@ -361,6 +361,32 @@ Release 1.0 handles action 3 as keep. The two releases differ only on a rebuilt 
 
 Bits ``[25:21]`` of the output descriptor carry the output header length that the table gives. Where release 1.1 adds a tag, the R-TAG of a split copy and the EtherType move four bytes on, as for action 2. A rebuilt window keeps no byte of an R-TAG that stands ahead of a VLAN tag, and takes the unrecognised tag's 0x8100 as the input EtherType.
 
+Merge entries by release
+------------------------
+
+A merge entry joins the copies of a member stream, which arrive with an R-TAG. Up to release 2.1, and in release 1.2, every header that meets a valid merge entry is rebuilt as a merge copy. Such a copy of a header without an R-TAG leaves under the compound handle with no sequence number, which the sequence recovery behind the queue manager cannot order. From release 2.2 a header without a recognised R-TAG that meets a valid merge entry is handled as for a not-valid entry: one copy, window, handle and port unchanged, role 3 in the output descriptor, sequence number valid clear and no DA template. The same header sets ``INFO`` bit 8 of its slice (see Register port). Headers with a recognised R-TAG, also one ahead of a VLAN tag, and every other role are the same in both.
+
+.. list-table:: A header that meets a valid merge entry, by release
+   :header-rows: 1
+
+   * - Input window
+     - Releases 1.1 to 2.1: copy, role, ``INFO`` bit 8
+     - Release 2.2: copy, role, ``INFO`` bit 8
+   * - R-TAG (20 bytes), or VLAN tag and R-TAG (24 bytes)
+     - rebuilt merge copy, 2, reads 0
+     - rebuilt merge copy, 2, unchanged
+   * - R-TAG ahead of a VLAN tag (20 bytes recognised)
+     - rebuilt merge copy, 2, reads 0
+     - rebuilt merge copy, 2, unchanged
+   * - VLAN tag, no R-TAG (18 bytes)
+     - rebuilt merge copy with the compound handle and the entry's DA template, 2, reads 0
+     - unchanged window, input handle and port, no DA template, 3, set
+   * - no tag (14 bytes)
+     - rebuilt merge copy with the compound handle and the entry's DA template, 2, reads 0
+     - unchanged window, input handle and port, no DA template, 3, set
+
+The two grades that ship differ in this alone: release 1.2 (1.125 GHz) rebuilds every header that meets a merge entry and reads ``INFO`` bit 8 as 0, and release 2.2 (1.25 GHz) has the rule of the last column.
+
 Egress ports 0 to 11 leave on link A, and 12 to 31 on link B (the bridge uses 12 to 23). A copy with its DA template enable set has window bytes 0 to 5 replaced by template ``[47:0]`` from the table of its own link at the template index.
 
 Order and rate
@@ -400,14 +426,40 @@ A register access is a four-phase handshake on ``reg_clk``. The master raises ``
      - performs a table access, reads return zero
    * - 9
      - ``INFO``
-     - read
-     - ``[3:0]`` slice input queue depth, ``[7:4]`` egress buffer depth
+     - read; in release 2.2, bit 8 of a slice also write one to clear
+     - ``[3:0]`` slice input queue depth, ``[7:4]`` egress buffer depth, ``[8]`` a header without an R-TAG met a merge entry (slices of release 2.2; 0 in the top and in earlier releases)
    * - 10 to 15
      -
      -
      - reads return zero, writes are ignored
 
 Neither reset changes a ``STAGE`` or ``RESULT`` register. Both are unknown until first written.
+
+In release 2.2, ``INFO`` bit 8 of a slice is set when a header without a recognised R-TAG (with or without a VLAN tag) meets a valid merge entry in that slice, and stays set until it is cleared. The bit is set before the header's copy leaves the block, so a read of ``INFO`` whose ``reg_req`` rises after that copy's egress transfer returns it set unless a clear was performed in between. A read whose ``reg_ack`` rose before the header's ingress transfer returns the value from before the header, and a read in between may return either. A write to the slice's ``INFO`` with bit 8 set clears it, and a write with bit 8 clear leaves it as it is. A header that sets the bit in the cycle that a clearing write is performed leaves it set, so no event is lost. An event between ``reg_req`` of a clearing write and the cycle that the write is performed is cleared with the others, so the bit flags only events after the write's ``reg_ack``. The core reset clears it. Writes to ``INFO`` are acknowledged like other writes, and the other bits of ``INFO`` ignore them. The top's ``INFO`` (target 4) reads bit 8 as 0 in every release.
+
+.. list-table:: INFO by grade
+   :header-rows: 1
+
+   * - Bits
+     - Release 1.2 (1.125 GHz), every target
+     - Release 2.2 (1.25 GHz), slices
+     - Release 2.2, top
+   * - ``[3:0]``
+     - slice input queue depth
+     - slice input queue depth
+     - slice input queue depth
+   * - ``[7:4]``
+     - egress buffer depth
+     - egress buffer depth
+     - egress buffer depth
+   * - ``[8]``
+     - 0
+     - a header without an R-TAG met a valid merge entry, write one to clear
+     - 0
+   * - ``[31:9]``
+     - 0
+     - 0
+     - 0
 
 .. list-table:: COMMAND
    :header-rows: 1
@@ -490,7 +542,7 @@ At power-up both resets must be asserted, and ``rst_n`` must be released no earl
      - Keeps
    * - ``rst_n``
      - 12 cycles of ``clk``, or 13 in the 1.25 GHz grade (800 ps), and at least two cycles of ``reg_clk``
-     - every header and copy in the block, input queues, egress buffers, credits, the core side of a register access in progress
+     - every header and copy in the block, input queues, egress buffers, credits, the core side of a register access in progress, ``INFO`` bit 8 of each slice (release 2.2)
      - slice tables, counters, DA templates, ``STAGE`` and ``RESULT`` registers
    * - ``reg_rst_n``
      - 4 cycles of ``reg_clk``
@@ -518,6 +570,8 @@ At power-up both resets must be asserted, and ``rst_n`` must be released no earl
      - The acknowledge can still complete during the reset. The core may perform the access a second time after the reset, with the same staged data.
 
 In every case a table write that is acknowledged writes the data staged before its command, because the staging registers survive both resets.
+
+A write that clears ``INFO`` bit 8 of a slice (release 2.2) can also be performed twice around a core reset. The reset clears the bit in any case, and the second clear, after the core has left reset, also clears it if a header set it between the end of the reset and that clear. Such an event is then lost, and the bit flags only events after the write's ``reg_ack``.
 
 Slice ports
 -----------
