@@ -3,7 +3,8 @@
 
 The viewer's own pictures cannot highlight instances without a display, so this one draws
 cells as boxes: macros and partitions green, standard cells grey, spare cells red (SLVT gates)
-or yellow (LVT gates), each cluster framed in cyan.
+or yellow (LVT gates), each cluster framed in cyan. After a metal-only ECO, the spares that it
+took are magenta in a white frame, and the wires of the nets that it routed are white.
 """
 import argparse
 import re
@@ -20,6 +21,8 @@ COLOURS = {
     "spare_slvt": (255, 40, 40),
     "spare_lvt": (255, 220, 0),
     "cluster": (0, 230, 230),
+    "spare_used": (255, 0, 255),
+    "eco_wire": (255, 255, 255),
 }
 
 
@@ -65,6 +68,33 @@ def read_def(path):
     return [int(value) / scale for value in die.groups()], components
 
 
+def read_wires(path, names):
+    """Segments of the named nets' routing, as (x0, y0, x1, y1) in microns."""
+    text = open(path).read()
+    scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    segments = []
+    found = set()
+    for entry in section.split(";\n"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if not match or match.group(1) not in names:
+            continue
+        found.add(match.group(1))
+        for path_text in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", path_text)
+            previous = None
+            for x, y in points:
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                if previous is not None:
+                    segments.append(tuple(value / scale for value in (*previous, x, y)))
+                previous = (x, y)
+    missing = set(names) - found
+    if missing:
+        sys.exit(f"{path}: no nets {sorted(missing)[:5]}")
+    return segments
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 
@@ -84,7 +114,15 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--resolution", type=float, default=0.2, help="microns per pixel")
+    parser.add_argument("--eco", nargs=2, metavar=("SPARES", "NETS"),
+                        help="the ECO's record of the spares taken and its list of nets routed again")
     args = parser.parse_args()
+    used = set()
+    wires = []
+    if args.eco:
+        with open(args.eco[0]) as record:
+            used = {line.split("\t")[0] for line in record.read().splitlines()[1:] if line.strip()}
+        wires = read_wires(args.def_file, [line.strip() for line in open(args.eco[1]) if line.strip()])
 
     sizes, blocks = read_sizes(args.lef)
     (x0, y0, x1, y1), components = read_def(args.def_file)
@@ -134,10 +172,20 @@ def main():
         fill(frame, None, COLOURS["cluster"])
         for _, box in cells:
             fill(box, COLOURS["spare_slvt" if slvt else "spare_lvt"])
+    for left, bottom, right, top in wires:
+        fill((min(left, right), min(bottom, top), max(left, right), max(bottom, top)), COLOURS["eco_wire"])
+    for name, master, x, y, orient in components:
+        if name in used:
+            left, bottom, right, top = box_of(master, x, y, orient)
+            fill((left - 0.6, bottom - 0.6, right + 0.6, top + 0.6), None, COLOURS["eco_wire"])
+            fill((left, bottom, right, top), COLOURS["spare_used"])
+    if args.eco and len(used) != sum(1 for name, *_ in components if name in used):
+        sys.exit("a spare of the record is not in the DEF")
     fill((x0, y0, x1, y1), None, COLOURS["outline"])
 
     write_png(args.png, width, height, pixels)
-    print(f"wrote {args.png}: {width} x {height} pixels, {len(spares)} spare clusters")
+    print(f"wrote {args.png}: {width} x {height} pixels, {len(spares)} spare clusters, {len(used)} spares taken, "
+          f"{len(wires)} wire segments of the ECO")
 
 
 if __name__ == "__main__":
