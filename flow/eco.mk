@@ -93,13 +93,17 @@ picture-eco-top: eco-top
 # The top has no ECO in release 1.1, so this check shows that its layout is release 1.0's: DEF,
 # netlist and parasitics equal byte for byte, and the GDS differs only inside the slice. The bad
 # cases must fail: the routed DEF against the final one, and the GDS with the slice held unchanged.
+# A release block can name another top and its target, as 2.2 does with its top against 2.1's.
+UNCHANGED_TOP ?= $(ECO_TOP_FINAL)
+UNCHANGED_LAYOUTS ?= eco-top
+
 .PHONY: check-top-unchanged
-check-top-unchanged: eco-top
+check-top-unchanged: $(UNCHANGED_LAYOUTS)
 	$(KLAYOUT_PYTHON) scripts/check_unchanged.py --expect-failure --start $(TOP_LAYOUT)/5_route --final $(TOP_FINAL) \
 	  --files fagaras_stu.def
-	$(KLAYOUT_PYTHON) scripts/check_unchanged.py --expect-failure --start $(TOP_FINAL) --final $(ECO_TOP_FINAL) \
+	$(KLAYOUT_PYTHON) scripts/check_unchanged.py --expect-failure --start $(TOP_FINAL) --final $(UNCHANGED_TOP) \
 	  --gds fagaras_stu.gds --top fagaras_stu
-	$(KLAYOUT_PYTHON) scripts/check_unchanged.py --start $(TOP_FINAL) --final $(ECO_TOP_FINAL) \
+	$(KLAYOUT_PYTHON) scripts/check_unchanged.py --start $(TOP_FINAL) --final $(UNCHANGED_TOP) \
 	  --files fagaras_stu.def fagaras_stu.v fagaras_stu.spef --gds fagaras_stu.gds --top fagaras_stu --changed stu_slice
 
 # release 1.2, an ECO of the top's upper power grid on the routed top of release 1.1: the M8

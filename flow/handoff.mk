@@ -16,12 +16,21 @@ handoff_env_fagaras_stu = $(handoff_env) DESIGN=fagaras_stu BUILD_DIR=$(abspath 
 
 .PHONY: handoff check-handoff
 
-# the spare list of each level comes from its final DEF, in a release with spare cells
-spare_list_stu_slice = $(SLICE_SPARE_LAYOUT)
-spare_list_fagaras_stu = $(TOP_SPARE_LAYOUT)
+# the spare list of each level comes from its final DEF, in a release with spare cells; where an
+# ECO took spares, each row says whether the spare is free or used, with the nets the ECO made
+spare_list_stu_slice = $(SLICE_SPARE_LAYOUT) $(if $(SLICE_USED_SPARES),--used $(SLICE_USED_SPARES))
+spare_list_fagaras_stu = $(TOP_SPARE_LAYOUT) $(if $(SLICE_USED_SPARES),--mark-use)
 check_spare_lists = $(if $(SPARES),$(foreach level,$(HANDOFF_LEVELS), \
   python3 scripts/check_spares.py $(level) $(spare_list_$(level)) --verify-list $(HANDOFF)/$(level)/$(level)_spares.tsv \
     > $(HANDOFF_CHECK)/$(level)/spare_list.txt || failed=1;))
+
+# After an ECO on spares, each level's dont_touch flags go with the netlist as a script, since the
+# final database is not handed off.
+handoff_layout_stu_slice = $(CHECKED_SLICE)
+handoff_layout_fagaras_stu = $(CHECKED_TOP)
+dont_touch_settings = $(if $(SLICE_USED_SPARES),$(foreach level,$(HANDOFF_LEVELS),\
+  $(call spare_flags,$(level),$(handoff_layout_$(level)),$(if $(filter stu_slice,$(level)),$(used_spares_env)) \
+    WRITE_SETTINGS=$(abspath $(HANDOFF))/$(level)/$(level)_dont_touch.tcl,$(HANDOFF_RUN)/$(level)_dont_touch) &&))
 
 # constraints of each mode and the pin table of one level
 # $(call handoff_level,design)
@@ -61,6 +70,7 @@ handoff: $(CHECKED_LAYOUTS) latency
 	cp $(TOP_CHAIN_REPORT) $(HANDOFF)/fagaras_stu/fagaras_stu_scan_chains.txt
 	$(if $(SPARES),$(foreach level,$(HANDOFF_LEVELS),\
 	  python3 scripts/check_spares.py $(level) $(spare_list_$(level)) --write-list $(HANDOFF)/$(level)/$(level)_spares.tsv &&) true)
+	$(dont_touch_settings) true
 	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(HANDOFF_CORNERS)
 
 HANDOFF_BAD := tests/cases/handoff_bad
@@ -89,6 +99,56 @@ check_timing = $(call layout_step,$(check_env) DESIGN=$(1) SIGNOFF_MODE=$$mode C
   RESULT=$(abspath $(2))/$(strip $(8)).txt REPORT=$(abspath $(2))/$(strip $(8)).rpt,flow/check_handoff_timing.tcl,\
   $(2)/$(strip $(8)).log)
 
+# An ECO release hands off the pins and abstracts of the layouts that it was built on. Their pin
+# tables, and the top's abstract, which only the hand-off writes, are made again from those
+# layouts by the same scripts; the slice's abstract is its view for the top.
+HANDOFF_KEPT := $(HANDOFF_CHECK)/kept
+kept_layout_stu_slice = $(SLICE_LAYOUT)
+kept_layout_fagaras_stu = $(TOP_LAYOUT)
+kept_lef_stu_slice = $(SLICE_VIEWS)/stu_slice.lef
+kept_lef_fagaras_stu = $(HANDOFF_KEPT)/fagaras_stu.lef
+kept_views = mkdir -p $(HANDOFF_KEPT) \
+  $(foreach level,$(HANDOFF_LEVELS),&& $(call layout_step,$(handoff_env) DESIGN=$(level) \
+    BUILD_DIR=$(abspath $(kept_layout_$(level))) PIN_FILE=$(abspath $(HANDOFF_KEPT))/$(level)_pins.csv,\
+    flow/pin_table.tcl,$(HANDOFF_KEPT)/$(level)_pins.log)) \
+  && $(call layout_step,$(handoff_env) DESIGN=fagaras_stu BUILD_DIR=$(abspath $(TOP_LAYOUT)) CORNER=slow \
+    SDC_FILES=$(abspath constraints/fagaras_stu.sdc) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+    OUT_DIR=$(abspath $(HANDOFF_KEPT)) RUN_DIR=$(abspath $(HANDOFF_KEPT)),flow/handoff_views.tcl,\
+    $(HANDOFF_KEPT)/fagaras_stu_views.log)
+
+# $(call same_pins,level,pin file,kept pin file)
+same_pins = if LC_ALL=C sort $(2) | cmp -s - <(LC_ALL=C sort $(3)); then \
+  echo "PASS kept-pins $(1): $(notdir $(2)) has the $$(($$(wc -l < $(3)) - 1)) pins of $(kept_layout_$(1))"; \
+  else echo "FAIL kept-pins $(1): $(notdir $(2)) differs from the pin table of $(kept_layout_$(1))"; false; fi
+
+# $(call same_lef,level,LEF,kept LEF,log)
+same_lef = if python3 flow/same_abstract.py $(3) $(2) > $(4) 2>&1; then \
+  echo "PASS kept-lef $(1): $(notdir $(2)) has the pins, outline and obstructions of $(kept_layout_$(1))"; \
+  else echo "FAIL kept-lef $(1): $$(tail -1 $(4))"; false; fi
+
+# each level's pins, abstract and dont_touch settings against its layouts
+# $(call check_kept,level)
+check_kept = $(call same_pins,$(1),$$folder/$(1)_pins.csv,$(HANDOFF_KEPT)/$(1)_pins.csv) \
+    > $(HANDOFF_CHECK)/$(1)/kept_pins.txt || failed=1; \
+  $(call same_lef,$(1),$$folder/$(1).lef,$(kept_lef_$(1)),$(HANDOFF_CHECK)/$(1)/kept_lef.log) \
+    > $(HANDOFF_CHECK)/$(1)/kept_lef.txt || failed=1; \
+  $(call spare_flags,$(1),$(handoff_layout_$(1)),$(if $(filter stu_slice,$(1)),$(used_spares_env)) \
+    CHECK_SETTINGS=$$folder/$(1)_dont_touch.tcl,$(HANDOFF_CHECK)/$(1)/dont_touch) || failed=1;
+
+# Bad cases of an ECO release: a used spare listed as free, the settings with one line left
+# out, a pin moved in the pin file and a pin shape moved in the slice's abstract.
+kept_bad_cases = python3 scripts/check_spares.py stu_slice $(spare_list_stu_slice) \
+    --expect-failure $(SPARES_BAD)/list_used.json --work $(HANDOFF_CHECK)/bad/spares \
+  && sed 2d $(HANDOFF)/stu_slice/stu_slice_dont_touch.tcl > $(HANDOFF_CHECK)/bad/stu_slice_dont_touch.tcl \
+  && $(call spare_flags,stu_slice,$(CHECKED_SLICE),$(used_spares_env) \
+    CHECK_SETTINGS=$(abspath $(HANDOFF_CHECK))/bad/stu_slice_dont_touch.tcl,$(HANDOFF_CHECK)/bad/dont_touch) \
+  && grep '^FAIL stu_slice dont-touch-file' $(HANDOFF_CHECK)/bad/dont_touch.txt \
+  && sed '2s/[^,]*$$/0.000/' $(HANDOFF)/stu_slice/stu_slice_pins.csv > $(HANDOFF_CHECK)/bad/stu_slice_pins.csv \
+  && ! $(call same_pins,stu_slice,$(HANDOFF_CHECK)/bad/stu_slice_pins.csv,$(HANDOFF_KEPT)/stu_slice_pins.csv) \
+  && sed '0,/RECT  0.216 130.623/s//RECT  0.217 130.623/' $(HANDOFF)/stu_slice/stu_slice.lef \
+    > $(HANDOFF_CHECK)/bad/stu_slice.lef \
+  && python3 flow/same_abstract.py --expect-failure $(kept_lef_stu_slice) $(HANDOFF_CHECK)/bad/stu_slice.lef
+
 # every view read back as its user reads it, LEF and Liberty in a layout session, netlist,
 # parasitics and constraints in a timing session for each mode and corner, the GDS in KLayout, and
 # each spare list against its final DEF. The bad cases must fail in exactly the checks that they
@@ -96,6 +156,7 @@ check_timing = $(call layout_step,$(check_env) DESIGN=$(1) SIGNOFF_MODE=$$mode C
 check-handoff: handoff
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)/bad $(addprefix $(HANDOFF_CHECK)/,$(HANDOFF_LEVELS))
+	$(if $(SLICE_USED_SPARES),$(kept_views))
 	if $(call check_layout,handoff_bad,$(HANDOFF_CHECK)/bad,$(HANDOFF_BAD_PATH)/handoff_bad.lef,\
 	  $(HANDOFF_BAD_PATH)/handoff_bad_%corner%.lib,$(HANDOFF_BAD_CORNERS),$(HANDOFF_BAD_PATH)/handoff_bad_pins.csv,\
 	  $(HANDOFF_BAD_PATH)/handoff_bad.v,$(HANDOFF_BAD_LEFS),layout); then \
@@ -112,6 +173,7 @@ check-handoff: handoff
 	$(KLAYOUT_PYTHON) scripts/check_gds.py --expect-failure $(HANDOFF_BAD)/gds.json
 	$(if $(SPARES),python3 scripts/check_spares.py stu_slice $(spare_list_stu_slice) \
 	  --expect-failure $(SPARES_BAD)/list.json --work $(HANDOFF_CHECK)/bad/spares)
+	$(if $(SLICE_USED_SPARES),$(kept_bad_cases))
 	@failed=0; \
 	$(foreach level,$(HANDOFF_LEVELS),\
 	  folder=$(abspath $(HANDOFF))/$(level); \
@@ -122,7 +184,8 @@ check-handoff: handoff
 	      $(call check_timing,$(level),$(HANDOFF_CHECK)/$(level),$$folder/$(level).v,$$folder/$(level)_$$corner.spef,\
 	        $$folder/$(level)_$$mode.sdc,$(link_lefs_$(level)),$(link_libs_$(level)),$${mode}_$$corner) || failed=1; \
 	    done; \
-	  done;) \
+	  done; \
+	  $(if $(SLICE_USED_SPARES),$(call check_kept,$(level)))) \
 	$(KLAYOUT_PYTHON) scripts/check_gds.py $(HANDOFF)/fagaras_stu/fagaras_stu.gds --top fagaras_stu --block stu_slice \
 	  --count $(HANDOFF_SLICES) --lef $(HANDOFF)/fagaras_stu/fagaras_stu.lef $(HANDOFF)/stu_slice/stu_slice.lef \
 	  --black-boxes '$(HANDOFF_BLACK_BOXES)' --result $(HANDOFF_CHECK)/fagaras_stu/gds.txt \

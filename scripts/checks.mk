@@ -97,7 +97,9 @@ check-clock-slew: $(CHECKED_LAYOUTS)
 	  | tee $(CLOCK_SLEW)/result.txt; exit $${PIPESTATUS[0]}
 
 # spare cells of both levels, once every broken copy of the slice fails for the reason it names;
-# the copies are made from the final DEF in $(CHECKS)/spares_bad
+# the copies are made from the final DEF in $(CHECKS)/spares_bad. The record and chains are those
+# of the placement, which an ECO release keeps, and a release whose ECO took spares of the slice
+# names its record in SLICE_USED_SPARES.
 SPARE_REACH_UM := 25
 SPARE_SLVT_REACH_UM := 12
 SPARES_BAD := tests/cases/spares_bad
@@ -106,11 +108,13 @@ SLICE_SPARE_LAYOUT = --def $(CHECKED_SLICE)/final/stu_slice.def \
   --lef $(KIT_LEFS) $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 TOP_SPARE_LAYOUT = --def $(CHECKED_TOP)/final/fagaras_stu.def \
   --lef $(KIT_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(CHECKED_SLICE)/abstract/stu_slice.lef
-SLICE_SPARES = stu_slice $(SLICE_SPARE_LAYOUT) --record $(CHECKED_SLICE)/3_place/spares.tsv \
-  --chains $(CHECKED_SLICE)/3_place/scan_chains.txt --reach $(SPARE_REACH_UM) \
-  --slvt-edges south,north --slvt-macros fakeregfile_128x64 --slvt-reach $(SPARE_SLVT_REACH_UM)
-TOP_SPARES = fagaras_stu $(TOP_SPARE_LAYOUT) --record $(CHECKED_TOP)/3_place/spares.tsv \
-  --chains $(CHECKED_TOP)/3_place/scan_chains.txt --reach $(SPARE_REACH_UM) \
+SLICE_USED_SPARES ?=
+SLICE_SPARES = stu_slice $(SLICE_SPARE_LAYOUT) --record $(SLICE_LAYOUT)/3_place/spares.tsv \
+  --chains $(SLICE_CHAIN_REPORT) --reach $(SPARE_REACH_UM) \
+  --slvt-edges south,north --slvt-macros fakeregfile_128x64 --slvt-reach $(SPARE_SLVT_REACH_UM) \
+  $(if $(SLICE_USED_SPARES),--used $(SLICE_USED_SPARES))
+TOP_SPARES = fagaras_stu $(TOP_SPARE_LAYOUT) --record $(TOP_LAYOUT)/3_place/spares.tsv \
+  --chains $(TOP_CHAIN_REPORT) --reach $(SPARE_REACH_UM) \
   --slvt-edges south --slvt-reach $(SPARE_SLVT_REACH_UM)
 
 .PHONY: check-spares
@@ -119,21 +123,47 @@ TOP_SPARES = fagaras_stu $(TOP_SPARE_LAYOUT) --record $(CHECKED_TOP)/3_place/spa
 # $(call spare_flags,design,layout folder,more environment,result without .txt)
 spare_flags = rm -f $(4).txt && $(call layout_step,$(layout_env) DESIGN=$(1) BUILD_DIR=$(abspath $(2)) \
   ODB=$(abspath $(2))/final/$(1).odb RESULT=$(abspath $(4)).txt $(3),flow/spare_flags.tcl,$(4).log)
+used_spares_env = $(if $(SLICE_USED_SPARES),USED_SPARES=$(abspath $(SLICE_USED_SPARES)))
 
-check-spares:
+check-spares: $(CHECKED_LAYOUTS)
 	@mkdir -p $(CHECKS)
 	rm -rf $(CHECKS)/spares_bad
 	python3 scripts/check_spares.py $(SLICE_SPARES) --expect-failure $(SPARES_BAD)/layout.json --work $(CHECKS)/spares_bad
+	$(if $(SLICE_USED_SPARES),python3 scripts/check_spares.py $(SLICE_SPARES) --expect-failure $(SPARES_BAD)/used.json \
+	  --work $(CHECKS)/spares_bad)
 	python3 scripts/check_spares.py $(SLICE_SPARES) --netlist $(CHECKED_SLICE)/final/stu_slice.v \
 	  | tee $(CHECKS)/spares_stu_slice.txt; exit $${PIPESTATUS[0]}
 	python3 scripts/check_spares.py $(TOP_SPARES) --netlist $(CHECKED_TOP)/final/fagaras_stu.v \
 	  | tee $(CHECKS)/spares_fagaras_stu.txt; exit $${PIPESTATUS[0]}
-	$(call spare_flags,stu_slice,$(CHECKED_SLICE),BAD_COPY=1,$(CHECKS)/spare_flags_bad)
+	$(call spare_flags,stu_slice,$(CHECKED_SLICE),BAD_COPY=1 $(used_spares_env),$(CHECKS)/spare_flags_bad)
 	grep -q '^FAIL' $(CHECKS)/spare_flags_bad.txt || { echo "FAIL the bad copy passed the dont_touch check"; false; }
-	$(call spare_flags,stu_slice,$(CHECKED_SLICE),,$(CHECKS)/spare_flags_stu_slice)
+	$(call spare_flags,stu_slice,$(CHECKED_SLICE),$(used_spares_env),$(CHECKS)/spare_flags_stu_slice)
 	$(call spare_flags,fagaras_stu,$(CHECKED_TOP),,$(CHECKS)/spare_flags_fagaras_stu)
 	cat $(CHECKS)/spare_flags_stu_slice.txt $(CHECKS)/spare_flags_fagaras_stu.txt
 	! grep -h '^FAIL' $(CHECKS)/spare_flags_stu_slice.txt $(CHECKS)/spare_flags_fagaras_stu.txt
+
+# The slice of release 2.2 against that of 2.1. In the final DEF every net but those whose pins
+# the ECO changed keeps its connections and wires, and in the GDS every layer below the router's
+# lowest via layer is unchanged. Each check first fails on its broken copy.
+ECO_WIRES_NETS = $(ECO3_SLICE_LAYOUT)/5_eco/eco_nets.txt
+ECO_WIRES = $(ECO3_BASE)/final/stu_slice.def $(ECO3_SLICE_FINAL)/stu_slice.def --listed $(ECO_WIRES_NETS)
+ECO_MASKS = $(ECO3_BASE)/final/stu_slice.gds $(ECO3_SLICE_FINAL)/stu_slice.gds --top stu_slice \
+  --def $(ECO3_SLICE_FINAL)/stu_slice.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --properties $(PLATFORM_DIR)/KLayout/asap7.lyp --jobs $(THREADS)
+
+.PHONY: check-eco-wires compare-masks
+
+check-eco-wires: eco3-final-slice
+	@mkdir -p $(CHECKS)
+	python3 scripts/compare_eco_def.py $(ECO_WIRES) --expect-failure tests/cases/eco_wires_bad/case.json \
+	  --work $(CHECKS)/eco_wires_bad
+	python3 scripts/compare_eco_def.py $(ECO_WIRES) | tee $(CHECKS)/eco_wires.txt; exit $${PIPESTATUS[0]}
+
+compare-masks: eco3-final-slice
+	@mkdir -p $(CHECKS)
+	$(KLAYOUT_PYTHON) scripts/compare_masks.py $(ECO_MASKS) --expect-failure tests/cases/masks_bad/case.json \
+	  --work $(CHECKS)/masks_bad
+	$(KLAYOUT_PYTHON) scripts/compare_masks.py $(ECO_MASKS) | tee $(CHECKS)/masks.txt; exit $${PIPESTATUS[0]}
 
 # every own check in turn, each with its log in $(CHECKS), then the flat timing and layout checks
 ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))

@@ -80,6 +80,25 @@ def main():
         lines.append("The kit has one extraction rule file, so the parasitics do not change with the corner.")
         lines.extend(notes)
 
+    spares = []
+    for level in sorted(path for path in folder.iterdir() if path.is_dir()):
+        listed = level / f"{level.name}_spares.tsv"
+        if listed in digests:
+            rows = [row.split("\t") for row in listed.read_text().splitlines()[2:]]
+            used = [row for row in rows if len(row) > 5 and row[5] == "used"]
+            if rows and all(len(row) > 5 for row in rows):
+                spares.append(f"{level.name}: {listed.name} lists {len(rows)} spares, "
+                              + (f"{len(used)} of them used by the ECO, each with the nets it made." if used
+                                 else "none of them used by the ECO."))
+        settings = level / f"{level.name}_dont_touch.tcl"
+        if settings in digests:
+            commands = [line for line in settings.read_text().splitlines() if line.startswith("set_dont_touch")]
+            spares.append(f"{level.name}: {settings.name} sets dont_touch on {len(commands)} spare cells and tie nets "
+                          "as the final database has them; source it after the netlist is read.")
+    if spares:
+        lines.append("")
+        lines.extend(spares)
+
     lines.append("")
     width = max(len(str(path.stat().st_size)) for path in files)
     for path in files:
