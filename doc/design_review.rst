@@ -335,3 +335,60 @@ The spare cells of release 2.1 (Plan, section Spare cells (release 2.1)) were re
      - low
      - The insertion takes the flavor from the centre of the placed cells' bounding box, as the check does.
      - ``make check-spares`` (SLVT rule)
+
+The metal-only ECO of release 2.2 (Plan, section Metal-only ECO (release 2.2)) was read against the requirements and the rest of the plan once, for the three kinds of failure together. J1 to J5 come from that reading, and J6 to J9 are cases met while the ECO was made.
+
+.. list-table:: Findings on the metal-only ECO of release 2.2
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J1
+     - The bench holds the 2.1 merge rule outside its model: the action-3 run sends headers without an R-TAG to two merge entries in each slice and checks role 2, the compound handle and an 18-byte rebuilt window, and the slice-alone bench rebuilds every merge header in its own translation. On 2.2 the first gives 64 wrong copies and the second fails its random runs, so bench, coverage and mutants fail at both levels.
+     - high
+     - The bench patch changes those expected copies and that translation as well as the model, and removes or loosens nothing else.
+     - the bench, coverage and mutant checks of both 2.2 configurations; the changed cases fail on the 2.1 RTL
+   * - J2
+     - A frozen table on the 2.2 top starting at the 2.1 final top, whose DEF 2.2 keeps byte for byte, is refused by the frozen check as no layout to compare (finding E7).
+     - high
+     - The 2.2 top has no frozen table and no ECO goals. ``make check-top-unchanged RELEASE=2.2`` holds it to 2.1.
+     - sign-off of ``fagaras_stu_1250_eco3``, ``make check-top-unchanged RELEASE=2.2``
+   * - J3
+     - Destroying the changed nets' wires and running the detailed router on the routed slice also moves neighbouring wires and clock trunks, and can stop on untouched nets. Flat hold at ``u_slice1/pass_da_index[5]`` has 0.0 ps of budget margin at SS, so a moved wire there fails the slice budget, and a bound on rerouted nets from the patch alone is exceeded.
+     - high
+     - The changed nets are routed alone in a scratch design in which every other net is special, and spliced back. A DEF comparison shows that no other net moved, and a spare buffer within 25 um of the ``pass_*`` outputs stays the metal-only hold fix.
+     - ``make check-eco-wires``, sign-off's frozen check (``nets_rerouted``), ``make flat-timing RELEASE=2.2``
+   * - J4
+     - The 1.25 GHz top bench has eleven runs and the design check allows twelve, so two new directed runs fail the landing's ``--only lock,design,bench``.
+     - medium
+     - One directed run, ``untagged_merge``, holds every 2.2 case.
+     - the design check of both 2.2 configurations in CI
+   * - J5
+     - The two shipping grades no longer have one function: a header without an R-TAG on a merge entry leaves 1.2 as a merge copy and 2.2 unchanged with role 3 and ``INFO`` bit 8 set, while the plan and the integration notes said a chip takes either grade with no change but clock and reset.
+     - medium
+     - Interface, Integration and the README give each grade's rule and ``INFO`` map. CI runs the bench on both RTLs, and coverage and mutants on the 2.2 RTL.
+     - Interface, sections Merge entries by release and Register port; CI
+   * - J6
+     - Gating the valid bit after S5 puts three spare gates (110 ps) where an inverter was, on the path from S5 to the walker's clock gates, which had 43.6 ps: -12.8 ps after routing.
+     - high
+     - The valid bit is cleared on its way into S5, where the entry read has 395 ps to spare, and nothing after S5 changes. The RTL patch is written the same way, so the ECO netlist equals it register for register.
+     - runs/eco3_1.rst, sign-off's timing of ``stu_slice_1250_eco3``
+   * - J7
+     - The redundancy tag of S4 arrives 836.8 ps after the edge. Through four gates and a wire to a status flop beside the register target it missed by 32.3 ps, and through three gates into the valid bit it kept 17.0 ps.
+     - high
+     - The status flop is the spare beside the translate stage, and the tag enters the last gate alone on both paths (an ``OAI22`` and an ``AO22``). The worst path of the slice is then not through a spare.
+     - runs/eco3_1.rst, sign-off's timing of ``stu_slice_1250_eco3``, ``make flat-timing RELEASE=2.2``
+   * - J8
+     - A procedure added to the router's hook file changes the inputs of every layout stage of releases 1.0 to 2.1, which then build again, and a clean run would compare rebuilt layouts that the ECO had no reason to touch.
+     - medium
+     - The ECO's own router check has a hook file of its own, which only the ECO stage hashes.
+     - the byte-for-byte rebuild of 1.0 to 2.1 in the clean run
+   * - J9
+     - The router's incremental DEF read keeps no wiring, and a database read from the whole DEF lists the supply pins first, so the ECO slice's abstract differs from 2.1's by order and the byte comparison that release 1.1 used stops the top.
+     - low
+     - The routed nets go back by a full DEF read, dont_touch is set again on the free spares, and the abstracts are compared pin by pin, with a bad case.
+     - ``make eco3-top``, ``make check-spares RELEASE=2.2``, ``make check-handoff RELEASE=2.2``

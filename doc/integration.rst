@@ -1,7 +1,49 @@
 Integration
 ===========
 
-FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS, in two speed grades: release 1.2 at 1.125 GHz and release 2.1 at 1.25 GHz, which is release 2.0 with spare cells for metal-only ECOs. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.2`` from the final layouts of ``make signoff``, and ``make handoff RELEASE=2.1`` those of the 1.25 GHz grade into ``build/handoff-2.1`` (``RELEASE=1.0``, ``1.1`` or ``2.0`` writes those of an earlier release). Figures of release 1.2 come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged. Release 1.1 leaves every figure here as it is, to within 0.3 ps and 0.1 mW (runs/eco1_2.rst), and release 1.2 moves the timing figures by the amounts given below. Where the 1.25 GHz grade differs, section The 1.25 GHz grade gives its figure, and the next section gives what release 2.1 adds to release 2.0.
+FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS, in two speed grades: release 1.2 at 1.125 GHz and release 2.2 at 1.25 GHz. Release 2.2 is release 2.1, the grade with spare cells for metal-only ECOs, with one such ECO made in the slice, and the two grades now differ in one rule of their function (section Release 2.2 and its metal-only ECO). The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.2`` from the final layouts of ``make signoff``, and ``make handoff RELEASE=2.2`` those of the 1.25 GHz grade into ``build/handoff-2.2`` (``RELEASE=1.0``, ``1.1``, ``2.0`` or ``2.1`` writes those of an earlier release). Figures of release 1.2 come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged. Release 1.1 leaves every figure here as it is, to within 0.3 ps and 0.1 mW (runs/eco1_2.rst), and release 1.2 moves the timing figures by the amounts given below. Where the 1.25 GHz grade differs, section The 1.25 GHz grade gives its figure, and the next section gives what release 2.1 adds to release 2.0.
+
+Release 2.2 and its metal-only ECO
+----------------------------------
+
+Release 2.2 replaces release 2.1 as the 1.25 GHz grade. Its top is release 2.1's layout, with the same DEF, netlist and parasitics, and its GDS merges the 2.2 slice. The slice is the 2.1 slice with a fix made in the metal layers alone, on 17 of its spare cells: no cell was added, removed, moved or resized, and every layer below V1 is as in release 2.1. A chip that has taken release 2.1 takes release 2.2 with new masks for the slice's V1 to V5 and M2 to M6 only, in each of the four slices, and with the same clocks, reset lengths, port budgets, outline, pins, pin file, supply pins and bump map.
+
+The function changes in one rule, so software must know which grade it drives:
+
+.. list-table:: The two grades that ship
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (1.125 GHz)
+     - Release 2.2 (1.25 GHz)
+   * - a header without a recognised R-TAG that meets a valid merge entry
+     - rebuilt as a merge copy under the compound handle, role 2, with the entry's VLAN action and DA template
+     - passed as for a not-valid entry: window, handle and port unchanged, role 3, sequence number valid clear, no DA template
+   * - slice ``INFO`` bit 8
+     - reads 0, writes ignored
+     - set by such a header, cleared by a write of one and by the core reset (Interface, section Register port)
+   * - top ``INFO`` (target 4)
+     - bits [7:0] only
+     - the same
+   * - every other header, role and register
+     - the same in both
+     - the same in both
+
+A merge entry joins the copies of a member stream, which carry an R-TAG, so a stream that reaches a merge entry without one is misconfigured. On release 2.2 software can poll ``INFO`` bit 8 of each slice to find it, and write the bit with one to clear it.
+
+.. list-table:: Layers of the slice that release 2.2 changes (make compare-masks RELEASE=2.2)
+   :header-rows: 1
+
+   * - Layers
+     - Release 2.2 against 2.1
+   * - wells, fins, gate, active, implants, ``LIG``, ``LISD``, ``V0``, ``M1``, threshold layers, boundary
+     - equal
+   * - ``V1``, ``M2``, ``V2``, ``M3``, ``V3``, ``M4``, ``V4``, ``M5``, ``V5``, ``M6``
+     - changed, on 33 nets
+   * - pin shapes on M3, M4 and M6
+     - equal
+
+The hand-off set of release 2.2 is that of release 2.1 for the new layouts. Its pin files and LEF pins equal those of 2.1, and its bus plan and latency report are those of 2.2. Each level's spare list (``stu_slice_spares.tsv``, ``fagaras_stu_spares.tsv``) marks each spare as free or used, with the new nets of each used one, and a generated file per level (``stu_slice_dont_touch.tcl``, ``fagaras_stu_dont_touch.tcl``) sets dont_touch on every free spare gate and tie, so that a chip's own repair steps leave them as they are. The used spares and the spare flip-flops carry none.
 
 Release 2.1 and its spare cells
 -------------------------------
@@ -29,16 +71,16 @@ A cluster holds two ``INVx1``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an 
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
-A logic fix on release 2.1 is made on the routed databases of the level it touches, keeping every base layer. The fix is found as for release 1.1 (synthesis of the new RTL, and the changed cones mapped onto the spares nearest the logic they join), and is written as a script on the routed database with its own sign-off configuration. That configuration has the same limits and a frozen table that keeps ``base_layers``, ports, pins, pin order and outline. The script:
+A logic fix on a release with spare cells is made on the routed database of the level it touches, keeping every base layer, and is judged by a sign-off configuration of its own with the same limits and a frozen table that keeps ``base_layers``, ``placement``, ``clock_tree``, ports, pins, pin order and outline. Release 2.2 was made so, on the slice of release 2.1 (Plan, section Metal-only ECO (release 2.2)), in these steps:
 
-#. clears dont_touch on each spare gate it uses, and on its cluster's tie net where it disconnects an input from it;
-#. moves the spare's inputs from ``spare_cNN_low`` to their new nets and connects its output, leaving the other spares of the cluster as they are;
-#. for a spare flip-flop, moves only its ``D`` input to the new logic and connects its ``QN``, which already feeds the next scan input of its chain, so that the chain, ``SE`` and the scan order stay as they are. Its clock pin is already on a leaf of the ungated ``clk`` tree. A flip-flop that needs a gated clock is moved to a leaf net of that clock gate, and the skew and hold of that net are timed again;
-#. destroys the wires of every net whose pins changed, and routes them again with the placement fixed;
-#. extracts the parasitics again and times both modes at SS and FF, in the level alone and in flat timing of both levels. A fix in the slice changes all four placements, so its slice budgets are checked in each;
-#. runs the scan shift simulation of the level's chains again, and the level's sign-off with the ECO configuration.
+#. The new RTL, a patch of the release's sources, is synthesized as the release was, only to find the changed cones: the registers whose next state changes, and any new register.
+#. The ECO stage (``flow/stu_slice/eco3.tcl``) writes the change in terms of the routed netlist's register pins and of the few decode nets of that netlist that it names. The flip-flops give only ``QN``, so the change works on inverted outputs. Each gate takes the free spare of its kind nearest the middle of the cells it joins. A new register takes a spare flip-flop, whose clock is already on a leaf of ``clk``, whose ``SE`` is on ``scan_en`` and whose ``QN`` already feeds the next scan input, so only its ``D`` moves, and its reset is a gate on ``D``. The stage clears dont_touch on each spare it takes, and on its cluster's tie net while it disconnects an input from it.
+#. Every net whose pins changed loses its wires. These nets alone are routed, in a scratch design read from the connected DEF in which every other net is special with its wires as fixed shapes, and their new wiring is spliced into that DEF, which is read back as the routed database. dont_touch is set again on every free spare, since DEF does not carry it. The router run on the routed database itself moves neighbouring wires and clock trunks.
+#. The paths through every spare taken are read on extracted wires at that stage, and the change is rewritten until they close. The latest inputs should pass through one gate alone.
+#. The release's finishing and view steps run unchanged. The fill stays as it was, since no cell moved.
+#. ``make check-eco-wires`` compares the old and new final DEFs net by net, ``make compare-masks`` the GDS layer by layer, and ``make check-spares`` each used spare against the stage's record. The netlist is proved equal to the new RTL by the sign-off command and by ``make eco3-equiv-slice``, in which the used flip-flop takes its RTL register's name. Scan shift, flat timing in all four placements, the grade's reset test and the own checks run again, and the level's sign-off runs with the ECO configuration. The top, whose layout does not change, is held to its old DEF, netlist and parasitics by ``make check-top-unchanged``.
 
-Spare gates driven from a cluster's ``TIEHI`` need its output connected first. The spare list names the tie net of each spare, so a script can find the spares of one cluster by query.
+A spare gate driven from a cluster's ``TIEHI`` needs its output connected first. The spare list names the tie net and the use of each spare, so a script can find the free spares of one cluster by query.
 
 The 1.25 GHz grade
 ------------------

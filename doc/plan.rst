@@ -1333,3 +1333,156 @@ The spare flip-flops are stitched into the scan chains in the base layout, with 
 The RTL does not change. In functional mode a spare changes no output, since its outputs are open or feed only scan inputs, and the sign-off command's equivalence and RTL checks pass on the final netlists with no entry for the spares.
 
 ``make check-spares RELEASE=2.1`` reads each level's final DEF, netlist and database. It checks the count and mix of every cluster, that every spare is ``FIXED`` with the master, site and orientation of its insertion, the ties, the open outputs, the clock of every spare flip-flop back to ``clk`` through the tree's buffers, its place in a scan chain, the SLVT clusters against the rule above, dont_touch on the gates and ties and not on the flip-flops, and the largest distance from a functional cell to each spare type. Seven broken copies of the slice's DEF must fail first: one with a cluster removed, one with a spare input floating, one with a spare moved, one with a spare flip-flop's clock pin tied low, one with a spare sized, one with an SLVT cluster turned LVT and one with a spare output used.
+
+Metal-only ECO (release 2.2)
+----------------------------
+
+Release 2.2 is release 2.1 with one functional change made in the metal layers alone, on the spare cells of the slice. A merge entry rebuilds only a header with a recognised R-TAG. A header without one is passed as for a not-valid entry and sets ``INFO`` bit 8 of its slice (Interface, sections Merge entries by release and Register port). Release 2.2 replaces 2.1 as the 1.25 GHz grade that ships, and releases 1.0 to 2.1 stay buildable as before. ``make <target> RELEASE=2.2`` judges it, and its layouts are built in ``build/g1250_eco3/``. The sign-off configurations are ``stu_slice_1250_eco3`` and ``fagaras_stu_1250_eco3``, which include the 1.25 GHz limits of their levels.
+
+The RTL, model and testbench of 2.1 stay as they are. The changes are patches in ``eco3/`` (``rtl.patch``, ``model.patch``, ``bench.patch``), which ``make eco3-sources`` applies to a copy of the 2.1 sources in ``build/eco3/src``. The bench patch changes the model's merge rule and ``INFO`` map, the expected copies of the checks that held the old rule themselves, and adds the directed run ``untagged_merge``, the twelfth.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The entry's valid bit is cleared as the entry is registered into S5, where the read has about 400 ps to spare, rather than after S5, whose paths to the walker keep about 45 ps. Every later use of the entry then sees a not-valid entry, so no other logic changes. The same term, qualified by the S4 valid bit, sets the status register ``untagged_merge_seen`` in the slice's register target. It is reset by the core reset, cleared by a write of ``INFO`` with bit 8 set, and read as ``INFO`` bit 8. A set and a clear in one cycle leave it set.
+
+Synthesized as release 2.1 was, the patched RTL takes 10,404 cells against 10,501 and one register more. Synthesis redistributes the logic of the whole translate stage, so its netlist serves only to show the changed cones: the next state of ``s5_entry[63]``, the new register, and the next state of ``read_data[8]``. Every other register keeps its next-state function.
+
+Spares taken
+~~~~~~~~~~~~
+
+The ECO stage (``flow/stu_slice/eco3.tcl``, ``make eco3-slice``) writes the patch onto the routed 2.1 slice in terms of its registers' pins and of three decode nets of its register read path, which it names. Each gate takes the free spare of its kind nearest the middle of the cells it joins, and the status register takes the spare flip-flop nearest the translate stage. The redundancy tag arrives last, about 835 ps into the 800 ps cycle plus the capture clock's latency, so it passes through one gate alone on each path: the ``AO22`` that gives the new valid bit and the ``OAI22`` that gives the status register's next state. The flip-flops give only ``QN``, so the patch works on inverted register outputs, and the reset comes from the branch of its buffer tree nearest the status flip-flop.
+
+.. list-table:: Spares taken by the ECO (build/g1250_eco3/stu_slice/5_eco/eco_spares.tsv)
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+     - New net
+     - Joins, distance (um)
+   * - ``spare_c10_inv_0``
+     - ``INVx1_ASAP7_75t_L``
+     - inverted role bit 0 of the entry read
+     - ``eco3_role0_n``
+     - ``s5_entry[61]``, 7.72
+   * - ``spare_c10_nand2_0``
+     - ``NAND2x1_ASAP7_75t_L``
+     - not role 2
+     - ``eco3_not_merge``
+     - ``s5_entry[62]``, 8.51
+   * - ``spare_c09_ao22_2``
+     - ``AO22x1_ASAP7_75t_L``
+     - valid and (tag or not role 2), to ``s5_entry[63]`` D
+     - ``eco3_valid_next``
+     - ``_12821_``, 9.04
+   * - ``spare_c09_ao22_1``
+     - ``AO22x1_ASAP7_75t_L``
+     - S4 valid and entry valid
+     - ``eco3_issued_valid``
+     - ``_12821_``, 8.56
+   * - ``spare_c09_nor2_1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - not role bit 0 and not reset
+     - ``eco3_not_role0_reset``
+     - ``_12819_``, 9.72
+   * - ``spare_c09_ao22_0``
+     - ``AO22x1_ASAP7_75t_L``
+     - role 2 and not reset
+     - ``eco3_merge_role``
+     - ``_12820_``, 7.21
+   * - ``spare_c09_nand2_0``
+     - ``NAND2x1_ASAP7_75t_L``
+     - no set but for the tag
+     - ``eco3_not_set_early``
+     - ``_12820_``, 8.32
+   * - ``spare_c09_oai22_0``
+     - ``OAI22x1_ASAP7_75t_L``
+     - next state of the status register
+     - ``eco3_seen_next``
+     - ``_14620_``, 15.44
+   * - ``spare_c09_dff_1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - the status register, ``QN`` on its scan net
+     - (``spare_c09_dff_1_scan`` loaded)
+     - ``_14620_``, 15.90
+   * - ``spare_c09_inv_1``
+     - ``INVx1_ASAP7_75t_L``
+     - the status bit
+     - ``eco3_seen``
+     - ``remap3421``, 12.39
+   * - ``spare_c10_nor2_1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - address 9
+     - ``eco3_info_write_address``
+     - ``_14491_``, 10.26
+   * - ``spare_c10_nor2_0``
+     - ``NOR2x1_ASAP7_75t_L``
+     - request and write
+     - ``eco3_info_write``
+     - ``_15307_``, 9.29
+   * - ``spare_c10_ao22_2``
+     - ``AO22x1_ASAP7_75t_L``
+     - write of ``INFO``
+     - ``eco3_info_write_enable``
+     - ``_15307_``, 10.07
+   * - ``spare_c11_nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - no clear (data bit 8)
+     - ``eco3_info_clear_n``
+     - ``_13375_``, 1.54
+   * - ``spare_c10_nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - not (set and no clear)
+     - ``eco3_keep_n``
+     - ``_14620_``, 1.40
+   * - ``spare_c09_nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - not (``INFO`` read and status)
+     - ``eco3_info_read_seen_n``
+     - ``remap3421``, 11.66
+   * - ``spare_c10_ao22_1``
+     - ``AO22x1_ASAP7_75t_L``
+     - read terms of ``read_data[8]`` with ``INFO`` bit 8, to its reset gate
+     - ``eco3_read8_terms``
+     - ``rebuffer1851``, 8.05
+
+Seventeen spares of three clusters are taken: 16 gates, all LVT, since every path through them closes with at least 52.7 ps of setup slack at SS, and one flip-flop. No cell is added, removed, moved or resized. The stage clears dont_touch only on the spares it takes, and the finishing step sets it again on every other spare, since the database is read back from DEF (below).
+
+The status flip-flop
+~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flop keeps its clock on ``clk``, its ``SE`` on ``scan_en`` and its place in its scan chain, since its ``QN`` net already feeds the next flop's scan input. Only its ``D`` moves, from the cluster's tie to the new logic, and ``QN`` now also feeds the status bit's inverter. In shift mode it shifts like every chain flop, and in capture it takes the new logic, so the chains, their order and their length are those of 2.1. The reset is a gate on ``D``, as in every scan flop of the kit.
+
+The flip-flop keeps its spare's name, ``spare_c09_dff_1``, since a renamed instance would count as a cell removed and one added. The sign-off command's equivalence and RTL checks pair registers by behaviour as well as by name, and pair it with the RTL register ``u_config.untagged_merge_seen`` with no entry in the configuration.
+
+Routing of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router, run on the routed database, also moves neighbouring wires and clock trunks, and can stop on nets that were not touched (Design review, finding J3). The ECO therefore routes the changed nets alone:
+
+1. ``5_eco``: the connected database. Every net whose pins changed loses its wires: the 14 new nets, the 13 nets of the 2.1 netlist that a spare taps or whose pin moves, the scan net of the status flop, and the tie nets of the three clusters, 33 in all (``eco_nets.txt``). Single-pin remains are left without wires.
+2. ``5_eco_route``: a scratch design read from that DEF, in which every other net is made special, its wires kept as fixed shapes. Global and detailed routing then route the 33 nets alone, with every other wire as an obstruction.
+3. The new wiring of the 33 nets is spliced into the connected DEF (``flow/splice_nets.py``), which is read back as the routed database (``5_route``). The router's checks of opens and dead ends by metal alone (``wiring_faults``) pass on it.
+
+The finishing and view steps of 2.1 then run on it unchanged. The fill is that of 2.1, since no cell moved. ``make check-eco-wires`` compares the 2.1 and 2.2 final DEFs net by net and fails on any net outside the list whose wiring or pins differ.
+
+.. list-table:: ECO targets of the slice
+   :header-rows: 1
+
+   * - Figure
+     - At most
+     - Reason
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - a metal-only change
+   * - ``nets_rerouted``
+     - 40
+     - each of the 17 spares gives at most one new or moved net (17), taps at most one net of 2.1 that no other spare taps (17), and frees pins of the tie net of its cluster, with at most six clusters taken (6)
+
+The top has no frozen table and no ECO targets (Design review, finding J2). ``make check-top-unchanged RELEASE=2.2`` holds its DEF, netlist and parasitics equal to release 2.1's and its GDS equal outside the slices. The slice's abstract lists the same pins and obstructions as 2.1's, with the supply pins first since the database was read back from DEF, so ``make eco3-top`` compares the two by pin rather than by byte.
+
+Equivalence
+~~~~~~~~~~~
+
+The final ECO netlist is proved equal to the patched RTL by the sign-off command's ``equiv`` (against the patched RTL's synthesis) and ``rtl`` checks. ``make eco3-equiv-slice`` proves it again with the equivalence tool, with the core reset named so that the status register is paired with its RTL register by behaviour, and shows that the 2.1 netlist differs from the patched RTL.

@@ -79,3 +79,7 @@ spares_slice_final_1,stu_slice,final,43.6,0.0,9.9,2,0,2745.2,57.5,spares_1.rst
 spares_top_final_2,fagaras_stu,final,29.1,0.0,11.7,3,0,4727.4,59.2,spares_1.rst
 spares_slice_release_1,stu_slice,sign-off (PASS),43.2,0.0,8.8,not run,0,2699.7,75.9,spares_2.rst
 spares_top_release_1,fagaras_stu,sign-off (PASS),29.4,0.0,10.8,not run,0,4636.4,83.9,spares_2.rst
+eco3_slice_1,stu_slice,ECO stage (5_route),-12.8,-27.4,9.9,0,0,2745.2,75.9,eco3_1.rst
+eco3_slice_2,stu_slice,ECO stage (5_route),-32.3,-32.3,9.9,0,0,2745.2,75.9,eco3_1.rst
+eco3_slice_3,stu_slice,ECO stage (5_route),17.0,0.0,9.9,0,0,2745.2,75.9,eco3_1.rst
+eco3_slice_4,stu_slice,ECO stage (5_route),42.5,0.0,9.9,0,0,2745.2,75.9,eco3_1.rst
