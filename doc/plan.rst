@@ -1229,6 +1229,10 @@ Added to the present CI, the grade's bench, mutants, coverage and early runs wou
 
 With release 2.1, CI runs the lock and design checks on all nine configurations and the bench once for each RTL and testbench, through ``fagaras_stu`` for release 1.0 and ``fagaras_stu_1250_spares`` for the one that releases 1.1 to 2.1 share, since the bench check runs the design file's testbench alone, which both levels share. Coverage and mutants run through both configurations of 2.1, each in a sign-off run of its own, so that their testbench builds go side by side. The 2.1 slice is placed with its spares, and both 2.1 levels take their early checks. Each coverage build of the shared testbench takes about 26 minutes of one core, which keeps CI near 28 minutes (runs/spares_1.rst).
 
+With release 2.2, CI runs the lock and design checks on all eleven configurations, and the bench once for each RTL and testbench: through ``fagaras_stu`` for release 1.0, through ``fagaras_stu_1250_spares`` for the RTL and locked testbench that releases 1.1 to 2.1 share, and through ``fagaras_stu_1250_eco3`` for release 2.2, whose sources change. Coverage and mutants run on the 2.2 RTL, through both 2.2 configurations, in place of 2.1's. The 1.1 RTL and its bench no longer change, and ``make signoff`` judges them in full at each release. The 2.2 model's tests run too. The layout part stays on the 2.1 slice, whose placement 2.2 keeps.
+
+The simulator compiles the whole main ``initial`` block of the top bench, with every task it calls inlined at each call, as one function, which is most of each bench build. The 2.2 run placed there grew it from 286,869 to 338,197 lines, each build from about 19 to 33 minutes (47 with coverage), and CI to 2,917 s. The 2.2 bench patch therefore runs ``untagged_merge`` in an ``initial`` block of its own, which the main block starts and waits for, and its flag check in a process of its own, so that the main function stays at 287,045 lines and the new code compiles as separate functions beside it.
+
 Spare cells (release 2.1)
 -------------------------
 
