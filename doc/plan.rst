@@ -1350,7 +1350,7 @@ The change in the RTL
 
 The entry's valid bit is cleared as the entry is registered into S5, where the read has about 400 ps to spare, rather than after S5, whose paths to the walker keep about 45 ps. Every later use of the entry then sees a not-valid entry, so no other logic changes. The same term, qualified by the S4 valid bit, sets the status register ``untagged_merge_seen`` in the slice's register target. It is reset by the core reset, cleared by a write of ``INFO`` with bit 8 set, and read as ``INFO`` bit 8. A set and a clear in one cycle leave it set.
 
-Synthesized as release 2.1 was, the patched RTL takes 10,404 cells against 10,501 and one register more. Synthesis redistributes the logic of the whole translate stage, so its netlist serves only to show the changed cones: the next state of ``s5_entry[63]``, the new register, and the next state of ``read_data[8]``. Every other register keeps its next-state function.
+Synthesized as release 2.1 was, the patched RTL takes 10,515 cells against 10,501, and 5,096 registers against 5,095. Its gates are not those of the routed netlist, which repair and sizing have changed, so it serves to find the changed cones: the next state of ``s5_entry[63]``, the new register, and the next state of ``read_data[8]``. The proof of the ECO netlist against the patched RTL shows that no other register needed a change.
 
 Spares taken
 ~~~~~~~~~~~~
