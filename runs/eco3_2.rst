@@ -8,9 +8,30 @@ Sign-off
 
 The first run of ``stu_slice_1250_eco3`` started before the bench patch existed, so its bench, coverage and gate-level runs took the 2.1 bench on the 2.2 RTL and failed as they must (``no test named untagged_merge``, and merge copies of headers without an R-TAG taken as wrong). It was stopped. Its layout checks passed: frozen (7 of 7, with ``base_layers``, ``placement`` and ``clock_tree`` kept), equiv (6 of 6, no open point), rtl (6 of 6), lvs, routing, grid, placement, slack (36 of 36), clocks and the electrical checks. The slice's setup at SS is +42.9 ps and its hold at FF +8.8 ps in both modes, against +43.2 and +8.8 ps in 2.1.
 
-Both configurations then ran with ``--record``, on the bench patch with the ``untagged_merge`` run inlined into the main block, which tests what the final patch tests.
+.. list-table:: Checks of the first slice run
+   :header-rows: 1
 
-SIGNOFF_RESULTS
+   * - Verdict
+     - Checks
+   * - PASS
+     - lock, size, grid, structure, placement, frozen, design, crossings, equiv, lvs, routing, rtl, parasitics, electrical, slack, corners, exceptions, clocks, constrained, sdc, power, macros, ir, drc
+   * - FAIL, on the 2.1 bench
+     - bench (5 of 14), coverage (an error: the slice-alone bench's seed 1 fails), gatesim (4 of 22)
+   * - not reached
+     - mutants, goals, levels, faults, record
+   * - not applicable
+     - rebuilt, antenna
+
+Both configurations then ran again with ``--record``, the top with every group but ``levels``, since the slice's run had no report yet. They ran beside the CI rehearsal and the bench helpers' builds, and were stopped after two hours, before their simulation checks ended, so that this work could land. They had passed:
+
+::
+
+    stu_slice_1250_eco3:   PASS lock size structure frozen design grid lvs placement crossings parasitics
+                           electrical slack (36 of 36) corners routing (6 of 6)
+    fagaras_stu_1250_eco3: PASS lock size structure design equiv placement grid crossings (6 of 6) lvs (7 of 7)
+                           rtl (6 of 6); N/A frozen (nothing frozen), rebuilt, antenna
+
+Nothing was recorded: runs/signoff.csv has no rows of the two 2.2 configurations yet, and the ``record`` check of a ``--release`` run needs them. The bench of both configurations passed on the final bench patch in runs of their own (``--only bench``: 16 of 16 at the top, 14 of 14 at the slice), and coverage and mutants in the CI rehearsal below. The top's timing, power, IR and DRC on the 2.2 GDS, the slice's gate-level runs on the 2.2 bench, and ``levels`` were not judged.
 
 Own checks
 ----------
@@ -89,4 +110,5 @@ Not run
 -------
 
 * The clean ``make signoff`` of 1.0 to 2.2 from a fresh clone, and so the byte-for-byte rebuild of 1.0 to 2.1 beside 2.2 and the ``--release`` runs of the two 2.2 configurations.
-* The sign-off runs of both 2.2 configurations on the final bench patch; the runs above took the one with the run inlined, whose checks and stimulus are the same.
+* A complete sign-off run of either 2.2 configuration, with or without ``--release``, and the ``--record`` of their figures.
+* ``check-ir`` on 2.2, which needs the slice's sign-off report on the 2.2 DEF.
