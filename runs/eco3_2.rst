@@ -31,7 +31,9 @@ Both configurations then ran again with ``--record``, the top with every group b
     fagaras_stu_1250_eco3: PASS lock size structure design equiv placement grid crossings (6 of 6) lvs (7 of 7)
                            rtl (6 of 6); N/A frozen (nothing frozen), rebuilt, antenna
 
-Nothing was recorded: runs/signoff.csv has no rows of the two 2.2 configurations yet, and the ``record`` check of a ``--release`` run needs them. The bench of both configurations passed on the final bench patch in runs of their own (``--only bench``: 16 of 16 at the top, 14 of 14 at the slice), and coverage and mutants in the CI rehearsal below. The top's timing, power, IR and DRC on the 2.2 GDS, the slice's gate-level runs on the 2.2 bench, and ``levels`` were not judged.
+After they were stopped, the top's timing checks ran alone (``--only parasitics,slack,corners,electrical,clocks,sdc,constrained,exceptions,macros``) and passed, slack 42 of 42, with the 2.2 slice's views: setup +29.4 ps at SS and hold +10.8 ps at FF in the functional mode, and +667.5 and +10.8 ps in shift, each equal to 2.1's to the picosecond, since the slice's abstract and timing at its pins did not change.
+
+Nothing was recorded: runs/signoff.csv has no rows of the two 2.2 configurations yet, and the ``record`` check of a ``--release`` run needs them. The bench of both configurations passed on the final bench patch in runs of their own (``--only bench``: 16 of 16 at the top, 14 of 14 at the slice), and coverage and mutants in the CI rehearsal below. The top's DRC and gate-level runs on the 2.2 GDS, the slice's gate-level runs on the 2.2 bench, and ``levels`` were not judged.
 
 Own checks
 ----------
