@@ -33,6 +33,8 @@ Both configurations then ran again with ``--record``, the top with every group b
 
 After they were stopped, the top's timing checks ran alone (``--only parasitics,slack,corners,electrical,clocks,sdc,constrained,exceptions,macros``) and passed, slack 42 of 42, with the 2.2 slice's views: setup +29.4 ps at SS and hold +10.8 ps at FF in the functional mode, and +667.5 and +10.8 ps in shift, each equal to 2.1's to the picosecond, since the slice's abstract and timing at its pins did not change.
 
+The slice's power and IR checks ran again alone on the final bench (``--only power,ir``) and passed: 34.84 mW on the workload, as in 2.1, and a drop of 0.849% on the worse rail (2.1: 0.85%), estimates since the SRAMs' power is the specification's figure.
+
 Nothing was recorded: runs/signoff.csv has no rows of the two 2.2 configurations yet, and the ``record`` check of a ``--release`` run needs them. The bench of both configurations passed on the final bench patch in runs of their own (``--only bench``: 16 of 16 at the top, 14 of 14 at the slice), and coverage and mutants in the CI rehearsal below. The top's DRC and gate-level runs on the 2.2 GDS, the slice's gate-level runs on the 2.2 bench, and ``levels`` were not judged.
 
 Own checks
