@@ -35,6 +35,8 @@ After they were stopped, the top's timing checks ran alone (``--only parasitics,
 
 The slice's power and IR checks ran again alone on the final bench (``--only power,ir``) and passed: 34.84 mW on the workload, as in 2.1, and a drop of 0.849% on the worse rail (2.1: 0.85%), estimates since the SRAMs' power is the specification's figure.
 
+The top's power and IR checks then ran alone as well and passed, but with 18.99 mW and drops of 1.340% and 0.992%, against 158.3 mW and 1.67% and 1.53% in 2.1 on the same top DEF. The slices' power is taken from the slice's sign-off report, which was the partial one of the run above, so the slices' current is most likely missing from that run; its figures are not taken as results, and ``check-ir`` on them (2.189% and 1.578% summed, PASS) is not counted either.
+
 Nothing was recorded: runs/signoff.csv has no rows of the two 2.2 configurations yet, and the ``record`` check of a ``--release`` run needs them. The bench of both configurations passed on the final bench patch in runs of their own (``--only bench``: 16 of 16 at the top, 14 of 14 at the slice), and coverage and mutants in the CI rehearsal below. The top's DRC and gate-level runs on the 2.2 GDS, the slice's gate-level runs on the 2.2 bench, and ``levels`` were not judged.
 
 Own checks
