@@ -62,24 +62,29 @@ module stu_config_master
   assign slice_command = start & (target[3:2] == 2'b00);
   assign response = west_ack | east_ack | top_ack | (start & (target > TARGET_TOP));
 
+  // A core reset clears a command on its way to its target, which then never performs it. One
+  // performed before the reset is answered through it, since the answers have no reset, so busy
+  // keeps an answered access and the core accepts only an unanswered one again.
   always_ff @(posedge clk) begin
     if (reset) begin
-      busy <= 1'b0;
+      busy <= ack & request;
       start <= 1'b0;
-      ack <= 1'b0;
       west_valid <= 2'b00;
       east_valid <= 2'b00;
       top_request <= 1'b0;
     end else begin
       busy <= accept | (busy & !done);
       start <= accept;
-      ack <= response | (ack & request);
       west_valid[0] <= slice_command & (target[1:0] == 2'd0);
       east_valid[0] <= slice_command & (target[1:0] == 2'd1);
       west_valid[1] <= slice_command & (target[1:0] == 2'd2);
       east_valid[1] <= slice_command & (target[1:0] == 2'd3);
       top_request <= start & (target == TARGET_TOP);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ack <= response | (ack & request);
   end
 
   // every target returns zero outside its acknowledge

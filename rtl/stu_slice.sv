@@ -244,14 +244,16 @@ module stu_slice
     if (rst) begin
       far_credit <= 1'b0;
       north_copy_credit <= 1'b0;
-      north_ack <= 1'b0;
-      north_rdata <= '0;
     end else begin
       far_credit <= north_hdr_credit;
       north_copy_credit <= pass_credit;
-      north_ack <= north_cfg_ack;
-      north_rdata <= north_cfg_rdata;
     end
+  end
+
+  // register answers, kept through reset
+  always_ff @(posedge clk) begin
+    north_ack <= north_cfg_ack;
+    north_rdata <= north_cfg_rdata;
   end
 
   assign hdr_credit = {far_credit, own_credit};

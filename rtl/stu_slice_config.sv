@@ -102,15 +102,16 @@ module stu_slice_config
   always_ff @(posedge clk) begin
     if (rst) begin
       hold <= 1'b0;
-      performed <= 1'b0;
-    end else begin
-      if (command) begin
-        hold <= 1'b1;
-      end else if (performed) begin
-        hold <= 1'b0;
-      end
-      performed <= access;
+    end else if (command) begin
+      hold <= 1'b1;
+    end else if (performed) begin
+      hold <= 1'b0;
     end
+  end
+
+  // answer, kept through reset
+  always_ff @(posedge clk) begin
+    performed <= access;
   end
 
   // result registers, kept through reset
@@ -148,13 +149,8 @@ module stu_slice_config
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ack <= 1'b0;
-      read_data <= '0;
-    end else begin
-      ack <= request_q && !command || performed;
-      read_data <= request_q && !write_q ? register_value : '0;
-    end
+    ack <= request_q && !command || performed;
+    read_data <= request_q && !write_q ? register_value : '0;
   end
 
 endmodule

@@ -53,12 +53,15 @@ module stu_top_config
   always_ff @(posedge clk) begin
     if (reset) begin
       access_valid <= 2'b00;
-      finished <= 2'b00;
     end else begin
       access_valid[0] <= (access_valid[0] & !access_taken[0]) | (template_command & !command_table[0]);
       access_valid[1] <= (access_valid[1] & !access_taken[1]) | (template_command & command_table[0]);
-      finished <= access_taken;
     end
+  end
+
+  // answer, kept through reset
+  always_ff @(posedge clk) begin
+    finished <= access_taken;
   end
 
   always_ff @(posedge clk) begin
@@ -91,11 +94,7 @@ module stu_top_config
 
   // a template command is answered once the access is done
   always_ff @(posedge clk) begin
-    if (reset) begin
-      ack <= 1'b0;
-    end else begin
-      ack <= (request & !template_command) | (finished != 2'b00);
-    end
+    ack <= (request & !template_command) | (finished != 2'b00);
   end
 
   always_ff @(posedge clk) begin
