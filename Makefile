@@ -10,107 +10,66 @@ RTL_SOURCES := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rt
 SLICE_MACROS := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 TOP_MACROS := fakeram_256x64
 
-# the release that the own checks, the bus plan and the hand-off judge; 1.1 is a functional ECO
-# of the slice on the layouts of 1.0, 1.2 an ECO of the top's upper power grid on 1.1, 2.0 the
-# 1.25 GHz grade, built again from synthesis on the RTL of 1.1, 2.1 that grade with spare cells,
-# and 2.2 a metal-only ECO of the 2.1 slice on its spares
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.0)
-CHECKED_SLICE := build/stu_slice
-CHECKED_TOP := build/fagaras_stu
-CHECKED_SOURCES := .
-CHECKED_LAYOUTS := final-top handoff-slice
-RELEASE_CHECKS :=
-else ifeq ($(RELEASE),1.1)
-CHECKED_SLICE := build/eco1/stu_slice
-CHECKED_TOP := build/eco1/fagaras_stu
+# The release that the own checks, the bus plan and the hand-off judge. Both grades are laid out
+# from synthesis: 1.3 at 1.125 GHz on the RTL with the patches in eco/, and 2.3 at 1.25 GHz with
+# spare cells, on that RTL with the patches in eco3/ as well.
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.3)
+GRADE := 1125
 CHECKED_SOURCES := build/eco1/src
-CHECKED_LAYOUTS := eco-top eco-sources
-RELEASE_CHECKS := check-top-unchanged
-else ifeq ($(RELEASE),1.2)
-CHECKED_SLICE := build/eco1/stu_slice
-CHECKED_TOP := build/eco2/fagaras_stu
-CHECKED_SOURCES := build/eco1/src
-CHECKED_LAYOUTS := eco2-top eco-sources
-RELEASE_CHECKS := check-top-unchanged check-bump-map
-else ifeq ($(RELEASE),2.0)
+SOURCE_COPY := eco-sources
+RELEASE_CHECKS := check-bump-map counter-reset-bad counter-reset
+SLICE_CONFIG := stu_slice
+TOP_CONFIG := fagaras_stu
+GRADE_TITLE := 1.125 GHz grade
+BUS_PLAN_DOC := doc/bus_plan.rst
+BUDGET_SECTION := Slice port budgets
+else ifeq ($(RELEASE),2.3)
 GRADE := 1250
-CHECKED_SLICE := build/g1250/stu_slice
-CHECKED_TOP := build/g1250/fagaras_stu
-CHECKED_SOURCES := build/eco1/src
-CHECKED_LAYOUTS := final-top handoff-slice eco-sources
-RELEASE_CHECKS := check-bump-map grade-reset-bad grade-reset grade-reset-netlist
+SPARES := 1
+CHECKED_SOURCES := build/eco3/src
+SOURCE_COPY := eco3-sources
+RELEASE_CHECKS := check-bump-map counter-reset-bad counter-reset grade-reset-bad grade-reset grade-reset-netlist \
+  check-spares
 SLICE_CONFIG := stu_slice_1250
 TOP_CONFIG := fagaras_stu_1250
 GRADE_TITLE := 1.25 GHz grade
-else ifeq ($(RELEASE),2.1)
-GRADE := 1250
-SPARES := 1
-CHECKED_SLICE := build/g1250_spares/stu_slice
-CHECKED_TOP := build/g1250_spares/fagaras_stu
-CHECKED_SOURCES := build/eco1/src
-CHECKED_LAYOUTS := final-top handoff-slice eco-sources
-RELEASE_CHECKS := check-bump-map grade-reset-bad grade-reset grade-reset-netlist check-spares
-SLICE_CONFIG := stu_slice_1250_spares
-TOP_CONFIG := fagaras_stu_1250_spares
-SLICE_LIMITS := signoff/stu_slice_1250.limits.toml
-GRADE_TITLE := 1.25 GHz grade with spare cells
-else ifeq ($(RELEASE),2.2)
-# the 2.1 placement, chain reports and bump map stay, so the grade's folders are those of 2.1
-GRADE := 1250
-SPARES := 1
-CHECKED_SLICE := build/g1250_eco3/stu_slice
-CHECKED_TOP := build/g1250_eco3/fagaras_stu
-CHECKED_SOURCES := build/eco3/src
-CHECKED_LAYOUTS := eco3-top eco3-sources
-RELEASE_CHECKS := check-bump-map grade-reset-bad grade-reset grade-reset-netlist check-spares check-top-unchanged \
-  check-eco-wires compare-masks
-SLICE_CONFIG := stu_slice_1250_eco3
-TOP_CONFIG := fagaras_stu_1250_eco3
-SLICE_LIMITS := signoff/stu_slice_1250.limits.toml
-GRADE_TITLE := 1.25 GHz grade with the metal-only ECO
-BUS_PLAN_DOC := doc/bus_plan_1250_eco3.rst
-UNCHANGED_TOP := $(CHECKED_TOP)/final
-UNCHANGED_LAYOUTS := eco3-top
-SLICE_USED_SPARES := $(CHECKED_SLICE)/5_eco/eco_spares.tsv
+BUS_PLAN_DOC := doc/bus_plan_1250.rst
+BUDGET_SECTION := 1.25 GHz grade
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 2.0, 2.1 or 2.2)
+$(error RELEASE is 1.3 or 2.3)
 endif
 CHECKED_RTL := $(addprefix $(CHECKED_SOURCES)/,$(RTL_SOURCES))
 
-# the sign-off configurations of the judged layouts, whose budgets the own checks read, and the
-# locked limits of the slice's configuration
-SLICE_CONFIG ?= stu_slice
-TOP_CONFIG ?= fagaras_stu
-SLICE_LIMITS ?= signoff/$(SLICE_CONFIG).limits.toml
+# the locked limits of the slice's configuration, which the own checks read with its budgets
+SLICE_LIMITS := signoff/$(SLICE_CONFIG).limits.toml
 
-# a later speed grade is synthesized from the patched sources of release 1.1, and laid out in
-# folders of its own; the grade with spare cells shares the grade's slice netlist, and its top
-# is synthesized against its own slice's views
-GRADE ?=
-SPARES ?=
-GRADE_BUILD := build$(if $(GRADE),/g$(GRADE))$(if $(SPARES),_spares)
-SYNTH_SOURCES = $(if $(GRADE),$(ECO_RTL_SOURCES),$(RTL_SOURCES))
-SYNTH_PATCHES := $(if $(GRADE),eco-sources)
+# each grade is laid out in folders of its own, and the grade with spare cells in folders named so
+GRADE_BUILD := build/g$(GRADE)$(if $(SPARES),_spares)
+SYNTH_SOURCES = $(CHECKED_RTL)
+SYNTH_PATCHES := $(SOURCE_COPY)
+CHECKED_SLICE := $(GRADE_BUILD)/stu_slice
+CHECKED_TOP := $(GRADE_BUILD)/fagaras_stu
+CHECKED_LAYOUTS := final-top handoff-slice $(SOURCE_COPY)
 
-SLICE_SYNTH := build$(if $(GRADE),/g$(GRADE))/synth/stu_slice
+SLICE_SYNTH := build/g$(GRADE)/synth/stu_slice
 TOP_SYNTH := $(GRADE_BUILD)/synth/fagaras_stu
 SLICE_NETLIST := $(SLICE_SYNTH)/stu_slice.v
 TOP_NETLIST := $(TOP_SYNTH)/fagaras_stu.v
 
 include flow/layout.mk
-include flow/eco.mk
-include flow/eco3.mk
+include flow/sources.mk
+include flow/bumps.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include tools/sim.mk
 include scripts/latency.mk
 
 # The grade's reset test reads the sources of the judged release. Its variables are private, so
-# that eco-sources, which it needs, still writes the copy of release 1.1.
+# that eco-sources, which it needs, still writes the copy with the 1.1 patches alone.
 grade-reset grade-reset-bad: private ECO_SOURCES = $(CHECKED_SOURCES)
 grade-reset grade-reset-bad: private ECO_RTL_SOURCES = $(CHECKED_RTL)
-grade-reset grade-reset-bad reset-check: $(filter eco3-sources,$(CHECKED_LAYOUTS))
+grade-reset grade-reset-bad reset-check: $(SOURCE_COPY)
 
 # a step runs again only when the content of its inputs changes; its folder keeps their hash
 # $(call when_changed,folder,inputs,command)
@@ -181,28 +140,25 @@ check-traces: trace-runs
 	python3 model/trace_check.py $$(cat $(TRACE_DIR)/logs.txt)
 
 # continuous integration: lock and design on every configuration, the bench once for each RTL and
-# testbench, mutants and coverage through both levels of release 2.2 on the RTL that ships, and the
-# 2.1 slice, whose placement 2.2 keeps, through global placement with equivalence and both levels'
-# early checks; the parts all start at once, each with its log in $(CI_LOGS)
-CI_CONFIGS := stu_slice fagaras_stu stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2 stu_slice_1250 fagaras_stu_1250 \
-  stu_slice_1250_spares fagaras_stu_1250_spares stu_slice_1250_eco3 fagaras_stu_1250_eco3
+# testbench, mutants and coverage through both levels of the 1.25 GHz grade, and its slice through
+# global placement with equivalence and both levels' early checks; the parts all start at once,
+# each with its log in $(CI_LOGS)
+CI_CONFIGS := stu_slice fagaras_stu stu_slice_1250 fagaras_stu_1250
 CI_JOBS ?= 9
 CI_LOGS := build/ci
 CI_PLACED := build/g1250_spares/stu_slice/3_place
 
-# Every check that simulates builds the testbench of its own, and one build of the testbench of
-# releases 1.1 to 2.2 takes 20 minutes of one core, 25 with coverage, so the mutants and coverage
-# of each level go in runs of their own. The mutant runs get six cores each, which leaves two for
-# the coverage builds that finish last. A slice's bench check runs some of its top's runs on the
-# same testbench and RTL, and its extra bench counts only in coverage and mutants, so the bench
-# runs through the top. Releases 1.1 to 2.1 share one RTL and testbench, which runs through 2.1.
+# Every check that simulates builds the testbench of its own, and one build takes about 17 minutes
+# of one core, 24 with coverage, so the mutants and coverage of each level go in runs of their own.
+# The mutant runs get six cores each, which leaves two for the coverage builds that finish last. A
+# slice's bench check runs some of its top's runs on the same testbench and RTL, and its extra
+# bench counts only in coverage and mutants, so the bench runs through the top.
 # part:configuration:checks:cores
-CI_SIGNOFF_RUNS := mutants-top:fagaras_stu_1250_eco3:mutants:6 \
-  mutants-slice:stu_slice_1250_eco3:mutants:6 \
-  bench-coverage-top:fagaras_stu_1250_eco3:bench,coverage:8 \
-  coverage-slice:stu_slice_1250_eco3:coverage:5 \
-  bench-1.1:fagaras_stu_1250_spares:bench:4 \
-  bench-1.0:fagaras_stu:bench:4
+CI_SIGNOFF_RUNS := mutants-top:fagaras_stu_1250:mutants:6 \
+  mutants-slice:stu_slice_1250:mutants:6 \
+  bench-coverage-top:fagaras_stu_1250:bench,coverage:8 \
+  coverage-slice:stu_slice_1250:coverage:5 \
+  bench-1.125:fagaras_stu:bench:4
 ci_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(CI_SIGNOFF_RUNS))))
 CI_SIGNOFF_PARTS := $(foreach run,$(CI_SIGNOFF_RUNS),ci-signoff-$(firstword $(subst :, ,$(run))))
 CI_RUNS := $(CI_SIGNOFF_PARTS) ci-layout ci-early-top ci-design
@@ -212,6 +168,7 @@ check:
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) check-traces
 	$(MAKE) eco-sources eco3-sources
+	python3 -m pytest -q $(ECO_SOURCES)/tests/test_model.py
 	python3 -m pytest -q $(ECO3_SOURCES)/tests/test_model.py
 	$(MAKE) check-bump-sources
 	rm -rf $(CI_LOGS)
@@ -251,44 +208,39 @@ ci-design:
 
 # the part fails if the placement reports no spare cells
 ci-layout:
-	$(call ci_part,layout,$(MAKE) place-slice RELEASE=2.1 \
+	$(call ci_part,layout,$(MAKE) place-slice RELEASE=2.3 \
 	  && grep '^spares:' $(CI_PLACED)/stage.log \
-	  && $(MAKE) equiv-slice RELEASE=2.1 EQUIV_NETLIST=$(CI_PLACED)/stu_slice.v \
-	  && $(MAKE) early-slice RELEASE=2.1 EARLY_SLICE=$(CI_PLACED)/stu_slice.def \
-	  && $(MAKE) check-floorplan RELEASE=2.1,^(spares:|SIGNOFF|PASS .*(utilization|chains)))
+	  && $(MAKE) equiv-slice RELEASE=2.3 EQUIV_NETLIST=$(CI_PLACED)/stu_slice.v \
+	  && $(MAKE) early-slice RELEASE=2.3 EARLY_SLICE=$(CI_PLACED)/stu_slice.def \
+	  && $(MAKE) check-floorplan RELEASE=2.3,^(spares:|SIGNOFF|PASS .*(utilization|chains)))
 
 ci-early-top:
-	$(call ci_part,early-top,$(MAKE) early-top RELEASE=2.1)
+	$(call ci_part,early-top,$(MAKE) early-top RELEASE=2.3)
 
-# every level of every release to GDS, 1.0 from its floorplan, 1.1, 1.2 and 2.2 by their ECO
-# stages, 2.0 and 2.1 from synthesis, the sign-off command on each configuration, the project's
-# own checks and the bus plans of releases 1.2, 2.0, 2.1 and 2.2; a failure at one does not stop
+# both levels of both grades to GDS from synthesis, the sign-off command on each configuration,
+# and the project's own checks and the bus plans of both releases; a failure at one does not stop
 # the others, and fails the whole at the end; SIGNOFF_FLAGS can add --record or --release to
 # every run
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := stu_slice_eco1 fagaras_stu_eco1 fagaras_stu_eco2 stu_slice_1250_spares fagaras_stu_1250_spares \
-  stu_slice_1250_eco3 fagaras_stu_1250_eco3 stu_slice fagaras_stu stu_slice_1250 fagaras_stu_1250
-SIGNOFF_JOBS ?= 3
+SIGNOFF_CONFIGS := stu_slice_1250 fagaras_stu_1250 stu_slice fagaras_stu
+SIGNOFF_JOBS ?= 2
 SIGNOFF_VERDICTS := build/signoff-verdicts
 .PHONY: signoff signoff-runs bus-plan $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
 signoff:
-	$(MAKE) final-slice handoff-slice final-top eco-top eco2-top
-	$(MAKE) final-top handoff-slice RELEASE=2.0
-	$(MAKE) final-top handoff-slice RELEASE=2.1
-	$(MAKE) eco3-top
+	$(MAKE) final-top handoff-slice RELEASE=1.3
+	$(MAKE) final-top handoff-slice RELEASE=2.3
 	rm -rf $(SIGNOFF_VERDICTS)
 	@failed=0; \
 	$(MAKE) -j $(SIGNOFF_JOBS) --no-print-directory signoff-runs || failed=1; \
-	for release in 1.2 2.0 2.1 2.2; do \
+	for release in 1.3 2.3; do \
 	  $(MAKE) own-checks RELEASE=$$release || failed=1; \
 	  $(MAKE) bus-plan RELEASE=$$release || failed=1; \
 	done; \
 	exit $$failed
 
-# Three runs go side by side, each with its log in $(SIGNOFF_VERDICTS), the longest chain first. A
-# top's run reads the report of its slice's run, so it follows that run, and the two tops of
-# releases 1.1 and 1.2 follow each other.
+# Two runs go side by side, each with its log in $(SIGNOFF_VERDICTS). A top's run reads the report
+# of its slice's run, so it follows that run.
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -298,11 +250,7 @@ signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 	exit $$failed
 
 signoff-run-fagaras_stu: signoff-run-stu_slice
-signoff-run-fagaras_stu_eco1: signoff-run-stu_slice_eco1
-signoff-run-fagaras_stu_eco2: signoff-run-fagaras_stu_eco1
 signoff-run-fagaras_stu_1250: signoff-run-stu_slice_1250
-signoff-run-fagaras_stu_1250_spares: signoff-run-stu_slice_1250_spares
-signoff-run-fagaras_stu_1250_eco3: signoff-run-stu_slice_1250_eco3
 
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_VERDICTS)
@@ -313,10 +261,8 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 # the bus plan in the documents, from the flat timing run and the routed layouts; the bad
 # cases must end as they name, and old wire lists go first, so that none can pass for a new run
 BUS_PLAN := build/bus_plan-$(RELEASE)
-BUS_PLAN_DOC ?= doc/bus_plan$(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares).rst
-BUS_PLAN_ARGS := $(if $(GRADE),--output $(BUS_PLAN_DOC) --budgets signoff/$(SLICE_CONFIG).toml \
-  --limits $(SLICE_LIMITS) --title "Slice buses of the $(GRADE_TITLE)" \
-  --budget-section "1.25 GHz grade")
+BUS_PLAN_ARGS := --output $(BUS_PLAN_DOC) --budgets signoff/$(SLICE_CONFIG).toml \
+  --limits $(SLICE_LIMITS) --title "Slice buses of the $(GRADE_TITLE)" --budget-section "$(BUDGET_SECTION)"
 
 bus-plan:
 	python3 scripts/bus_plan.py --expect-failure tests/cases/bus_plan_bad/case.json

@@ -1,19 +1,19 @@
 {
   "top": "stu_slice",
   "files": [
-    "rtl/stu_pkg.sv",
-    "rtl/stu_record_pkg.sv",
-    "rtl/stu_slice.sv",
-    "rtl/stu_clock_gate.sv",
-    "rtl/stu_counter_file.sv",
-    "rtl/stu_input_queue.sv",
-    "rtl/stu_ram_256x128.sv",
-    "rtl/stu_ram_256x64.sv",
-    "rtl/stu_rewriter.sv",
-    "rtl/stu_slice_config.sv",
-    "rtl/stu_station.sv",
-    "rtl/stu_translate.sv",
-    "rtl/stu_walker.sv",
+    "build/eco1/src/rtl/stu_pkg.sv",
+    "build/eco1/src/rtl/stu_record_pkg.sv",
+    "build/eco1/src/rtl/stu_slice.sv",
+    "build/eco1/src/rtl/stu_clock_gate.sv",
+    "build/eco1/src/rtl/stu_counter_file.sv",
+    "build/eco1/src/rtl/stu_input_queue.sv",
+    "build/eco1/src/rtl/stu_ram_256x128.sv",
+    "build/eco1/src/rtl/stu_ram_256x64.sv",
+    "build/eco1/src/rtl/stu_rewriter.sv",
+    "build/eco1/src/rtl/stu_slice_config.sv",
+    "build/eco1/src/rtl/stu_station.sv",
+    "build/eco1/src/rtl/stu_translate.sv",
+    "build/eco1/src/rtl/stu_walker.sv",
     "models/fakeram_256x64.v",
     "models/fakeram_256x128.v",
     "models/fakeregfile_128x64.v"
@@ -34,19 +34,19 @@
   "bench": {
     "top": "fagaras_stu_tb",
     "files": [
-      "rtl/fagaras_stu.sv",
-      "rtl/stu_config_master.sv",
-      "rtl/stu_dispatch.sv",
-      "rtl/stu_egress_buffer.sv",
-      "rtl/stu_egress_link.sv",
-      "rtl/stu_ingress.sv",
-      "rtl/stu_register_port.sv",
-      "rtl/stu_reset_control.sv",
-      "rtl/stu_reset_sync.sv",
-      "rtl/stu_sync.sv",
-      "rtl/stu_top_config.sv",
-      "tb/stu_tb_pkg.sv",
-      "tb/fagaras_stu_tb.sv"
+      "build/eco1/src/rtl/fagaras_stu.sv",
+      "build/eco1/src/rtl/stu_config_master.sv",
+      "build/eco1/src/rtl/stu_dispatch.sv",
+      "build/eco1/src/rtl/stu_egress_buffer.sv",
+      "build/eco1/src/rtl/stu_egress_link.sv",
+      "build/eco1/src/rtl/stu_ingress.sv",
+      "build/eco1/src/rtl/stu_register_port.sv",
+      "build/eco1/src/rtl/stu_reset_control.sv",
+      "build/eco1/src/rtl/stu_reset_sync.sv",
+      "build/eco1/src/rtl/stu_sync.sv",
+      "build/eco1/src/rtl/stu_top_config.sv",
+      "build/eco1/src/tb/stu_tb_pkg.sv",
+      "build/eco1/src/tb/fagaras_stu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -56,6 +56,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=1",
+      "+test=vlan_translate +seed=1",
       "+test=random +seed=1",
       "+test=counters +seed=1",
       "+test=tables +seed=1",
@@ -66,7 +67,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/stu_model.py",
+  "model": "build/eco1/src/model/stu_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",

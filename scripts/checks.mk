@@ -98,8 +98,7 @@ check-clock-slew: $(CHECKED_LAYOUTS)
 
 # spare cells of both levels, once every broken copy of the slice fails for the reason it names;
 # the copies are made from the final DEF in $(CHECKS)/spares_bad. The record and chains are those
-# of the placement, which an ECO release keeps, and a release whose ECO took spares of the slice
-# names its record in SLICE_USED_SPARES.
+# of the placement, and an ECO that takes spares of the slice names its record in SLICE_USED_SPARES.
 SPARE_REACH_UM := 25
 SPARE_SLVT_REACH_UM := 12
 SPARES_BAD := tests/cases/spares_bad
@@ -141,29 +140,6 @@ check-spares: $(CHECKED_LAYOUTS)
 	$(call spare_flags,fagaras_stu,$(CHECKED_TOP),,$(CHECKS)/spare_flags_fagaras_stu)
 	cat $(CHECKS)/spare_flags_stu_slice.txt $(CHECKS)/spare_flags_fagaras_stu.txt
 	! grep -h '^FAIL' $(CHECKS)/spare_flags_stu_slice.txt $(CHECKS)/spare_flags_fagaras_stu.txt
-
-# The slice of release 2.2 against that of 2.1. In the final DEF every net but those whose pins
-# the ECO changed keeps its connections and wires, and in the GDS every layer below the router's
-# lowest via layer is unchanged. Each check first fails on its broken copy.
-ECO_WIRES_NETS = $(ECO3_SLICE_LAYOUT)/5_eco/eco_nets.txt
-ECO_WIRES = $(ECO3_BASE)/final/stu_slice.def $(ECO3_SLICE_FINAL)/stu_slice.def --listed $(ECO_WIRES_NETS)
-ECO_MASKS = $(ECO3_BASE)/final/stu_slice.gds $(ECO3_SLICE_FINAL)/stu_slice.gds --top stu_slice \
-  --def $(ECO3_SLICE_FINAL)/stu_slice.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --properties $(PLATFORM_DIR)/KLayout/asap7.lyp --jobs $(THREADS)
-
-.PHONY: check-eco-wires compare-masks
-
-check-eco-wires: eco3-final-slice
-	@mkdir -p $(CHECKS)
-	python3 scripts/compare_eco_def.py $(ECO_WIRES) --expect-failure tests/cases/eco_wires_bad/case.json \
-	  --work $(CHECKS)/eco_wires_bad
-	python3 scripts/compare_eco_def.py $(ECO_WIRES) | tee $(CHECKS)/eco_wires.txt; exit $${PIPESTATUS[0]}
-
-compare-masks: eco3-final-slice
-	@mkdir -p $(CHECKS)
-	$(KLAYOUT_PYTHON) scripts/compare_masks.py $(ECO_MASKS) --expect-failure tests/cases/masks_bad/case.json \
-	  --work $(CHECKS)/masks_bad
-	$(KLAYOUT_PYTHON) scripts/compare_masks.py $(ECO_MASKS) | tee $(CHECKS)/masks.txt; exit $${PIPESTATUS[0]}
 
 # every own check in turn, each with its log in $(CHECKS), then the flat timing and layout checks
 ROOT_MAKEFILE := $(firstword $(MAKEFILE_LIST))

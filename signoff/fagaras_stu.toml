@@ -1,10 +1,16 @@
-include = "signoff/fagaras_stu.limits.toml"
+include = ["signoff/fagaras_stu.limits.toml", "signoff/fagaras_stu_bumps.toml"]
 design = "design.json"
 
+# release 1.3, the 1.125 GHz grade, laid out from synthesis and fed at the bump map from the limits
+[frozen]
+start = "build/g1250_spares/fagaras_stu/final/fagaras_stu.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a chip takes either grade in the same place, so the top keeps the ports, pin shapes, pin order and outline of the 1.25 GHz grade; cells and wires differ between the grades, so no figure of theirs is held"
+
 [files]
-synth = "build/synth/fagaras_stu/fagaras_stu.v"
-def = "build/fagaras_stu/final/fagaras_stu.def"
-gds = "build/fagaras_stu/final/fagaras_stu.gds"
+synth = "build/g1125/synth/fagaras_stu/fagaras_stu.v"
+def = "build/g1125/fagaras_stu/final/fagaras_stu.def"
+gds = "build/g1125/fagaras_stu/final/fagaras_stu.gds"
 
 [[mode]]
 name = "func"
@@ -55,9 +61,10 @@ driver = "BUFx2_ASAP7_75t_L"
 # the hardened slice, placed four times
 [[macro]]
 name = "stu_slice"
-lef = "build/stu_slice/abstract/stu_slice.lef"
-gds = "build/stu_slice/final/stu_slice.gds"
-lib = { slow = "build/stu_slice/abstract/stu_slice_slow.lib", typical = "build/stu_slice/abstract/stu_slice_typical.lib", fast = "build/stu_slice/abstract/stu_slice_fast.lib" }
+lef = "build/g1125/stu_slice/abstract/stu_slice.lef"
+gds = "build/g1125/stu_slice/final/stu_slice.gds"
+report = "build/signoff/stu_slice/report.json"
+lib = { slow = "build/g1125/stu_slice/abstract/stu_slice_slow.lib", typical = "build/g1125/stu_slice/abstract/stu_slice_typical.lib", fast = "build/g1125/stu_slice/abstract/stu_slice_fast.lib" }
 
 # memories, in the top and inside the slices
 [[macro]]

@@ -1,17 +1,13 @@
 include = "signoff/fagaras_stu_1250.limits.toml"
 design = "designs/fagaras_stu_1250.json"
 
-# release 2.0, the 1.25 GHz grade: both levels synthesized and laid out again at 800 ps from the
-# RTL of release 1.1, and fed at the bump map of release 1.2 from the limits
-[frozen]
-start = "build/eco2/fagaras_stu/final/fagaras_stu.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a chip takes either grade in the same place, so the top keeps the ports, pin shapes, pin order and outline of release 1.2; its cells and wires are new, so no figure of theirs is held"
+# release 2.3, the 1.25 GHz grade: the top synthesized against the grade's slice and laid out at
+# 800 ps with spare clusters fixed before placement, fed at the bump map from the limits
 
 [files]
-synth = "build/g1250/synth/fagaras_stu/fagaras_stu.v"
-def = "build/g1250/fagaras_stu/final/fagaras_stu.def"
-gds = "build/g1250/fagaras_stu/final/fagaras_stu.gds"
+synth = "build/g1250_spares/synth/fagaras_stu/fagaras_stu.v"
+def = "build/g1250_spares/fagaras_stu/final/fagaras_stu.def"
+gds = "build/g1250_spares/fagaras_stu/final/fagaras_stu.gds"
 
 [[mode]]
 name = "func"
@@ -64,10 +60,10 @@ driver = "BUFx2_ASAP7_75t_L"
 # the hardened slice, placed four times
 [[macro]]
 name = "stu_slice"
-lef = "build/g1250/stu_slice/abstract/stu_slice.lef"
-gds = "build/g1250/stu_slice/final/stu_slice.gds"
+lef = "build/g1250_spares/stu_slice/abstract/stu_slice.lef"
+gds = "build/g1250_spares/stu_slice/final/stu_slice.gds"
 report = "build/signoff/stu_slice_1250/report.json"
-lib = { slow = "build/g1250/stu_slice/abstract/stu_slice_slow.lib", typical = "build/g1250/stu_slice/abstract/stu_slice_typical.lib", fast = "build/g1250/stu_slice/abstract/stu_slice_fast.lib" }
+lib = { slow = "build/g1250_spares/stu_slice/abstract/stu_slice_slow.lib", typical = "build/g1250_spares/stu_slice/abstract/stu_slice_typical.lib", fast = "build/g1250_spares/stu_slice/abstract/stu_slice_fast.lib" }
 
 # memories, in the top and inside the slices
 [[macro]]

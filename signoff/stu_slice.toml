@@ -1,16 +1,23 @@
 include = "signoff/stu_slice.limits.toml"
 design = "designs/stu_slice.json"
 
+# release 1.3, the 1.125 GHz grade, laid out from synthesis; the slice keeps the ports, pin
+# shapes, pin order and outline of the 1.25 GHz grade, so that either grade takes the same place
+[frozen]
+start = "build/g1250_spares/stu_slice/final/stu_slice.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top places the slice four times with its pins facing those of its neighbours and of the channels, and both grades are built by the same floorplan and pin scripts; cells and wires differ between the grades, so no figure of theirs is held"
+
 [files]
-synth = "build/synth/stu_slice/stu_slice.v"
-def = "build/stu_slice/final/stu_slice.def"
-gds = "build/stu_slice/final/stu_slice.gds"
+synth = "build/g1125/synth/stu_slice/stu_slice.v"
+def = "build/g1125/stu_slice/final/stu_slice.def"
+gds = "build/g1125/stu_slice/final/stu_slice.gds"
 
 # the slice alone at its own pins, where it checks the one-cycle answer on cfg_ack that the
 # top's ports cannot show
 [[extra_bench]]
 top = "stu_slice_tb"
-files = ["tests/stu_slice_tb.sv"]
+files = ["build/eco1/src/tests/stu_slice_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 [[mode]]
@@ -122,7 +129,7 @@ model = ["models/fakeram_256x128.v"]
 # the layout was made with the copy whose supply bars stop at the obstruction (flow/macro_lef.py)
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/stu_slice/macros/fakeregfile_128x64.lef"
+lef = "build/g1125/stu_slice/macros/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.v"]
 
 [[inserted]]

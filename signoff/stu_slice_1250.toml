@@ -1,18 +1,19 @@
 include = "signoff/stu_slice_1250.limits.toml"
 design = "designs/stu_slice_1250.json"
 
-# release 2.0, the 1.25 GHz grade: the RTL of release 1.1, synthesized and laid out again at 800 ps
+# release 2.3, the 1.25 GHz grade, laid out from synthesis at 800 ps with spare clusters fixed
+# before placement
 
 [files]
 synth = "build/g1250/synth/stu_slice/stu_slice.v"
-def = "build/g1250/stu_slice/final/stu_slice.def"
-gds = "build/g1250/stu_slice/final/stu_slice.gds"
+def = "build/g1250_spares/stu_slice/final/stu_slice.def"
+gds = "build/g1250_spares/stu_slice/final/stu_slice.gds"
 
 # the slice alone at its own pins, where it checks the one-cycle answer on cfg_ack that the
 # top's ports cannot show
 [[extra_bench]]
 top = "stu_slice_tb"
-files = ["build/eco1/src/tests/stu_slice_tb.sv"]
+files = ["build/eco3/src/tests/stu_slice_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 [[mode]]
@@ -126,7 +127,7 @@ model = ["models/fakeram_256x128.v"]
 # the layout was made with the copy whose supply bars stop at the obstruction (flow/macro_lef.py)
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/g1250/stu_slice/macros/fakeregfile_128x64.lef"
+lef = "build/g1250_spares/stu_slice/macros/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.v"]
 
 [[inserted]]

@@ -10,7 +10,9 @@ start = "build/g1250_spares/stu_slice/final/stu_slice.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "a fix after masks changes metal alone: every cell of 2.1, spares and fill included, stays in its place with its size, the clock tree is untouched, and the top places the slice with the pins and outline of 2.1"
 
-# the ECO's own targets, from the patch's size
+# the ECO's own targets, from the patch's size: no cell added, removed, resized or moved, and at
+# most 40 nets rerouted, the 17 new or moved nets of the 17 spares, the 17 nets that they tap and
+# the 6 tie nets of their clusters
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -29,7 +31,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 40
 
 [files]
 synth = "build/g1250_eco3/synth/stu_slice/stu_slice.v"

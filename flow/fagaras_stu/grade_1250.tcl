@@ -1,2 +1,1 @@
-# upper grid drawn for the bump map at the floorplan
-set upper_grid bumps
+# 1.25 GHz: the floorplan, grid and tree of the top as they stand, timed at 800 ps

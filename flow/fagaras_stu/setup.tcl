@@ -37,9 +37,6 @@ set scan_chains 8
 set scan_band 10.0
 set synchronizer_pattern *first_stage*
 
-# upper grid: M8 and M9 straps fed along their length
-set upper_grid straps
-
 # placement; the top rows of the band, where the wires to the slices' south pins turn,
 # are held to a lower density while the cells spread
 set place_density 0.60
