@@ -3,7 +3,7 @@ Interface
 
 FAGARAS-STU takes one header per clock from the parser on the ingress link, translates it for 802.1CB stream splitting and merging, and sends one or more copies to the queue manager on two egress links. A 32-bit register port on its own clock loads the tables. This document gives everything that can be seen at the ports and registers. It is the reference for the testbench and the reference model.
 
-It describes release 1.1, which is also the function of release 1.2 (the 1.125 GHz grade) and of releases 2.0 and 2.1. Release 1.0 differs only in VLAN action 3, which it handles as keep (see Translation). Release 2.2, the 1.25 GHz grade that ships, differs only in a header without an R-TAG that meets a valid merge entry, and in ``INFO`` bit 8 of each slice (see Merge entries by release).
+Two grades ship: release 1.3 at 1.125 GHz and release 2.3 at 1.25 GHz. This document gives the function of release 1.3. Release 2.3 differs only in a header without an R-TAG that meets a valid merge entry, and in ``INFO`` bit 8 of each slice (see Merge entries by release). Release 1.0 differs from 1.3 in VLAN action 3, which it handles as keep (see Translation), and every release before 1.3 and 2.3 in a register access that meets a core reset (see Resets).
 
 Clocks and ports
 ----------------
@@ -168,7 +168,7 @@ A link word is 256 bits. The window holds the first 24 bytes of the frame as the
    * - ``[42]``
      - sequence number valid
    * - ``[44:43]``
-     - role applied: 0 pass, 1 split, 2 merge, 3 pass because the entry is not valid (from release 2.2, also a merge entry met without an R-TAG)
+     - role applied: 0 pass, 1 split, 2 merge, 3 pass because the entry is not valid (in the 1.25 GHz grade, also a merge entry met without an R-TAG)
    * - ``[48:45]``
      - copy index within the split list, 0 for other roles
    * - ``[49]``
@@ -246,7 +246,7 @@ Path index p lies in word ``p[8:1]`` of the path table, in bits ``[63:0]`` when 
 
 Each handle owns one 16-bit sequence counter. The counter file of a slice holds four counters a word. The word address is handle bits ``[10:4]`` and the lane is handle bits ``[3:2]``, in bits ``[16l+15:16l]`` of the word for lane l.
 
-A DA template is a 64-bit word whose bits ``[47:0]`` hold the destination address, DA byte 0 in bits ``[47:40]``. Bits ``[63:48]`` are ignored. Link A and link B have a table of 256 templates each.
+A DA template is a 64-bit word whose bits ``[47:0]`` hold the destination address, DA byte 0 in bits ``[47:40]``. Bits ``[63:48]`` are ignored by the overlay, and read back as written. Link A and link B have a table of 256 templates each.
 
 Translation
 -----------
@@ -277,7 +277,7 @@ Each header is looked up in its slice by its handle, and gives copies by its ent
      - input
      - input R-TAG's, if any
      - none
-   * - merge (from release 2.2, only with an R-TAG)
+   * - merge (in the 1.25 GHz grade, only with an R-TAG)
      - one
      - rebuilt, R-TAG removed, VLAN by the entry
      - entry's compound handle
@@ -364,14 +364,14 @@ Bits ``[25:21]`` of the output descriptor carry the output header length that th
 Merge entries by release
 ------------------------
 
-A merge entry joins the copies of a member stream, which arrive with an R-TAG. Up to release 2.1, and in release 1.2, every header that meets a valid merge entry is rebuilt as a merge copy. Such a copy of a header without an R-TAG leaves under the compound handle with no sequence number, which the sequence recovery behind the queue manager cannot order. From release 2.2 a header without a recognised R-TAG that meets a valid merge entry is handled as for a not-valid entry: one copy, window, handle and port unchanged, role 3 in the output descriptor, sequence number valid clear and no DA template. The same header sets ``INFO`` bit 8 of its slice (see Register port). Headers with a recognised R-TAG, also one ahead of a VLAN tag, and every other role are the same in both.
+A merge entry joins the copies of a member stream, which arrive with an R-TAG. In the 1.125 GHz grade, and up to release 2.1, every header that meets a valid merge entry is rebuilt as a merge copy. Such a copy of a header without an R-TAG leaves under the compound handle with no sequence number, which the sequence recovery behind the queue manager cannot order. In the 1.25 GHz grade from release 2.2, a header without a recognised R-TAG that meets a valid merge entry is handled as for a not-valid entry: one copy, window, handle and port unchanged, role 3 in the output descriptor, sequence number valid clear and no DA template. The same header sets ``INFO`` bit 8 of its slice (see Register port). Headers with a recognised R-TAG, also one ahead of a VLAN tag, and every other role are the same in both.
 
 .. list-table:: A header that meets a valid merge entry, by release
    :header-rows: 1
 
    * - Input window
-     - Releases 1.1 to 2.1: copy, role, ``INFO`` bit 8
-     - Release 2.2: copy, role, ``INFO`` bit 8
+     - Releases 1.1 to 2.1 and 1.3: copy, role, ``INFO`` bit 8
+     - Releases 2.2 and 2.3: copy, role, ``INFO`` bit 8
    * - R-TAG (20 bytes), or VLAN tag and R-TAG (24 bytes)
      - rebuilt merge copy, 2, reads 0
      - rebuilt merge copy, 2, unchanged
@@ -385,7 +385,7 @@ A merge entry joins the copies of a member stream, which arrive with an R-TAG. U
      - rebuilt merge copy with the compound handle and the entry's DA template, 2, reads 0
      - unchanged window, input handle and port, no DA template, 3, set
 
-The two grades that ship differ in this alone: release 1.2 (1.125 GHz) rebuilds every header that meets a merge entry and reads ``INFO`` bit 8 as 0, and release 2.2 (1.25 GHz) has the rule of the last column.
+The two grades that ship differ in this alone: release 1.3 (1.125 GHz) rebuilds every header that meets a merge entry and reads ``INFO`` bit 8 as 0, and release 2.3 (1.25 GHz) has the rule of the last column.
 
 Egress ports 0 to 11 leave on link A, and 12 to 31 on link B (the bridge uses 12 to 23). A copy with its DA template enable set has window bytes 0 to 5 replaced by template ``[47:0]`` from the table of its own link at the template index.
 
@@ -396,7 +396,7 @@ Headers of one handle use one slice, so their copies leave each link in the orde
 
 With the egress links ready and the block idle, the first copy of a header leaves 11 cycles after its ingress transfer when the handle's bits ``[1:0]`` are 0 or 1, and 13 cycles after it when they are 2 or 3, counted from the edge of the ingress transfer to the edge of the egress transfer. With handles spread evenly over the slices and 1.5 copies a header, the block takes a header every cycle and sends up to two copies a cycle.
 
-The block can hold ``ingress_ready`` low for any length of time when a slice's input queue is full or egress is stalled. A header waiting at the ingress for a full slice holds up the headers behind it.
+The block can hold ``ingress_ready`` low for any length of time when a slice's input queue is full or egress is stalled. A header waiting at the ingress for a full slice holds up the headers behind it. A stall of one egress link also stops the other once the slices' egress buffers hold copies for the stalled link.
 
 Register port
 -------------
@@ -418,7 +418,7 @@ A register access is a four-phase handshake on ``reg_clk``. The master raises ``
      - staging data for a table write, bits ``[31:0]`` to ``[127:96]``
    * - 4 to 7
      - ``RESULT0`` to ``RESULT3``
-     - read
+     - read, writes are ignored
      - data of the last table read, bits ``[31:0]`` to ``[127:96]``
    * - 8
      - ``COMMAND``
@@ -426,8 +426,8 @@ A register access is a four-phase handshake on ``reg_clk``. The master raises ``
      - performs a table access, reads return zero
    * - 9
      - ``INFO``
-     - read; in release 2.2, bit 8 of a slice also write one to clear
-     - ``[3:0]`` slice input queue depth, ``[7:4]`` egress buffer depth, ``[8]`` a header without an R-TAG met a merge entry (slices of release 2.2; 0 in the top and in earlier releases)
+     - read; in the 1.25 GHz grade, bit 8 of a slice also write one to clear
+     - constants ``[3:0]`` the built ``INPUT_QUEUE_DEPTH`` (8) and ``[7:4]`` the built ``EGRESS_BUFFER_DEPTH`` (4); ``[8]`` a header without an R-TAG met a merge entry (slices of the 1.25 GHz grade, 0 in the top and in the 1.125 GHz grade)
    * - 10 to 15
      -
      -
@@ -435,23 +435,23 @@ A register access is a four-phase handshake on ``reg_clk``. The master raises ``
 
 Neither reset changes a ``STAGE`` or ``RESULT`` register. Both are unknown until first written.
 
-In release 2.2, ``INFO`` bit 8 of a slice is set when a header without a recognised R-TAG (with or without a VLAN tag) meets a valid merge entry in that slice, and stays set until it is cleared. The bit is set before the header's copy leaves the block, so a read of ``INFO`` whose ``reg_req`` rises after that copy's egress transfer returns it set unless a clear was performed in between. A read whose ``reg_ack`` rose before the header's ingress transfer returns the value from before the header, and a read in between may return either. A write to the slice's ``INFO`` with bit 8 set clears it, and a write with bit 8 clear leaves it as it is. A header that sets the bit in the cycle that a clearing write is performed leaves it set, so no event is lost. An event between ``reg_req`` of a clearing write and the cycle that the write is performed is cleared with the others, so the bit flags only events after the write's ``reg_ack``. The core reset clears it. Writes to ``INFO`` are acknowledged like other writes, and the other bits of ``INFO`` ignore them. The top's ``INFO`` (target 4) reads bit 8 as 0 in every release.
+In the 1.25 GHz grade, ``INFO`` bit 8 of a slice is set when a header without a recognised R-TAG (with or without a VLAN tag) meets a valid merge entry in that slice, and stays set until it is cleared. The bit is set before the header's copy leaves the block, so a read of ``INFO`` whose ``reg_req`` rises after that copy's egress transfer returns it set unless a clear was performed in between. A read whose ``reg_ack`` rose before the header's ingress transfer returns the value from before the header, and a read in between may return either. A write to the slice's ``INFO`` with bit 8 set clears it, and a write with bit 8 clear leaves it as it is. A header that sets the bit in the cycle that a clearing write is performed leaves it set, so no event is lost. An event between ``reg_req`` of a clearing write and the cycle that the write is performed is cleared with the others, so the bit flags only events after the write's ``reg_ack``. The core reset clears it. Writes to ``INFO`` are acknowledged like other writes, and the other bits of ``INFO`` ignore them. The top's ``INFO`` (target 4) reads bit 8 as 0 in both grades.
 
 .. list-table:: INFO by grade
    :header-rows: 1
 
    * - Bits
-     - Release 1.2 (1.125 GHz), every target
-     - Release 2.2 (1.25 GHz), slices
-     - Release 2.2, top
+     - Release 1.3 (1.125 GHz), every target
+     - Release 2.3 (1.25 GHz), slices
+     - Release 2.3, top
    * - ``[3:0]``
-     - slice input queue depth
-     - slice input queue depth
-     - slice input queue depth
+     - 8, the built ``INPUT_QUEUE_DEPTH``
+     - 8, the built ``INPUT_QUEUE_DEPTH``
+     - 8, the built ``INPUT_QUEUE_DEPTH``
    * - ``[7:4]``
-     - egress buffer depth
-     - egress buffer depth
-     - egress buffer depth
+     - 4, the built ``EGRESS_BUFFER_DEPTH``
+     - 4, the built ``EGRESS_BUFFER_DEPTH``
+     - 4, the built ``EGRESS_BUFFER_DEPTH``
    * - ``[8]``
      - 0
      - a header without an R-TAG met a valid merge entry, write one to clear
@@ -529,7 +529,7 @@ Requests that meet
 Resets
 ------
 
-Both resets are active low and may assert at any time, unrelated to any clock. The clock of the domain must run during its reset. ``clk`` must run at least twice as fast as ``reg_clk``.
+Both resets are active low and may assert at any time, unrelated to any clock. The clock of the domain must run during its reset. ``reg_clk`` may stop outside a register port reset. ``clk`` must run at least twice as fast as ``reg_clk``.
 
 At power-up both resets must be asserted, and ``rst_n`` must be released no earlier than ``reg_rst_n``. The register side's request register powers up in an unknown state, and a core that left reset before that register was cleared could take it for an access and perform a command of unknown content.
 
@@ -542,8 +542,8 @@ At power-up both resets must be asserted, and ``rst_n`` must be released no earl
      - Keeps
    * - ``rst_n``
      - 12 cycles of ``clk``, or 13 in the 1.25 GHz grade (800 ps), and at least two cycles of ``reg_clk``
-     - every header and copy in the block, input queues, egress buffers, credits, the core side of a register access in progress, ``INFO`` bit 8 of each slice (release 2.2)
-     - slice tables, counters, DA templates, ``STAGE`` and ``RESULT`` registers
+     - every header and copy in the block, input queues, egress buffers, credits, a register command on its way to its table, ``INFO`` bit 8 of each slice (1.25 GHz grade)
+     - slice tables, counters, DA templates, ``STAGE`` and ``RESULT`` registers, the answer and acknowledge of a register access
    * - ``reg_rst_n``
      - 4 cycles of ``reg_clk``
      - the register port side of an access in progress
@@ -561,17 +561,17 @@ At power-up both resets must be asserted, and ``rst_n`` must be released no earl
      - Outcome
    * - ``reg_rst_n``
      - any time during the access
-     - The access is abandoned and never acknowledged. It may have been performed or not. After the reset, the register side waits until the core has finished any access it had taken, then takes the next request, which may be raised in the first cycle after the reset.
+     - The access is abandoned and never acknowledged. It is performed once or not at all, also when a core reset meets it too. The master drops ``reg_req`` by the time ``reg_rst_n`` rises. After the reset, the register side waits until the core has finished any access it had taken, then takes the next request, which may be raised in the first cycle after the reset.
    * - ``rst_n``
-     - before the core has acknowledged
-     - The access is performed after the core leaves reset and is then acknowledged. A write that the core had already started may be performed twice, with the same staged data.
+     - before the target has performed the access
+     - The reset clears the command. The core performs the access once after it leaves reset, and then acknowledges it.
    * - ``rst_n``
-     - after the core has acknowledged
-     - The acknowledge can still complete during the reset. The core may perform the access a second time after the reset, with the same staged data.
+     - after the target has performed the access
+     - The access is not performed again. Its acknowledge completes during the reset or after it.
 
-In every case a table write that is acknowledged writes the data staged before its command, because the staging registers survive both resets.
+An access is therefore performed exactly once, and every header sees it at most once. A header transferred after the core has left reset sees a table access that was performed before the reset. For an access performed after the reset, the order against headers follows Requests that meet. In every case a table write that is acknowledged writes the data staged before its command, because the staging registers survive both resets.
 
-A write that clears ``INFO`` bit 8 of a slice (release 2.2) can also be performed twice around a core reset. The reset clears the bit in any case, and the second clear, after the core has left reset, also clears it if a header set it between the end of the reset and that clear. Such an event is then lost, and the bit flags only events after the write's ``reg_ack``.
+The core reset clears ``INFO`` bit 8 of each slice (1.25 GHz grade). A clearing write that meets a core reset is performed once, before or after it. One performed after the reset also clears an event that a header set between the end of the reset and the write, as for any clear, so the bit flags only events after the write's ``reg_ack``.
 
 Slice ports
 -----------

@@ -6,7 +6,7 @@ FAGARAS-STU sits between the parser and the queue manager of a 24-port bridge. H
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9fb3834. At freeze the slice synthesizes to 10,373 cells at ``INPUT_QUEUE_DEPTH`` 8 and the top's own logic to 16,312, and utilization at floorplan is 53.0% in the slice and 48.2% in the top (runs/signoff_pass_1.rst). After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit 9fb3834. At freeze the slice synthesizes to 10,373 cells at ``INPUT_QUEUE_DEPTH`` 8 and the top's own logic to 16,312, and utilization at floorplan is 53.0% in the slice and 48.2% in the top (runs/signoff_pass_1.rst). After freeze, an RTL change needs a reason from a report, a review or a failing test, named in its commit. The one change since, at commit 0ac1334, makes a register access that meets a core reset be performed once (section Resets), and both grades were laid out again from it.
 
 The planned size is corrected at freeze to about 11,000 cells a slice and about 58,000 for the whole block, against the first estimate of 22,000 a slice and 104,000 in all. Every unit and macro is at full size and ``INPUT_QUEUE_DEPTH`` is at the top of its range, so the difference is the estimate's and nothing is added to close it. The specification's limits hold the slice to at most 22,000 cells and both outlines to their area at freeze (10,239 um² for the slice and 56,251 um² for the top). The top's figure of 16,312 cells came from a synthesis without the slice's timing view. Synthesized after the finished slice, as the build now always does, the top's own logic takes 15,934 cells and the whole block 57,388 (runs/clean_signoff_2.rst).
 
@@ -22,7 +22,7 @@ The block has two levels. ``stu_slice`` is a hardened partition placed four time
      - Value
      - Sets
    * - ``INPUT_QUEUE_DEPTH``
-     - 4, and 2 to 8 accepted
+     - 8 as built, and 2 to 8 accepted
      - entries of each slice input queue, and the header credits that the top holds for each slice
    * - ``EGRESS_BUFFER_DEPTH``
      - 4
@@ -484,13 +484,13 @@ What each reset clears
      - Clears
      - Keeps
    * - ``rst_n``
-     - valid bits of all stages, stations and buffers, queue and buffer pointers, header and copy credit counters (loaded with their depths), arbiter pointers, forwarding valid bits, ``hold`` and pending template accesses, the core side of the handshake (``busy``, ``ack`` and the configuration valids)
-     - table contents in the macros, ``STAGE`` and ``RESULT`` registers, the captured request and ``rdata`` of the core, data registers, the synchronizers
+     - valid bits of all stages, stations and buffers, queue and buffer pointers, header and copy credit counters (loaded with their depths), arbiter pointers, forwarding valid bits, the command path of a register access (``start``, the configuration valids and ``top_request`` of the core, each slice's ``request_q`` and ``hold``, the top target's pending template accesses)
+     - table contents in the macros, ``STAGE`` and ``RESULT`` registers, the answer path of a register access (each slice's ``performed``, ``ack`` and ``read_data``, the near slices' returns of the far ones, the top target's ``finished`` and ``ack``, the core's ``ack`` and ``rdata``), the captured request of the core, data registers, the synchronizers; ``busy`` is loaded with ``ack`` and ``request``
    * - ``reg_rst_n``
      - ``request``, the ``reg_ack`` register, the settle count (loaded with three)
      - the captured request, ``reg_rdata``, all ``clk`` registers
 
-The outcomes at the ports are given in Interface, section Resets. They follow from this structure. The register side keeps ``request`` high through a core reset, so the core accepts the same request again when it leaves reset and performs it a second time with the same staged data. A register side reset leaves the core's access to finish on its own, and ``busy`` holds off the next request until it has.
+The outcomes at the ports are given in Interface, section Resets. They follow from this structure. The register side keeps ``request`` high through a core reset. A target performs an access in the cycle that its command reaches the table, and the reset clears the command if it takes effect before then. Its answer takes at most four ``clk`` cycles to reach the core's ``ack``, through registers that have no reset, so every answer of an access performed before the reset has arrived by the time the core leaves reset, which is at least 12 cycles later. While the reset lasts the core loads ``busy`` with ``ack`` and ``request``. An answered access therefore stays busy until its request falls, and the core takes it only once. An unanswered access was never performed, and the core accepts it again after the reset and performs it once. A register side reset leaves the core's access to finish on its own, and ``busy`` holds off the next request until it has.
 
 Clocking and test
 -----------------
