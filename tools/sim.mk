@@ -170,3 +170,47 @@ grade-reset-netlist:
 	@failed=0; \
 	$(call grade_reset_runs,$(GRADE_RESET_GATES)/files.f,$(GRADE_RESET_GATES),PASS,$(GRADE_RESET_GATE_STARTS)); \
 	exit $$failed
+
+# counter write against a core reset, on the checked release's RTL at the grade's period, from three
+# phases of reg_clk against clk
+COUNTER_RESET := build/counter-reset
+COUNTER_RESET_BENCH := tests/fagaras_stu_counter_reset_tb.sv
+COUNTER_RESET_PATCH := tests/cases/counter_reset_bad.patch
+COUNTER_RESET_SEEDS := 1 2 3
+COUNTER_RESET_SECONDS := 300
+COUNTER_RESET_RUN = +period_ns=$(if $(filter 1250,$(GRADE)),0.8,0.8889) +reg_period_ns=5
+
+.PHONY: counter-reset counter-reset-bad
+
+# A run that does not end in the verdict named sets failed, and so does a failing run that shows no
+# repeated sequence number.
+# $(call counter_reset_runs,file list,folder,PASS or FAIL)
+define counter_reset_runs
+for seed in $(COUNTER_RESET_SEEDS); do \
+  log=$(2)/run.$$seed.log; \
+  began=$$(date +%s%N); \
+  timeout $(COUNTER_RESET_SECONDS) $(call simulate_bench,$(1),fagaras_stu_counter_reset_tb,$(COUNTER_RESET_RUN) +seed=$$seed,$$log); \
+  status=$$?; \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+  printf 'seed %-3s %6d ms  %s\n' $$seed $$((($$(date +%s%N) - began) / 1000000)) "$${verdict:-no verdict, exit $$status}"; \
+  if [ "$${verdict%%:*}" != "BENCH $(3)" ] || { [ $(3) = PASS ] && [ $$status != 0 ]; }; then failed=1; fi; \
+  if [ $(3) = FAIL ]; then grep -m1 'took sequence number [0-9]* again' $$log || failed=1; fi; \
+done
+endef
+
+counter-reset: $(filter eco-sources eco3-sources,$(CHECKED_LAYOUTS))
+	@mkdir -p $(COUNTER_RESET)/rtl
+	@printf '%s\n' $(CHECKED_RTL) $(BENCH_MODELS) $(COUNTER_RESET_BENCH) > $(COUNTER_RESET)/rtl/files.f
+	@failed=0; \
+	$(call counter_reset_runs,$(COUNTER_RESET)/rtl/files.f,$(COUNTER_RESET)/rtl,PASS); \
+	exit $$failed
+
+# every run must fail on a copy whose configuration master clears busy and ack in the core reset
+counter-reset-bad: $(filter eco-sources eco3-sources,$(CHECKED_LAYOUTS))
+	@rm -rf $(COUNTER_RESET)/bad && mkdir -p $(COUNTER_RESET)/bad/rtl
+	@cp $(CHECKED_RTL) $(COUNTER_RESET)/bad/rtl/ && patch -p1 -s -d $(COUNTER_RESET)/bad < $(COUNTER_RESET_PATCH)
+	@printf '%s\n' $(addprefix $(COUNTER_RESET)/bad/rtl/,$(notdir $(CHECKED_RTL))) $(BENCH_MODELS) $(COUNTER_RESET_BENCH) \
+	  > $(COUNTER_RESET)/bad/files.f
+	@failed=0; \
+	$(call counter_reset_runs,$(COUNTER_RESET)/bad/files.f,$(COUNTER_RESET)/bad,FAIL); \
+	exit $$failed
