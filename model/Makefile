@@ -20,11 +20,17 @@ register_port_no_settle = register_port SETTLE_EDGES=0 fail
 register_port_settle_one = register_port SETTLE_EDGES=1 fail
 register_port_no_busy = register_port USE_BUSY=false fail
 register_port_request_cleared = register_port KEEP_REQUEST_DATA=false fail
-register_port_short_core_reset = register_port CORE_RESET_MIN_REG_EDGES=1 fail
+register_port_request_held = register_port DROP_REQUEST_AT_REG_RESET=false fail
+register_port_master_cleared = register_port KEEP_ACK=false fail
+register_port_answer_cleared = register_port KEEP_ANSWER_PATH=false fail
+register_port_before_mend = register_port KEEP_ACK=false KEEP_ANSWER_PATH=false fail
+register_port_short_core_reset = register_port CORE_RESET_MIN_EDGES=4 CORE_RESET_MIN_REG_EDGES=0 fail
+register_port_core_reset_clk_only = register_port CORE_RESET_MIN_EDGES=5 CORE_RESET_MIN_REG_EDGES=0 pass
 register_port_any_ratio = register_port CORE_EDGES_PER_REG_EDGE=0 fail
 register_port_equal_clocks = register_port CORE_EDGES_PER_REG_EDGE=1 fail
-register_port_busy_from_sync = register_port BUSY_FROM_SYNC=true CORE_EDGES_PER_REG_EDGE=0 pass
-register_port_busy_from_sync_settle_one = register_port BUSY_FROM_SYNC=true CORE_EDGES_PER_REG_EDGE=0 SETTLE_EDGES=1 pass
+register_port_ratio_two = register_port CORE_EDGES_PER_REG_EDGE=2 fail
+register_port_ratio_three = register_port CORE_EDGES_PER_REG_EDGE=3 fail
+register_port_busy_from_sync = register_port BUSY_FROM_SYNC=true CORE_EDGES_PER_REG_EDGE=3 fail
 
 VARIANTS = \
   counter_by_handle \
@@ -37,11 +43,17 @@ VARIANTS = \
   register_port_settle_one \
   register_port_no_busy \
   register_port_request_cleared \
+  register_port_request_held \
+  register_port_master_cleared \
+  register_port_answer_cleared \
+  register_port_before_mend \
   register_port_short_core_reset \
+  register_port_core_reset_clk_only \
   register_port_any_ratio \
   register_port_equal_clocks \
-  register_port_busy_from_sync \
-  register_port_busy_from_sync_settle_one
+  register_port_ratio_two \
+  register_port_ratio_three \
+  register_port_busy_from_sync
 
 .PHONY: all models variants clean
 

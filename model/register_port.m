@@ -1,6 +1,9 @@
--- Addresses and data are reduced to the kind of access and a flag that
--- marks what belongs to the master's current request. Starting a request
--- clears every flag, so stale data that reaches reg_ack is caught.
+-- Addresses and data are reduced to the kind of access and a few flags.
+-- current marks what belongs to the master's current request, and starting
+-- a request clears it everywhere, so stale data that reaches reg_ack is
+-- caught. latest marks the request held by the register side, and performs
+-- counts the accesses made for it, including those made from a copy that the
+-- core captured again.
 
 const
   -- design choices, the defaults pass
@@ -8,29 +11,44 @@ const
   USE_BUSY: true;
   BUSY_FROM_SYNC: false;
   KEEP_REQUEST_DATA: true;
+  KEEP_ACK: true;
+  KEEP_ANSWER_PATH: true;
 
   -- clocks and resets
   -- CORE_EDGES_PER_REG_EDGE is the fewest clk edges between two reg_clk
-  -- edges, and 0 allows any ratio.
-  CORE_EDGES_PER_REG_EDGE: 2;
+  -- edges, and 0 allows any ratio. CORE_RESET_MIN_EDGES counts the clk edges
+  -- at which the synchronized core reset is asserted. rst_n held for 12 clk
+  -- cycles gives 10 of them, as an edge at either transition resolves either
+  -- way.
+  CORE_EDGES_PER_REG_EDGE: 4;
   REG_RESET_MIN_EDGES: 1;
-  CORE_RESET_MIN_EDGES: 1;
+  CORE_RESET_MIN_EDGES: 10;
   CORE_RESET_MIN_REG_EDGES: 2;
+
+  -- the master drops reg_req by the time reg_rst_n rises
+  DROP_REQUEST_AT_REG_RESET: true;
+
+  -- clk registers on the longest answer path, from the target's first one,
+  -- loaded at the edge that performs the access, to the master's ack
+  ANSWER_STAGES: 4;
 
 type
   master_phase_t: enum { MASTER_IDLE, MASTER_REQUEST, MASTER_RELEASE };
-  core_phase_t: enum { CORE_IDLE, CORE_BUSY, CORE_ACK };
   sync_t: array [1..2] of boolean;
   settle_t: 0..SETTLE_EDGES;
   reg_count_t: 0..REG_RESET_MIN_EDGES;
   core_count_t: 0..CORE_RESET_MIN_EDGES;
   core_reg_count_t: 0..CORE_RESET_MIN_REG_EDGES;
   gap_t: 0..CORE_EDGES_PER_REG_EDGE;
+  answer_count_t: 0..ANSWER_STAGES-1;
+  perform_count_t: 0..2;
 
   request_t: record
     valid: boolean;
     write: boolean;
     current: boolean;
+    latest: boolean;
+    performs: perform_count_t;
   end;
 
 var
@@ -53,13 +71,18 @@ var
   core_reset_edges: core_count_t;
   core_reset_reg_edges: core_reg_count_t;
   req_sync: sync_t;
-  core_phase: core_phase_t;
+  busy: boolean;
+  ack: boolean;
+  pending: boolean;
   captured: request_t;
+  answer_edges: answer_count_t;
+  answer_current: boolean;
   result_current: boolean;
 
   -- checker state
   written: boolean;
   accessed: boolean;
+  cleared: boolean;
   request_stable: boolean;
   result_stable: boolean;
   core_edges_since_reg: gap_t;
@@ -71,28 +94,19 @@ begin
   return reg_ack & !reg_reset;
 end;
 
--- Busy also covers a request that the core has sampled but not yet taken,
--- because rst_n clears the access state but not the synchronizer.
-function busy(): boolean;
+-- busy from the synchronizer also covers a request that the core has sampled
+-- but not yet taken
+function busy_out(): boolean;
 begin
-  if BUSY_FROM_SYNC then
-    return core_phase != CORE_IDLE | req_sync[1] | req_sync[2];
-  else
-    return core_phase != CORE_IDLE;
-  endif;
+  return busy | (BUSY_FROM_SYNC & (req_sync[1] | req_sync[2]));
 end;
 
-function ack(): boolean;
-begin
-  return core_phase = CORE_ACK;
-end;
-
--- Unexpected messages are errors only while no reset is being recovered
--- from. The flag drops once both sides and every synchronizer are idle.
+-- After a register side reset, a stale acknowledge and a withdrawn request are
+-- allowed until both sides, every synchronizer and the answer path are idle.
 procedure update_disturbed();
 begin
   if !reg_reset & settle = 0 & !core_reset & !req & !reg_ack
-     & core_phase = CORE_IDLE
+     & !busy & !ack & !pending & answer_edges = 0
      & !busy_sync[1] & !busy_sync[2] & !ack_sync[1] & !ack_sync[2]
      & !req_sync[1] & !req_sync[2] then
     disturbed := false;
@@ -108,7 +122,15 @@ end;
 
 procedure perform();
 begin
+  assert answer_edges = 0 "access performed with another answer on its way";
+  captured.performs := captured.performs + 1;
+  assert captured.performs = 1 "access performed twice";
+  if captured.latest then
+    request.performs := captured.performs;
+  endif;
+
   if captured.current then
+    assert !accessed "a request of the master performed twice";
     accessed := true;
   else
     assert !accessed "an older request performed after the current one";
@@ -118,10 +140,11 @@ begin
     if captured.current then
       written := true;
     endif;
+    answer_current := false;
   else
-    result_current := captured.current;
-    result_stable := false;
+    answer_current := captured.current;
   endif;
+  answer_edges := 1;
 end;
 
 startstate "both sides idle"
@@ -137,6 +160,8 @@ begin
   request.valid := false;
   undefine request.write;
   undefine request.current;
+  undefine request.latest;
+  undefine request.performs;
   for stage: 1..2 do
     busy_sync[stage] := false;
     ack_sync[stage] := false;
@@ -146,12 +171,17 @@ begin
   core_reset := false;
   core_reset_edges := 0;
   core_reset_reg_edges := 0;
-  core_phase := CORE_IDLE;
+  busy := false;
+  ack := false;
+  pending := false;
   undefine captured;
+  answer_edges := 0;
+  undefine answer_current;
   result_current := false;
 
   written := false;
   accessed := false;
+  cleared := false;
   request_stable := true;
   result_stable := true;
   core_edges_since_reg := CORE_EDGES_PER_REG_EDGE;
@@ -165,6 +195,7 @@ ruleset start: boolean; write: boolean do
     core_edges_since_reg = CORE_EDGES_PER_REG_EDGE
     & (master_phase = MASTER_IDLE | (!start & !write))
     & (start | !write)
+    & (!start | !reg_reset | !DROP_REQUEST_AT_REG_RESET)
   ==>
   var
     reg_req: boolean;
@@ -181,9 +212,9 @@ ruleset start: boolean; write: boolean do
 
     -- synchronizers have no reset
     busy_sync[2] := busy_sync[1];
-    busy_sync[1] := busy();
+    busy_sync[1] := busy_out();
     ack_sync[2] := ack_sync[1];
-    ack_sync[1] := ack();
+    ack_sync[1] := ack;
 
     if reg_reset then
       if reg_reset_edges < REG_RESET_MIN_EDGES then
@@ -199,9 +230,15 @@ ruleset start: boolean; write: boolean do
         if !request.valid | !request.current then
           request_stable := false;
         endif;
+        if !isundefined(captured.valid) then
+          captured.latest := false;
+        endif;
         request.valid := true;
         request.write := master_write;
         request.current := true;
+        request.latest := true;
+        request.performs := 0;
+        cleared := false;
         req := true;
       endif;
 
@@ -210,6 +247,7 @@ ruleset start: boolean; write: boolean do
       if ack_seen then
         assert reg_req "acknowledge for a request the master no longer makes";
         assert request.current "acknowledge for a request of its own that is stale";
+        assert request.performs = 1 "acknowledge for an access not yet performed";
         if master_write then
           assert written "write acknowledged before it was performed";
         else
@@ -221,7 +259,7 @@ ruleset start: boolean; write: boolean do
 
     -- acknowledged, wait for the master to drop reg_req
     else
-      assert disturbed | ack_seen "acknowledge withdrawn before the request dropped";
+      assert ack_seen "acknowledge withdrawn before the request dropped";
       if !reg_req then
         req := false;
         reg_ack := false;
@@ -236,6 +274,9 @@ ruleset start: boolean; write: boolean do
         master_write := write;
         mark_stale(request);
         mark_stale(captured);
+        if !isundefined(answer_current) then
+          answer_current := false;
+        endif;
         result_current := false;
         written := false;
         accessed := false;
@@ -260,43 +301,86 @@ ruleset start: boolean; write: boolean do
   end;
 endruleset;
 
--- clk edge, core side; the access may stall for any number of edges
-ruleset complete: boolean do
+-- clk edge, core side and targets
+-- The target performs a command after any number of edges, and its answer
+-- raises the master's ack 1 to ANSWER_STAGES - 1 edges later. An access may be
+-- performed at the first edge of a core reset, which clears the command only
+-- from then on.
+ruleset complete: boolean; arrive: boolean do
   rule "clk edge"
-    !complete | (core_phase = CORE_BUSY & !core_reset)
+    (!complete | (pending & (!core_reset | core_reset_edges = 0)))
+    & (!arrive | (answer_edges > 0 & answer_edges < ANSWER_STAGES - 1))
   ==>
   var
     req_seen: boolean;
+    answered: boolean;
+    accept: boolean;
+    done: boolean;
   begin
     req_seen := req_sync[2];
     req_sync[2] := req_sync[1];
     req_sync[1] := req;
 
+    -- answer path
+    answered := false;
+    if answer_edges > 0 then
+      if arrive | answer_edges = ANSWER_STAGES - 1 then
+        assert !ack & (busy | core_reset) "answer for no access at the master";
+        answered := true;
+        answer_edges := 0;
+        result_current := answer_current;
+        undefine answer_current;
+        result_stable := false;
+      else
+        answer_edges := answer_edges + 1;
+      endif;
+    endif;
+
+    -- target
+    if complete then
+      perform();
+      pending := false;
+      undefine captured;
+    endif;
+
     if core_reset then
       if core_reset_edges < CORE_RESET_MIN_EDGES then
         core_reset_edges := core_reset_edges + 1;
       endif;
+
+      -- command path
+      if pending then
+        if captured.latest & captured.current then
+          cleared := true;
+        endif;
+        pending := false;
+        undefine captured;
+      endif;
+
+      if !KEEP_ANSWER_PATH & answer_edges > 0 then
+        answer_edges := 0;
+        undefine answer_current;
+      endif;
+
+      if KEEP_ACK then
+        busy := ack & req_seen;
+        ack := answered | (ack & req_seen);
+      else
+        busy := false;
+        ack := false;
+      endif;
     else
-      switch core_phase
-      case CORE_IDLE:
-        if req_seen then
-          assert request_stable "request captured while the register side changes it";
-          assert request.valid "access made from a cleared request";
-          captured := request;
-          core_phase := CORE_BUSY;
-        endif;
-      case CORE_BUSY:
-        assert disturbed | req_seen "request withdrawn before the acknowledge";
-        if complete then
-          perform();
-          core_phase := CORE_ACK;
-        endif;
-      case CORE_ACK:
-        if !req_seen then
-          core_phase := CORE_IDLE;
-          undefine captured;
-        endif;
-      endswitch;
+      assert disturbed | req_seen | !busy | ack "request withdrawn before the acknowledge";
+      accept := req_seen & !busy;
+      done := ack & !req_seen;
+      if accept then
+        assert request_stable "request captured while the register side changes it";
+        assert request.valid "access made from a cleared request";
+        captured := request;
+        pending := true;
+      endif;
+      busy := accept | (busy & !done);
+      ack := answered | (ack & req_seen);
     endif;
 
     request_stable := true;
@@ -307,10 +391,15 @@ ruleset complete: boolean do
   end;
 endruleset;
 
--- register port reset, during which the master may give up its request
+-- register port reset
+-- The register side ignores reg_req while it is in reset, so a master that
+-- drops its request by the release is taken to drop it here.
 ruleset abandon: boolean do
   rule "reg_rst_n asserted"
-    !reg_reset & !calm & (!abandon | master_phase = MASTER_REQUEST)
+    !reg_reset & !calm
+    & (abandon
+       ? master_phase = MASTER_REQUEST
+       : master_phase != MASTER_REQUEST | !DROP_REQUEST_AT_REG_RESET)
   ==>
   begin
     reg_reset := true;
@@ -322,6 +411,8 @@ ruleset abandon: boolean do
       request.valid := false;
       undefine request.write;
       undefine request.current;
+      undefine request.latest;
+      undefine request.performs;
       request_stable := false;
     endif;
     if abandon then
@@ -341,7 +432,7 @@ begin
   settle := SETTLE_EDGES;
 end;
 
--- core reset keeps the result registers and the req synchronizer
+-- the core reset is synchronous and takes effect at the next clk edge
 rule "rst_n asserted"
   !core_reset & !calm
 ==>
@@ -349,9 +440,6 @@ begin
   core_reset := true;
   core_reset_edges := 0;
   core_reset_reg_edges := 0;
-  core_phase := CORE_IDLE;
-  undefine captured;
-  disturbed := true;
 end;
 
 rule "rst_n released"
@@ -381,10 +469,13 @@ liveness "every request is acknowledged"
   calm & master_phase != MASTER_REQUEST;
 
 cover "access held across a register port reset"
-  reg_reset & busy() & master_phase = MASTER_IDLE;
+  reg_reset & busy_out() & master_phase = MASTER_IDLE;
 
-cover "write performed again after a core reset"
-  core_phase = CORE_BUSY & captured.write & captured.current & written;
+cover "answer on its way through a core reset"
+  core_reset & core_reset_edges > 1 & answer_edges > 0;
+
+cover "command cleared by a core reset and performed after it"
+  cleared & request.performs = 1 & !core_reset;
 
 cover "new request held off by an abandoned access"
   master_phase = MASTER_REQUEST & !reg_reset & settle = 0 & !req & busy_sync[2];
