@@ -63,8 +63,8 @@ module stu_config_master
   assign response = west_ack | east_ack | top_ack | (start & (target > TARGET_TOP));
 
   // A core reset clears a command on its way to its target, which then never performs it. One
-  // performed before the reset is answered through it, since the answers have no reset, so busy
-  // keeps an answered access and the core accepts only an unanswered one again.
+  // performed before the reset is answered within the reset, since the answers have no reset, so
+  // busy keeps an answered access and the core accepts only an unanswered one again.
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= ack & request;
@@ -83,8 +83,14 @@ module stu_config_master
     end
   end
 
+  // An answer that arrives in the reset after its request has fallen is dropped, or the register
+  // side could take it for the acknowledge of its next request.
   always_ff @(posedge clk) begin
-    ack <= response | (ack & request);
+    if (reset) begin
+      ack <= (response | ack) & request;
+    end else begin
+      ack <= response | (ack & request);
+    end
   end
 
   // every target returns zero outside its acknowledge
