@@ -18,19 +18,21 @@ counter_issue_after_config_write = counter CONFIG_WRITE_FORWARDS=false ISSUE_AT_
 counter_whole_word = counter LANE_MASK=false pass
 register_port_no_settle = register_port SETTLE_EDGES=0 fail
 register_port_settle_one = register_port SETTLE_EDGES=1 fail
+register_port_settle_two = register_port SETTLE_EDGES=2 pass
 register_port_no_busy = register_port USE_BUSY=false fail
 register_port_request_cleared = register_port KEEP_REQUEST_DATA=false fail
 register_port_request_held = register_port DROP_REQUEST_AT_REG_RESET=false fail
 register_port_master_cleared = register_port KEEP_ACK=false fail
 register_port_answer_cleared = register_port KEEP_ANSWER_PATH=false fail
 register_port_before_mend = register_port KEEP_ACK=false KEEP_ANSWER_PATH=false fail
+register_port_late_answer_kept = register_port DROP_LATE_ANSWER=false fail
+register_port_late_answer_kept_ratio_three = register_port DROP_LATE_ANSWER=false CORE_EDGES_PER_REG_EDGE=3 fail
+register_port_late_answer_kept_ratio_four = register_port DROP_LATE_ANSWER=false CORE_EDGES_PER_REG_EDGE=4 pass
 register_port_short_core_reset = register_port CORE_RESET_MIN_EDGES=4 CORE_RESET_MIN_REG_EDGES=0 fail
 register_port_core_reset_clk_only = register_port CORE_RESET_MIN_EDGES=5 CORE_RESET_MIN_REG_EDGES=0 pass
 register_port_any_ratio = register_port CORE_EDGES_PER_REG_EDGE=0 fail
-register_port_equal_clocks = register_port CORE_EDGES_PER_REG_EDGE=1 fail
-register_port_ratio_two = register_port CORE_EDGES_PER_REG_EDGE=2 fail
-register_port_ratio_three = register_port CORE_EDGES_PER_REG_EDGE=3 fail
-register_port_busy_from_sync = register_port BUSY_FROM_SYNC=true CORE_EDGES_PER_REG_EDGE=3 fail
+register_port_equal_clocks = register_port CORE_EDGES_PER_REG_EDGE=1 pass
+register_port_busy_from_sync = register_port BUSY_FROM_SYNC=true DROP_LATE_ANSWER=false CORE_EDGES_PER_REG_EDGE=3 fail
 
 VARIANTS = \
   counter_by_handle \
@@ -41,18 +43,20 @@ VARIANTS = \
   counter_whole_word \
   register_port_no_settle \
   register_port_settle_one \
+  register_port_settle_two \
   register_port_no_busy \
   register_port_request_cleared \
   register_port_request_held \
   register_port_master_cleared \
   register_port_answer_cleared \
   register_port_before_mend \
+  register_port_late_answer_kept \
+  register_port_late_answer_kept_ratio_three \
+  register_port_late_answer_kept_ratio_four \
   register_port_short_core_reset \
   register_port_core_reset_clk_only \
   register_port_any_ratio \
   register_port_equal_clocks \
-  register_port_ratio_two \
-  register_port_ratio_three \
   register_port_busy_from_sync
 
 .PHONY: all models variants clean
@@ -78,12 +82,15 @@ $(BUILD)/%.c: $(BUILD)/%.m
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
+# A failing variant must print a trace, because a cover that is never hit
+# also ends a run with an error.
 $(BUILD)/%.checked: $(BUILD)/%
 	@$< > $(BUILD)/$*.log 2>&1; status=$$?; \
 	if [ "$(EXPECT)" = pass ]; then \
 	  test $$status -eq 0 && grep -q "No error found" $(BUILD)/$*.log; \
 	else \
-	  test $$status -ne 0 && grep -q "error(s) found" $(BUILD)/$*.log; \
+	  test $$status -ne 0 && grep -q "error(s) found" $(BUILD)/$*.log \
+	    && grep -q "error trace for" $(BUILD)/$*.log; \
 	fi || { echo "$*: expected $(EXPECT), see $(BUILD)/$*.log"; exit 1; }
 	@echo "$*: $(EXPECT) as expected,$$(grep ' states, ' $(BUILD)/$*.log | tail -1 | tr -s ' \t' ' ')"
 	@touch $@

@@ -13,6 +13,7 @@ const
   KEEP_REQUEST_DATA: true;
   KEEP_ACK: true;
   KEEP_ANSWER_PATH: true;
+  DROP_LATE_ANSWER: true;
 
   -- clocks and resets
   -- CORE_EDGES_PER_REG_EDGE is the fewest clk edges between two reg_clk
@@ -20,7 +21,7 @@ const
   -- at which the synchronized core reset is asserted. rst_n held for 12 clk
   -- cycles gives 10 of them, as an edge at either transition resolves either
   -- way.
-  CORE_EDGES_PER_REG_EDGE: 4;
+  CORE_EDGES_PER_REG_EDGE: 2;
   REG_RESET_MIN_EDGES: 1;
   CORE_RESET_MIN_EDGES: 10;
   CORE_RESET_MIN_REG_EDGES: 2;
@@ -78,6 +79,7 @@ var
   answer_edges: answer_count_t;
   answer_current: boolean;
   result_current: boolean;
+  late_answer: boolean;
 
   -- checker state
   written: boolean;
@@ -178,6 +180,7 @@ begin
   answer_edges := 0;
   undefine answer_current;
   result_current := false;
+  late_answer := false;
 
   written := false;
   accessed := false;
@@ -258,8 +261,10 @@ ruleset start: boolean; write: boolean do
       endif;
 
     -- acknowledged, wait for the master to drop reg_req
+    -- A master whose core reset clears ack can withdraw it here. The register
+    -- side keeps reg_ack then.
     else
-      assert ack_seen "acknowledge withdrawn before the request dropped";
+      assert ack_seen | !KEEP_ACK "acknowledge withdrawn before the request dropped";
       if !reg_req then
         req := false;
         reg_ack := false;
@@ -323,6 +328,7 @@ ruleset complete: boolean; arrive: boolean do
 
     -- answer path
     answered := false;
+    late_answer := false;
     if answer_edges > 0 then
       if arrive | answer_edges = ANSWER_STAGES - 1 then
         assert !ack & (busy | core_reset) "answer for no access at the master";
@@ -362,9 +368,16 @@ ruleset complete: boolean; arrive: boolean do
         undefine answer_current;
       endif;
 
+      -- An answer that arrives after its request fell is dropped, because
+      -- busy is already low and the register side may start its next request.
+      late_answer := answered & !req_seen;
       if KEEP_ACK then
         busy := ack & req_seen;
-        ack := answered | (ack & req_seen);
+        if DROP_LATE_ANSWER then
+          ack := (answered | ack) & req_seen;
+        else
+          ack := answered | (ack & req_seen);
+        endif;
       else
         busy := false;
         ack := false;
@@ -482,3 +495,6 @@ cover "new request held off by an abandoned access"
 
 cover "acknowledge completes during a core reset"
   core_reset & reg_ack_out() & master_phase = MASTER_REQUEST;
+
+cover "answer arriving in a core reset after its request fell"
+  late_answer;
