@@ -3,9 +3,9 @@
 
 BENCH_DIR := build/bench
 BENCH_MODELS = models/fakeram_256x64.v models/fakeram_256x128.v models/fakeregfile_128x64.v tb/cells/ICGx1_ASAP7_75t_L.v
-BENCH_RTL = $(RTL_SOURCES) $(BENCH_MODELS)
-BENCH_FILES := tb/stu_tb_pkg.sv tb/fagaras_stu_tb.sv
-BENCH_PERIOD := 0.8889
+BENCH_RTL = $(CHECKED_RTL) $(BENCH_MODELS)
+BENCH_FILES = $(CHECKED_SOURCES)/tb/stu_tb_pkg.sv $(CHECKED_SOURCES)/tb/fagaras_stu_tb.sv
+BENCH_PERIOD := $(if $(filter 1250,$(GRADE)),0.8,0.8889)
 VERILATOR := verilator
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY
@@ -18,11 +18,13 @@ $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_FILES)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module fagaras_stu_tb -o bench --Mdir $(BENCH_DIR)/obj -j $(THREADS) \
 	  $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; false; }
 
-bench-build: $(BENCH_DIR)/obj/bench
+bench-build: $(SOURCE_COPY)
+	$(MAKE) --no-print-directory $(BENCH_DIR)/obj/bench
 
-# every run that design.json lists, with the core clock period added last as the sign-off command does
+# every run that the release's design file lists, with the core clock period added last as the
+# sign-off command does
 bench: bench-build
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@failed=0; while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  $(BENCH_DIR)/obj/bench $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/run.$$name.log 2>&1; \
@@ -38,9 +40,9 @@ TRACE_SECONDS := 300
 
 .PHONY: trace-runs
 
-trace-runs:
+trace-runs: $(SOURCE_COPY)
 	@mkdir -p $(TRACE_DIR)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(TRACE_DIR)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(TRACE_DIR)/runs.txt
 	@rm -f $(TRACE_DIR)/logs.txt
 	@failed=0; while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
@@ -68,7 +70,7 @@ reset-check: $(filter eco-sources,$(CHECKED_LAYOUTS))
 reset-check-bad:
 	@rm -rf $(BENCH_DIR)/reset_bad && mkdir -p $(BENCH_DIR)/reset_bad && cp -r rtl $(BENCH_DIR)/reset_bad/
 	patch -p1 -s -d $(BENCH_DIR)/reset_bad < $(RESET_CHECK_PATCH)
-	@if $(SIM) sim $(patsubst rtl/%,$(BENCH_DIR)/reset_bad/rtl/%,$(BENCH_RTL)) tb/fagaras_stu_reset_tb.sv \
+	@if $(SIM) sim $(patsubst rtl/%,$(BENCH_DIR)/reset_bad/rtl/%,$(RTL_SOURCES)) $(BENCH_MODELS) tb/fagaras_stu_reset_tb.sv \
 	  --top fagaras_stu_reset_tb --seed 1 > $(BENCH_DIR)/reset_bad/run.log 2>&1; then \
 	  echo "reset check passed a design with a control register that has no reset"; false; \
 	elif grep -q "RESET CHECK FAIL" $(BENCH_DIR)/reset_bad/run.log; then \
