@@ -20,6 +20,7 @@ CHECKED_SOURCES := build/eco1/src
 SOURCE_COPY := eco-sources
 RELEASE_CHECKS := check-bump-map counter-reset-bad counter-reset
 SLICE_CONFIG := stu_slice
+BENCH_DESIGN := design.json
 TOP_CONFIG := fagaras_stu
 GRADE_TITLE := 1.125 GHz grade
 BUS_PLAN_DOC := doc/bus_plan.rst
@@ -32,6 +33,7 @@ SOURCE_COPY := eco3-sources
 RELEASE_CHECKS := check-bump-map counter-reset-bad counter-reset grade-reset-bad grade-reset grade-reset-netlist \
   check-spares
 SLICE_CONFIG := stu_slice_1250
+BENCH_DESIGN := designs/fagaras_stu_1250.json
 TOP_CONFIG := fagaras_stu_1250
 GRADE_TITLE := 1.25 GHz grade
 BUS_PLAN_DOC := doc/bus_plan_1250.rst
@@ -136,8 +138,8 @@ TRACE_BAD_CASES := $(addprefix tests/cases/trace_bad_,order.log sequence.log ear
 
 .PHONY: check-traces
 check-traces: trace-runs
-	python3 model/trace_check.py --expect-failure $(TRACE_BAD_CASES)
-	python3 model/trace_check.py $$(cat $(TRACE_DIR)/logs.txt)
+	python3 $(CHECKED_SOURCES)/model/trace_check.py --expect-failure $(TRACE_BAD_CASES)
+	python3 $(CHECKED_SOURCES)/model/trace_check.py $$(cat $(TRACE_DIR)/logs.txt)
 
 # continuous integration: lock and design on every configuration, the bench once for each RTL and
 # testbench, mutants and coverage through both levels of the 1.25 GHz grade, and its slice through
