@@ -24,11 +24,11 @@ check_spare_lists = $(if $(SPARES),$(foreach level,$(HANDOFF_LEVELS), \
   python3 scripts/check_spares.py $(level) $(spare_list_$(level)) --verify-list $(HANDOFF)/$(level)/$(level)_spares.tsv \
     > $(HANDOFF_CHECK)/$(level)/spare_list.txt || failed=1;))
 
-# After an ECO on spares, each level's dont_touch flags go with the netlist as a script, since the
-# final database is not handed off.
+# In a release with spare cells, each level's dont_touch flags go with the netlist as a script,
+# since the final database is not handed off.
 handoff_layout_stu_slice = $(CHECKED_SLICE)
 handoff_layout_fagaras_stu = $(CHECKED_TOP)
-dont_touch_settings = $(if $(SLICE_USED_SPARES),$(foreach level,$(HANDOFF_LEVELS),\
+dont_touch_settings = $(if $(SPARES),$(foreach level,$(HANDOFF_LEVELS),\
   $(call spare_flags,$(level),$(handoff_layout_$(level)),$(if $(filter stu_slice,$(level)),$(used_spares_env)) \
     WRITE_SETTINGS=$(abspath $(HANDOFF))/$(level)/$(level)_dont_touch.tcl,$(HANDOFF_RUN)/$(level)_dont_touch) &&))
 
@@ -126,23 +126,28 @@ same_lef = if python3 flow/same_abstract.py $(3) $(2) > $(4) 2>&1; then \
   echo "PASS kept-lef $(1): $(notdir $(2)) has the pins, outline and obstructions of $(kept_layout_$(1))"; \
   else echo "FAIL kept-lef $(1): $$(tail -1 $(4))"; false; fi
 
-# each level's pins, abstract and dont_touch settings against its layouts
+# each level's pins and abstract against its layouts
 # $(call check_kept,level)
 check_kept = $(call same_pins,$(1),$$folder/$(1)_pins.csv,$(HANDOFF_KEPT)/$(1)_pins.csv) \
     > $(HANDOFF_CHECK)/$(1)/kept_pins.txt || failed=1; \
   $(call same_lef,$(1),$$folder/$(1).lef,$(kept_lef_$(1)),$(HANDOFF_CHECK)/$(1)/kept_lef.log) \
-    > $(HANDOFF_CHECK)/$(1)/kept_lef.txt || failed=1; \
-  $(call spare_flags,$(1),$(handoff_layout_$(1)),$(if $(filter stu_slice,$(1)),$(used_spares_env)) \
+    > $(HANDOFF_CHECK)/$(1)/kept_lef.txt || failed=1;
+
+# each level's dont_touch settings against its final database
+# $(call check_dont_touch,level)
+check_dont_touch = $(call spare_flags,$(1),$(handoff_layout_$(1)),$(if $(filter stu_slice,$(1)),$(used_spares_env)) \
     CHECK_SETTINGS=$$folder/$(1)_dont_touch.tcl,$(HANDOFF_CHECK)/$(1)/dont_touch) || failed=1;
 
-# Bad cases of an ECO release: a used spare listed as free, the settings with one line left
-# out, a pin moved in the pin file and a pin shape moved in the slice's abstract.
-kept_bad_cases = python3 scripts/check_spares.py stu_slice $(spare_list_stu_slice) \
-    --expect-failure $(SPARES_BAD)/list_used.json --work $(HANDOFF_CHECK)/bad/spares \
-  && sed 2d $(HANDOFF)/stu_slice/stu_slice_dont_touch.tcl > $(HANDOFF_CHECK)/bad/stu_slice_dont_touch.tcl \
+# Bad case of a release with spare cells: the settings with one line left out.
+dont_touch_bad_case = sed 2d $(HANDOFF)/stu_slice/stu_slice_dont_touch.tcl > $(HANDOFF_CHECK)/bad/stu_slice_dont_touch.tcl \
   && $(call spare_flags,stu_slice,$(CHECKED_SLICE),$(used_spares_env) \
     CHECK_SETTINGS=$(abspath $(HANDOFF_CHECK))/bad/stu_slice_dont_touch.tcl,$(HANDOFF_CHECK)/bad/dont_touch) \
-  && grep '^FAIL stu_slice dont-touch-file' $(HANDOFF_CHECK)/bad/dont_touch.txt \
+  && grep '^FAIL stu_slice dont-touch-file' $(HANDOFF_CHECK)/bad/dont_touch.txt
+
+# Bad cases of an ECO release: a used spare listed as free, a pin moved in the pin file and a pin
+# shape moved in the slice's abstract.
+kept_bad_cases = python3 scripts/check_spares.py stu_slice $(spare_list_stu_slice) \
+    --expect-failure $(SPARES_BAD)/list_used.json --work $(HANDOFF_CHECK)/bad/spares \
   && sed '2s/[^,]*$$/0.000/' $(HANDOFF)/stu_slice/stu_slice_pins.csv > $(HANDOFF_CHECK)/bad/stu_slice_pins.csv \
   && ! $(call same_pins,stu_slice,$(HANDOFF_CHECK)/bad/stu_slice_pins.csv,$(HANDOFF_KEPT)/stu_slice_pins.csv) \
   && sed '0,/RECT  0.216 130.623/s//RECT  0.217 130.623/' $(HANDOFF)/stu_slice/stu_slice.lef \
@@ -173,6 +178,7 @@ check-handoff: handoff
 	$(KLAYOUT_PYTHON) scripts/check_gds.py --expect-failure $(HANDOFF_BAD)/gds.json
 	$(if $(SPARES),python3 scripts/check_spares.py stu_slice $(spare_list_stu_slice) \
 	  --expect-failure $(SPARES_BAD)/list.json --work $(HANDOFF_CHECK)/bad/spares)
+	$(if $(SPARES),$(dont_touch_bad_case))
 	$(if $(SLICE_USED_SPARES),$(kept_bad_cases))
 	@failed=0; \
 	$(foreach level,$(HANDOFF_LEVELS),\
@@ -185,6 +191,7 @@ check-handoff: handoff
 	        $$folder/$(level)_$$mode.sdc,$(link_lefs_$(level)),$(link_libs_$(level)),$${mode}_$$corner) || failed=1; \
 	    done; \
 	  done; \
+	  $(if $(SPARES),$(call check_dont_touch,$(level))) \
 	  $(if $(SLICE_USED_SPARES),$(call check_kept,$(level)))) \
 	$(KLAYOUT_PYTHON) scripts/check_gds.py $(HANDOFF)/fagaras_stu/fagaras_stu.gds --top fagaras_stu --block stu_slice \
 	  --count $(HANDOFF_SLICES) --lef $(HANDOFF)/fagaras_stu/fagaras_stu.lef $(HANDOFF)/stu_slice/stu_slice.lef \
