@@ -85,12 +85,15 @@ module fagaras_stu_grade_reset_tb;
   int reads_checked = 0;
   int copies_checked = 0;
   int loose_copies = 0;
+  int sequences_checked = 0;
+  int clears_checked = 0;
   string case_name = "start-up";
 
   function automatic void finish();
     $display("%0d cases in %0.1f us: %0d core resets of %0d cycles, %0d register port resets, %0d accesses abandoned",
              cases, $realtime / 1000.0, core_resets, CORE_RESET_CYCLES, register_resets, abandoned);
     $display("%0d reads and %0d copies checked, %0d held copies left unchecked", reads_checked, copies_checked, loose_copies);
+    $display("%0d sequence numbers and %0d INFO clears checked", sequences_checked, clears_checked);
     if (errors > 0) begin
       $error("%0d errors", errors);
       $display("BENCH FAIL: %0d errors, seed %0d", errors, seed);
@@ -333,6 +336,106 @@ module fagaras_stu_grade_reset_tb;
     return copy;
   endfunction
 
+  // Entries COUNTED_ENTRY and COUNTED_ENTRY + 1 of each slice split a header into one copy on link A and on link B,
+  // in lanes 0 and 1 of one counter word. MERGE_ENTRY is a merge entry, met by headers without an R-TAG.
+  localparam int COUNTED_ENTRY = 460;
+  localparam int COUNTED_WORD = COUNTED_ENTRY / 4;
+  localparam int COUNTED_PATHS = 400;
+  localparam int MERGE_ENTRY = 470;
+
+  bit [63:0] counted_path [SLICES][2];
+  bit grade_known = 0;
+  bit untagged_flag = 0;
+  bit [1:0] probe_role;
+  bit probe_seen = 0;
+
+  bit [255:0] own_copies [$];
+  bit own_links [$];
+  realtime own_taken [$];
+  bit [15:0] sequences [$];
+  realtime sequence_taken [$];
+  realtime sequence_left [$];
+
+  function automatic bit own_row(bit [8:0] row);
+    return row == COUNTED_ENTRY || row == COUNTED_ENTRY + 1 || row == MERGE_ENTRY;
+  endfunction
+
+  // split copy with its sequence number left as zero
+  function automatic bit [255:0] split_copy_of(bit [255:0] header, bit [63:0] path);
+    bit [255:0] copy = '0;
+    copy[255:160] = header[255:160];
+    copy[159:144] = 16'hF1C1;
+    copy[111:96] = header[159:144];
+    copy[10:0] = path[63:53];
+    copy[15:11] = path[52:48];
+    copy[20:16] = 5'd14;
+    copy[25:21] = 5'd20;
+    copy[42] = 1'b1;
+    copy[44:43] = 2'd1;
+    copy[49] = 1'b1;
+    copy[63:50] = header[63:50];
+    return copy;
+  endfunction
+
+  function automatic void own_header_taken(bit [255:0] header);
+    bit [255:0] copy;
+    if (!grade_known) return;
+    if (header[10:2] == MERGE_ENTRY) begin
+      copy = copy_of(header);
+      copy[44:43] = 2'd3;
+      own_links.push_back(port_link(header[15:11]));
+    end else begin
+      copy = split_copy_of(header, counted_path[header[1:0]][header[2]]);
+      own_links.push_back(port_link(copy[15:11]));
+    end
+    own_copies.push_back(copy);
+    own_taken.push_back($realtime);
+  endfunction
+
+  // Before the grade is known, the copy of the header sent to find it is only recorded.
+  function automatic void own_copy_left(bit link, bit [255:0] copy);
+    bit [15:0] number = copy[41:26];
+    bit split;
+    if (!grade_known) begin
+      probe_role = copy[44:43];
+      probe_seen = 1;
+      return;
+    end
+    if (own_copies.size() == 0) begin
+      fail($sformatf("a copy left on link %s that no header taken since the last core reset gave: %064h", link ? "B" : "A",
+                     copy));
+      return;
+    end
+    split = own_copies[0][44:43] == 2'd1;
+    if (split) begin
+      if (copy[127:112] !== number)
+        fail($sformatf("the R-TAG of a split copy holds sequence number %04h and its descriptor %04h", copy[127:112],
+                       number));
+      copy[41:26] = '0;
+      copy[127:112] = '0;
+    end
+    if (link != own_links[0] || copy !== own_copies[0]) begin
+      fail($sformatf("copy on link %s is %064h, not %064h on link %s", link ? "B" : "A", copy, own_copies[0],
+                     own_links[0] ? "B" : "A"));
+    end else begin
+      copies_checked++;
+      if (split) begin
+        sequences.push_back(number);
+        sequence_taken.push_back(own_taken[0]);
+        sequence_left.push_back($realtime);
+      end
+    end
+    void'(own_copies.pop_front());
+    void'(own_links.pop_front());
+    void'(own_taken.pop_front());
+  endfunction
+
+  function automatic void drop_own_copies();
+    own_copies.delete();
+    own_links.delete();
+    own_taken.delete();
+  endfunction
+
   initial begin : link_agent
     bit [255:0] offered;
     static bit offering = 0;
@@ -372,12 +475,15 @@ module fagaras_stu_grade_reset_tb;
       if (core_resets != resets_before || !watch_core) continue;
       if (offering && ready_seen) begin
         offering = 0;
-        if (!loose.exists(offered[63:50])) expected[port_link(offered[15:11])].push_back(copy_of(offered));
+        if (own_row(offered[10:2])) own_header_taken(offered);
+        else if (!loose.exists(offered[63:50])) expected[port_link(offered[15:11])].push_back(copy_of(offered));
       end
       for (int link = 0; link < 2; link++)
         if (valid_seen[link] && ready_given[link]) begin
           if (loose.exists(data_seen[link][63:50]))
             loose_copies++;
+          else if (own_row(data_seen[link][10:2]))
+            own_copy_left(link, data_seen[link]);
           else if (expected[link].size() == 0)
             fail($sformatf("a copy left on link %s that no header taken since the last core reset gave: %064h",
                            link ? "B" : "A", data_seen[link]));
@@ -397,14 +503,16 @@ module fagaras_stu_grade_reset_tb;
 
   task automatic wait_copies();
     int waited = 0;
-    while (offers.size() > 0 || ingress_valid || expected[0].size() > 0 || expected[1].size() > 0) begin
+    while (offers.size() > 0 || ingress_valid || expected[0].size() > 0 || expected[1].size() > 0
+           || own_copies.size() > 0) begin
       @(posedge clk);
       if (++waited > 400) begin
-        fail($sformatf("headers or copies still pending: %0d offered, %0d on A, %0d on B", offers.size(),
-                       expected[0].size(), expected[1].size()));
+        fail($sformatf("headers or copies still pending: %0d offered, %0d on A, %0d on B, %0d split or merged",
+                       offers.size(), expected[0].size(), expected[1].size(), own_copies.size()));
         offers.delete();
         expected[0].delete();
         expected[1].delete();
+        drop_own_copies();
         return;
       end
     end
@@ -461,6 +569,7 @@ module fagaras_stu_grade_reset_tb;
     offers.delete();
     expected[0].delete();
     expected[1].delete();
+    drop_own_copies();
     ready_low[0] = 0;
     ready_low[1] = 0;
     #0.001;
@@ -585,13 +694,68 @@ module fagaras_stu_grade_reset_tb;
       value[85:64] = '0;
       write_table(slice, 1, keeper_path[slice], value);
       write_table(slice, 2, keeper_counter[slice], {64'd0, random_word(), random_word()});
+
+      // split and merge entries
+      for (int link = 0; link < 2; link++)
+        counted_path[slice][link] = {9'(COUNTED_ENTRY + link), 2'(slice), port_on(link, slice), 12'(random_word()),
+                                     3'(random_word()), 2'd0, 1'b0, 8'd0, 22'd0};
+      write_table(slice, 1, COUNTED_PATHS / 2, {counted_path[slice][1], counted_path[slice][0]});
+      path_known[slice][COUNTED_PATHS / 2] = 1;
+      for (int link = 0; link < 2; link++)
+        write_table(slice, 0, COUNTED_ENTRY + link, {64'd0, 1'b1, 2'd1, 37'd0, 9'(COUNTED_PATHS + link), 4'd1, 11'd0});
+      write_table(slice, 2, COUNTED_WORD, {64'd0, random_word(), random_word()});
+      write_table(slice, 0, MERGE_ENTRY, {64'd0, 1'b1, 2'd2, 9'(MERGE_ENTRY), 2'(slice), 12'(random_word()),
+                                          3'(random_word()), 2'd0, 1'b0, 8'd0, 9'd0, 4'd0, 11'd0});
     end
     for (int link = 0; link < 2; link++) write_table(TOP, link, keeper_template[link], {64'd0, template_value()});
     for (int target = 0; target <= TOP; target++) begin
       write_register(target, 2, random_word());
       write_register(target, 3, random_word());
     end
+    find_grade();
   endtask
+
+  // A header without an R-TAG that meets a merge entry leaves unchanged as role 3 and sets INFO bit 8 in the 1.25 GHz
+  // grade, and is rebuilt as a merge copy in the 1.125 GHz grade, where bit 8 reads 0.
+  task automatic find_grade();
+    bit [31:0] value;
+    bit completed;
+    int waited = 0;
+    offers.push_back(make_header(0, port_on(0, 1), 9'(MERGE_ENTRY)));
+    while (!probe_seen && ++waited < 400) @(posedge clk);
+    grade_known = 1;
+    untagged_flag = probe_seen && probe_role == 2'd3;
+    access(0, 0, 9, '0, value, completed);
+    reads_checked += completed;
+    if (!probe_seen) fail("no copy of the header that met the merge entry");
+    else if (probe_role != 2'd2 && probe_role != 2'd3)
+      fail($sformatf("the header that met the merge entry left as role %0d", probe_role));
+    else if (completed && value !== (untagged_flag ? 32'h148 : 32'h48))
+      fail($sformatf("INFO of target 0 reads %08h after a header without an R-TAG met its merge entry as role %0d", value,
+                     probe_role));
+    $display("the header on the merge entry left as role %0d, so INFO bit 8 %s", probe_role,
+             untagged_flag ? "is checked" : "reads 0");
+    if (untagged_flag) begin
+      write_register(0, 9, 32'h100);
+      check_read(0, 9, 32'h48, "INFO after its clear");
+    end
+  endtask
+
+  // a header on one entry every few cycles while streaming is set
+  localparam int STREAM_GAP = 5;
+  bit streaming = 0;
+  int stream_slice;
+  int stream_row;
+  bit stream_link;
+
+  initial begin : header_stream
+    wait (started);
+    forever begin
+      repeat (STREAM_GAP) @(negedge clk);
+      if (streaming && offers.size() == 0)
+        offers.push_back(make_header(stream_slice, port_on(stream_link, next_tag), 9'(stream_row)));
+    end
+  end
 
   function automatic bit [63:0] template_value();
     return {16'd0, 16'(random_word()), random_word()};
@@ -674,8 +838,13 @@ module fagaras_stu_grade_reset_tb;
   bit swept_completed;
   bit [31:0] swept_rdata;
 
+  realtime swept_rose_at;
+  realtime swept_ack_at;
+
   task automatic swept_access(bit write, int target, int number, bit [31:0] wdata);
     access(write, target, number, wdata, swept_rdata, swept_completed);
+    swept_rose_at = request_rose_at;
+    swept_ack_at = swept_completed ? ack_rose_at : -1;
     swept_done = 1;
   endtask
 
@@ -691,7 +860,7 @@ module fagaras_stu_grade_reset_tb;
     end
   endtask
 
-  task automatic swept_case(int kind, int offset, int resets, int overlap_index);
+  task automatic swept_case(int kind, int offset, int resets, int overlap_index, bit own, int quarter = -1);
     int step = swept_step;
     int target = kind_target(kind, step);
     int table_id = kind_table(kind, step);
@@ -701,7 +870,7 @@ module fagaras_stu_grade_reset_tb;
     int stall = step % 3;
     bit with_core = resets != PORT_ALONE;
     bit with_port = resets != CORE_ALONE;
-    real phase = 0.2 + 0.06 * ((offset * 7 + step) % 11);
+    real phase = quarter < 0 ? 0.2 + 0.06 * ((offset * 7 + step) % 11) : 0.125 + 0.25 * quarter;
     real gap = 0;
     bit [31:0] command = '0;
     bit [31:0] rdata;
@@ -712,13 +881,31 @@ module fagaras_stu_grade_reset_tb;
     bit abandoned_read = 0;
     int requests_then;
 
-    case_name = $sformatf("%s, %s at %0.1f clk cycles into the access", kind_name(kind),
-                          reset_name(resets, overlap_index), offset + phase);
+    bit counting = own && kind / 2 != RESULT_READ;
+    bit clearing = own && kind / 2 == RESULT_READ;
+    bit flag_after = (offset + seed) % 2 == 1;
+    bit own_link = stall == 0;
+    int number = clearing ? 9 : kind / 2 == RESULT_READ ? 4 + step % 2 : 8;
+    string what = clearing ? "slice INFO clear"
+                           : counting ? {"slice counter ", kind / 2 == TABLE_WRITE ? "write" : "read"} : kind_name(kind);
+
+    case_name = $sformatf("%s, %s at %0.1f clk cycles into the access", what, reset_name(resets, overlap_index),
+                          offset + phase);
     cases++;
     swept_step++;
 
     // staged data or a known word
-    if (kind / 2 == TABLE_WRITE) begin
+    if (counting) begin
+      earlier = counter_table[target][COUNTED_WORD];
+      written = {random_word(), random_word()};
+      written[16 * own_link +: 16] = earlier[16 * own_link +: 16] + 16'(1024 + below(63000));
+      if (kind / 2 == TABLE_WRITE) stage_word(target, written);
+      command = command_word(2, COUNTED_WORD, kind / 2 == TABLE_WRITE);
+    end else if (clearing) begin
+      offers.push_back(make_header(target, port_on(own_link, step), 9'(MERGE_ENTRY)));
+      wait_copies();
+      command = random_word() | 32'h100;
+    end else if (kind / 2 == TABLE_WRITE) begin
       if (target == TOP ? !template_known[table_id][index] : !entry_known[target][index]) begin
         write_table(target, table_id, index, {64'd0, target == TOP ? template_value() : entry_value()});
         remember(target, table_id, index);
@@ -746,6 +933,17 @@ module fagaras_stu_grade_reset_tb;
       if ((stall ? egress_b_valid : egress_a_valid) !== 1'b1) fail("bench fault: the stalled copy never became valid");
     end
 
+    // split headers on the counted entry from before the access until after the first access after the resets
+    if (counting) begin
+      sequences.delete();
+      sequence_taken.delete();
+      sequence_left.delete();
+      stream_slice = target;
+      stream_row = COUNTED_ENTRY + own_link;
+      stream_link = own_link;
+      streaming = 1;
+    end
+
     // An idle port starts the access at the next reg_clk edge, so the positions of the resets repeat.
     repeat (6) @(negedge reg_clk);
     if (resets == BOTH) gap = port_reset_gap(overlap_index);
@@ -755,11 +953,11 @@ module fagaras_stu_grade_reset_tb;
     port_pending = with_port;
     fork
       begin
-        automatic bit write = kind / 2 != RESULT_READ;
+        automatic bit write = kind / 2 != RESULT_READ || clearing;
         automatic int where = target;
-        automatic int number = kind / 2 == RESULT_READ ? 4 + step % 2 : 8;
+        automatic int address = number;
         automatic bit [31:0] wdata = command;
-        swept_access(write, where, number, wdata);
+        swept_access(write, where, address, wdata);
       end
       begin
         automatic int since = requests_then;
@@ -786,7 +984,15 @@ module fagaras_stu_grade_reset_tb;
 
     // outcome of the swept access
     if (!completed && !with_port) fail("the access was not acknowledged");
-    if (kind / 2 == TABLE_WRITE) begin
+    if (counting) begin
+      repeat (20) @(negedge clk);
+      streaming = 0;
+      wait_copies();
+      if (kind / 2 == TABLE_WRITE) check_sequence(target, own_link, earlier, written, completed);
+      else check_counter_read(target, own_link, earlier, completed);
+    end else if (clearing) begin
+      check_clear(target, own_link, flag_after, completed || with_core);
+    end else if (kind / 2 == TABLE_WRITE) begin
       set_word(target, table_id, index, written, !completed, earlier);
       remember(target, table_id, index);
       if (step % 5 == 0 || !completed) resolve(target, table_id, index);
@@ -807,6 +1013,121 @@ module fagaras_stu_grade_reset_tb;
                      result[target][32 * (step % 2) +: 32]));
     end
     wait_copies();
+  endtask
+
+  // The copies of a counted handle climb from the old value of its lane and, once the write is performed, from the
+  // written value, with gaps only where a core reset lost headers. A write performed twice rewinds the counter, so a
+  // number seen before comes again or the count goes back.
+  localparam int SEQUENCE_SPAN = 512;
+
+  task automatic check_sequence(int slice, bit link, bit [63:0] old_word, bit [63:0] written, bit completed);
+    bit [15:0] old_value = old_word[16 * link +: 16];
+    bit [15:0] new_value = written[16 * link +: 16];
+    bit [15:0] last;
+    bit [63:0] word;
+    bit seen_new = 0;
+    bit any = 0;
+    for (int k = 0; k < sequences.size(); k++) begin
+      bit [15:0] number = sequences[k];
+      bit is_old = 16'(number - old_value) < SEQUENCE_SPAN;
+      bit is_new = 16'(number - new_value) < SEQUENCE_SPAN;
+      sequences_checked++;
+      if (!is_old && !is_new) begin
+        fail($sformatf("sequence number %04h of handle %0d is near neither the old counter %04h nor the written %04h",
+                       number, {9'(COUNTED_ENTRY + link), 2'(slice)}, old_value, new_value));
+      end else if (is_old && seen_new) begin
+        fail($sformatf("sequence number %04h of the old counter came after %04h of the written one", number, last));
+      end else if (any && is_new == seen_new && (16'(number - last) == 0 || 16'(number - last) >= SEQUENCE_SPAN)) begin
+        fail($sformatf("sequence number %04h came after %04h: the counter was rewound, as by a write performed twice",
+                       number, last));
+      end else if (sequence_left[k] < swept_rose_at && !is_old) begin
+        fail($sformatf("a copy that left before reg_req rose carries %04h of the written counter", number));
+      end else if (completed && sequence_taken[k] > swept_ack_at && !is_new) begin
+        fail($sformatf("a header taken after reg_ack rose carries %04h of the old counter", number));
+      end
+      seen_new |= is_new;
+      last = number;
+      any = 1;
+    end
+    if (!any) fail("bench fault: no copy of the counted handle was seen");
+
+    // the counter word as the last copy left it
+    word = seen_new ? written : old_word;
+    word[16 * link +: 16] = last + 16'd1;
+    check_table(slice, 2, COUNTED_WORD, {64'd0, word}, "counter word after the split headers");
+    counter_table[slice][COUNTED_WORD] = word;
+  endtask
+
+  // A counter read is performed between two headers, or in a gap that a core reset left. Copies that left before
+  // reg_req rose are counted in it, and headers taken after reg_ack rose are not. A read performed twice returns the
+  // count at the repeat.
+  task automatic check_counter_read(int slice, bit link, bit [63:0] old_word, bit completed);
+    bit [15:0] old_value = old_word[16 * link +: 16];
+    bit [15:0] count;
+    bit [15:0] last;
+    bit [63:0] seen;
+    bit [63:0] word;
+    bit [31:0] rdata;
+    bit done;
+    bit fresh;
+    for (int k = 0; k < 2; k++) begin
+      access(0, slice, 4 + k, '0, rdata, done);
+      seen[32 * k +: 32] = rdata;
+    end
+    count = seen[16 * link +: 16];
+    word = old_word;
+    word[16 * link +: 16] = count;
+    fresh = seen === word && 16'(count - old_value) < SEQUENCE_SPAN;
+
+    // an abandoned read that still shows the earlier result may not have been performed
+    if (!completed && seen === result[slice]) fresh = 0;
+    else if (!fresh)
+      fail($sformatf("RESULT1 and RESULT0 of target %0d hold %016h, not the counter word %016h with lane %0d from %04h on",
+                     slice, seen, old_word, link, old_value));
+    last = old_value - 16'd1;
+    for (int k = 0; k < sequences.size(); k++) begin
+      bit [15:0] number = sequences[k];
+      sequences_checked++;
+      if (16'(number - old_value) >= SEQUENCE_SPAN
+          || k > 0 && (16'(number - last) == 0 || 16'(number - last) >= SEQUENCE_SPAN))
+        fail($sformatf("sequence number %04h came after %04h, with the counter at %04h before the read", number, last,
+                       old_value));
+      else if (fresh && sequence_left[k] < swept_rose_at && 16'(count - number - 16'd1) >= SEQUENCE_SPAN)
+        fail($sformatf("the counter read %04h misses the header of sequence number %04h, whose copy left before reg_req",
+                       count, number));
+      else if (fresh && completed && sequence_taken[k] > swept_ack_at && 16'(number - count) >= SEQUENCE_SPAN)
+        fail($sformatf("the counter read %04h counts the header of sequence number %04h, taken after reg_ack rose", count,
+                       number));
+      last = number;
+    end
+    if (sequences.size() == 0) fail("bench fault: no copy of the counted handle was seen");
+    result[slice] = seen;
+
+    // the counter word as the last copy left it
+    word[16 * link +: 16] = last + 16'd1;
+    check_table(slice, 2, COUNTED_WORD, {64'd0, word}, "counter word after the split headers");
+    counter_table[slice][COUNTED_WORD] = word;
+  endtask
+
+  // After the clear and the first access after the resets, a header without an R-TAG that meets the merge entry must
+  // leave bit 8 set. Without it the bit must read 0 once the clear or a core reset has been performed.
+  task automatic check_clear(int slice, bit link, bit flag_after, bit cleared);
+    bit [31:0] value;
+    bit completed;
+    if (flag_after) begin
+      offers.push_back(make_header(slice, port_on(link, next_tag), 9'(MERGE_ENTRY)));
+      wait_copies();
+    end
+    access(0, slice, 9, '0, value, completed);
+    reads_checked += completed;
+    clears_checked++;
+    if (completed && value !== (flag_after ? 32'h148 : 32'h48) && !(!flag_after && !cleared && value === 32'h148))
+      fail($sformatf("INFO of target %0d reads %08h after the clear%s", slice, value,
+                     flag_after ? " and a header that met the merge entry" : ""));
+    if (!flag_after && value[8]) begin
+      write_register(slice, 9, 32'h100);
+      check_read(slice, 9, 32'h48, "INFO after its clear");
+    end
   endtask
 
   function automatic bit [63:0] word_of(int target, int table_id, int index);
@@ -883,13 +1204,28 @@ module fagaras_stu_grade_reset_tb;
     if (kind / 2 == RESULT_READ)
       for (int target = 0; target <= TOP; target++)
         if (kind_target(kind, target) == target) check_keepers_of(target, "before the result reads");
-    for (int offset = start; offset < span[kind]; offset += stride) swept_case(kind, offset, CORE_ALONE, 0);
-    for (int offset = start; offset < span[kind]; offset += stride) swept_case(kind, offset, PORT_ALONE, 0);
+    for (int own = 0; own <= int'(own_variant(kind)); own++) begin
 
-    // the overlap moves on by one with each seed, so seven seeds give every overlap at every cycle
-    for (int offset = start; offset < span[kind]; offset += stride)
-      swept_case(kind, offset, BOTH, (offset + kind + seed) % 7);
+      // An answer or read data that a slice loses to rst_n shows only where the reset takes effect in the one cycle
+      // that it loads, so counter writes and slice result reads meet rst_n alone at four points of each clk cycle.
+      for (int offset = start; offset < span[kind]; offset += stride)
+        if (own ? kind == 2 * TABLE_WRITE : kind == 2 * RESULT_READ)
+          for (int quarter = 0; quarter < 4; quarter++) swept_case(kind, offset, CORE_ALONE, 0, own, quarter);
+        else
+          swept_case(kind, offset, CORE_ALONE, 0, own);
+      for (int offset = start; offset < span[kind]; offset += stride) swept_case(kind, offset, PORT_ALONE, 0, own);
+
+      // the overlap moves on by one with each seed, so seven seeds give every overlap at every cycle
+      for (int offset = start; offset < span[kind]; offset += stride)
+        swept_case(kind, offset, BOTH, (offset + kind + seed) % 7, own);
+    end
   endtask
+
+  // Slice table writes and reads are swept a second time on the counter file while split headers stream through the
+  // slice, and slice result reads in the 1.25 GHz grade a second time as INFO clears.
+  function automatic bit own_variant(int kind);
+    return kind == 2 * TABLE_WRITE || kind == 2 * TABLE_READ || kind == 2 * RESULT_READ && untagged_flag;
+  endfunction
 
   // Four split headers of fifteen copies each use up a slice's egress credits on a stalled link, so a
   // command to that slice is held until the link is released. Their copies are not checked.
