@@ -91,13 +91,20 @@ GRADE_RESET_RUN := +period_ns=0.8 +reg_period_ns=5
 GRADE_RESET_STARTS := 1 2 3 4 5 6 7 8
 GRADE_RESET_SECONDS := 600
 
-# bad copies of the grade's RTL, each with one reset term of the register port left out
-# the configuration master's busy flag is left out of the core reset
-GRADE_RESET_PATCHES := tests/cases/grade_reset_bad.patch
-# the configuration master's ack is left out of the core reset
-GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_core_ack.patch
-# a slice's hold is left out of the core reset
-GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_hold.patch
+# bad copies of the grade's RTL, each with one reset term of the register port changed, the first
+# six against the rule that an access meeting a core reset is performed once
+# the configuration master as before that rule, with busy and ack cleared by the core reset
+GRADE_RESET_PATCHES := tests/cases/grade_reset_bad_master.patch
+# the configuration master loads busy with ack alone during the core reset
+GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_busy.patch
+# a slice's performed flag is cleared by the core reset
+GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_performed.patch
+# a slice's ack is cleared by the core reset
+GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_slice_ack.patch
+# a slice's read data is cleared by the core reset
+GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_read_data.patch
+# the near slice's copy of the far slice's ack is cleared by the core reset
+GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_north_ack.patch
 # the register side's request is left out of the register port reset
 GRADE_RESET_PATCHES += tests/cases/grade_reset_bad_request.patch
 # reg_ack is driven without its gate
