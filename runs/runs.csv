@@ -83,3 +83,9 @@ eco3_slice_1,stu_slice,ECO stage (5_route),-12.8,-27.4,9.9,0,0,2745.2,75.9,eco3_
 eco3_slice_2,stu_slice,ECO stage (5_route),-32.3,-32.3,9.9,0,0,2745.2,75.9,eco3_1.rst
 eco3_slice_3,stu_slice,ECO stage (5_route),17.0,0.0,9.9,0,0,2745.2,75.9,eco3_1.rst
 eco3_slice_4,stu_slice,ECO stage (5_route),42.5,0.0,9.9,0,0,2745.2,75.9,eco3_1.rst
+mend_slice_1125_final_1,stu_slice,final,10.6,0.0,8.8,1,0,2779.8,57.9,mend_1.rst
+mend_slice_1250_final_1,stu_slice,final,23.2,0.0,7.5,2,0,2754.4,57.6,mend_1.rst
+mend_top_1125_final_1,fagaras_stu,final,131.4,0.0,16.2,not read,0,4706.8,59.0,mend_1.rst
+mend_top_1250_final_1,fagaras_stu,final,34.5,0.0,10.5,not read,0,4861.5,60.5,mend_1.rst
+mend_top_1125_final_2,fagaras_stu,final,126.0,0.0,11.5,3,0,4778.3,59.7,mend_1.rst
+mend_top_1250_final_2,fagaras_stu,final,31.2,0.0,13.1,12,0,4804.8,60.0,mend_1.rst
