@@ -392,3 +392,50 @@ The metal-only ECO of release 2.2 (Plan, section Metal-only ECO (release 2.2)) w
      - low
      - The routed nets go back by a full DEF read, dont_touch is set again on the free spares, and the abstracts are compared pin by pin, with a bad case.
      - ``make eco3-top``, ``make check-spares RELEASE=2.2``, ``make check-handoff RELEASE=2.2``
+
+The register access mend of releases 1.3 and 2.3 (Plan, section Resets) was read against the Interface once, for each case in which a core reset meets a register access. K1 to K4 are the cases that release 1.2 and 2.2 got wrong, and K5 to K7 are cases met while the mend was made and checked.
+
+.. list-table:: Findings on a register access that meets a core reset
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - A counter write is performed and acknowledged, and ``rst_n`` falls 5 ns after ``reg_ack`` while ``reg_req`` is still high. The reset clears ``busy`` and ``ack`` of the core, which accepts the held request again and rewinds the counter, so a split stream repeats the numbers that its copies already carried (67 repeated numbers over 60 reset positions in release 2.2).
+     - high
+     - The core keeps ``ack`` through the reset and loads ``busy`` with ``ack`` and ``request``, so an answered access is not taken again.
+     - ``make counter-reset``, ``counter-reset-bad`` on both grades; the register port model
+   * - K2
+     - The slice performs the write and ``rst_n`` falls before the answer reaches the core. A header in the first cycle after the reset takes the written value, and the repeated write sets the counter back to it, so the next header takes it again.
+     - high
+     - The answer registers of every target and of the near slices have no reset. An answer takes at most four ``clk`` cycles and the reset at least 12, so every access performed before the reset is answered within it, and only one that the reset stopped before its table is sent again.
+     - ``make counter-reset`` (headers from the first cycle after the reset); the register port model
+   * - K3
+     - An access abandoned by ``reg_rst_n`` while a core reset is in progress is performed before and after that core reset.
+     - high
+     - As K1 and K2. The core keeps an access only while its request is high.
+     - ``make counter-reset`` (``reg_rst_n`` inside the core reset)
+   * - K4
+     - A write that clears ``INFO`` bit 8 is performed a second time after the reset, and loses an event that a header set in between. A table read runs twice.
+     - medium
+     - As K1 and K2. Interface, section Resets, states the outcome once. A repeated clear of bit 8 reaches the slice four or five ``clk`` cycles after the core leaves reset, before the first header taken after the reset is looked up, so no port or read can show it.
+     - the register port model (every access performed once); ``make grade-reset`` checks the rules around a clear and a table read performed twice
+   * - K5
+     - With ``busy`` loaded from ``ack`` alone during the reset, an answered access whose request fell in the last cycle of the reset left ``busy`` set with ``ack`` clear, and every later access waited for ever.
+     - high
+     - ``busy`` is loaded with ``ack`` and ``request``.
+     - ``make grade-reset`` (40 errors before the fix), ``grade-reset-bad``
+   * - K6
+     - A register side reset abandons an access that its target performs in the cycle the core reset takes effect. ``busy`` falls, and the late answer raises ``ack`` for one cycle. With fewer than four ``clk`` edges in a ``reg_clk`` period, the register side starts its next request on the low ``busy`` and takes that pulse as its acknowledge. The shipped clocks give 5.6 and 6.25 edges, the Interface's minimum two.
+     - medium
+     - While the reset lasts, ``ack`` keeps or takes an answer only while the request is high.
+     - the register port model at two ``clk`` edges a period, and its variant without the fix
+   * - K7
+     - The register port model left out the content of an access, so a second perform with the same staged data passed as harmless.
+     - medium
+     - The model counts the performs of each request and fails on a second one.
+     - ``make model``

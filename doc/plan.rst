@@ -1256,9 +1256,39 @@ Clocks, resets and test
 
 ``clk`` must run at least twice as fast as ``reg_clk``, and at 800 ps against 5 ns the ratio is 6.25 (5.6 at 888.9 ps). The register port crossings stay bounded to one ``clk`` period, which the constraints take from the grade and which is now 800 ps.
 
-A core reset must be long enough for its synchronizers and must last two ``reg_clk`` periods (10 ns) for the register port (section Minimum length). At 888.9 ps that gave 12 ``clk`` cycles. At 800 ps, 12 cycles last only 9.6 ns, so the grade's minimum is 13 cycles (10.4 ns), as Interface, section Resets, gives. The locked testbench's shortest core reset is 12 cycles of the run's period, under that minimum at 800 ps (Design review, finding F1). The grade therefore has a reset test of its own (``tests/fagaras_stu_grade_reset_tb.sv``). For six kinds of register access (a write and a read of a slice table and of a top table, and reads of a ``RESULT`` register), it applies a 13-cycle ``rst_n`` alone, a 4-cycle ``reg_rst_n`` alone and both together at every ``clk`` cycle of the transfer, until four ``reg_clk`` cycles after ``reg_ack`` falls, with an access in the first cycle after each reset. The overlap of the two resets moves on by one step with each seed, so the eight random starts and the unknown start together take every overlap at every cycle. Further cases abandon a command held in a slice with ``reg_rst_n`` and then reset the core while it is still held, reset the core around the acknowledge of a slice table write with a header offered right after, and release ``rst_n`` up to 40 ns after ``reg_rst_n`` at power-up with an access in the first cycle. ``make grade-reset`` runs it on the RTL and ``make grade-reset-netlist`` on the final netlists of both levels.
+A core reset must be long enough for its synchronizers and must last two ``reg_clk`` periods (10 ns) for the register port (section Minimum length). At 888.9 ps that gave 12 ``clk`` cycles. At 800 ps, 12 cycles last only 9.6 ns, so the grade's minimum is 13 cycles (10.4 ns), as Interface, section Resets, gives. The locked testbench's shortest core reset is 12 cycles of the run's period, under that minimum at 800 ps (Design review, finding F1). The grade therefore has a reset test of its own (``tests/fagaras_stu_grade_reset_tb.sv``). For six kinds of register access (a write and a read of a slice table and of a top table, and reads of a ``RESULT`` register), it applies a 13-cycle ``rst_n`` alone, a 4-cycle ``reg_rst_n`` alone and both together at every ``clk`` cycle of the transfer, until four ``reg_clk`` cycles after ``reg_ack`` falls, with an access in the first cycle after each reset. The overlap of the two resets moves on by one step with each seed, so the eight random starts and the unknown start together take every overlap at every cycle. Further cases abandon a command held in a slice with ``reg_rst_n`` and then reset the core while it is still held, reset the core around the acknowledge of a slice table write with a header offered right after, and release ``rst_n`` up to 40 ns after ``reg_rst_n`` at power-up with an access in the first cycle. ``make grade-reset`` runs it on the RTL and ``make grade-reset-netlist`` on the final netlists of both levels. On the RTL a run has 2,087 cases (1,919 in the 1.125 GHz grade) and takes 1 to 3 s.
 
-``make grade-reset-bad`` expects it to fail on six patched copies of the RTL, each with one reset term of the register port left out: the configuration master's ``busy`` and ``ack``, a slice's held command, the register side's request, the gate of ``reg_ack``, and the output stage of that gate's synchronizer. Seventeen other reset terms of the register port change nothing that a port or a register read can show, and their removal passes the test. Each is cleared within the reset by registers that the same reset clears, or its only effect is an access performed a second time with the same staged data, which Interface, section Resets, allows. Two of them, the settle count of the register side and the top's pending template access, show only as unknown values in the four-state run.
+An access that meets a core reset must be performed exactly once, and the test sees a repeat wherever headers change the data between the two. Slice table writes and reads are therefore swept a second time on a word of the counter file, while split headers of one handle in that word enter the slice every five cycles, from before the access until after the first access after the resets. Each header gives one copy. The sequence numbers of the copies must climb by one from the old count of the handle's lane and, once the write is performed, from the written value, with gaps only where a core reset lost headers. The written value lies at least 1,024 above the old count, so a write performed twice shows as a number that comes again. A copy that left before ``reg_req`` rose must carry the old count, and a header taken after ``reg_ack`` rose the written one. A counter read must count every copy that left before its ``reg_req`` rose and no header taken after its ``reg_ack`` rose, so a read that is performed again after the reset is seen when its acknowledge rose before the repeat. After each case the word is read back against the last copy. An answer or read data that a slice loses to the reset shows only where the reset takes effect in the one cycle that it loads, so the counter writes and the slice ``RESULT`` reads meet ``rst_n`` alone at four points of each ``clk`` cycle.
+
+The test finds the grade from a header without an R-TAG that meets a merge entry. In the 1.25 GHz grade it leaves unchanged as role 3 and ``INFO`` bit 8 must read 1, and in the 1.125 GHz grade it leaves as a rebuilt merge copy and the bit must read 0. In the 1.25 GHz grade the slice ``RESULT`` reads are swept a second time as clears of a set bit 8. After the clear and the first access after the resets, a header that meets the merge entry must leave the bit set. Without it, the bit must read 0 once the clear or a core reset has been performed. A clear performed twice cannot be seen, because the core reset clears the bit itself and a repeated clear reaches the slice four ``clk`` cycles after the core leaves reset (five for slices 2 and 3), before the first header taken after the reset has been looked up.
+
+``make grade-reset-bad`` expects every run to fail on nine patched copies of the RTL. Six undo the rule that an access is performed once, and three leave a reset term of the register side out.
+
+.. list-table:: Bad copies of the grade reset test
+   :header-rows: 1
+
+   * - Patched copy
+     - First failure
+   * - configuration master as before the answers were kept, with ``busy`` and ``ack`` cleared by the core reset
+     - a counter write performed twice repeats a sequence number
+   * - master loads ``busy`` with ``ack`` alone during the core reset
+     - a reset that ends in the cycle after the request fell leaves ``busy`` set, and the next access is never acknowledged
+   * - a slice's ``performed`` cleared by the core reset
+     - a counter write performed twice repeats a sequence number
+   * - a slice's ``ack`` cleared by the core reset
+     - a counter write performed twice repeats a sequence number
+   * - a slice's read data cleared by the core reset
+     - a ``RESULT`` read answered as the reset takes effect returns 0
+   * - the near slice's copy of the far slice's ``ack`` cleared by the core reset
+     - a counter write to slice 2 or 3 performed twice repeats a sequence number
+   * - the register side's request left out of the register port reset
+     - the first access after ``reg_rst_n`` takes the answer of the abandoned one, and ``reg_ack`` is unknown at power-up in four states
+   * - ``reg_ack`` driven without its gate
+     - ``reg_ack`` stays high as ``reg_rst_n`` falls
+   * - output stage of the ``reg_ack`` gate synchronizer without its asynchronous set
+     - ``reg_ack`` stays high as ``reg_rst_n`` falls
+
+Eleven other reset terms of the register port change nothing that a port or a register read can show, and their removal passes the test in two states. The register side's ``acked``, the first stage of the ``reg_ack`` gate synchronizer, the master's ``west_valid``, ``east_valid`` and ``top_request``, a slice's registered request and the valid of its configuration station are cleared within the reset by registers that the same reset clears. The master's ``start`` issues a command that the reset cleared a second time in the cycle after the first, and the target performs it once or repeats it with the same data. Three show only as unknown values in the four-state run: the settle count of the register side, the top's pending template access, and a slice's held command. Without its reset the held command is performed during the core reset and answered through it, which no port or read can tell from a command performed after the reset. A reset added back to the top target's ``finished`` or ``ack`` is not seen either, because a template access performed twice writes the same staged data or reads a table that only register writes change. The master drops an answer that arrives during the core reset after its request fell, which matters only with fewer than four ``clk`` edges in a ``reg_clk`` period, and the test runs at 6.25.
 
 Scan shift stays at 100 MHz in the ``shift`` mode. In the ``func`` mode the paths from ``scan_in`` and to ``scan_out`` keep their multicycle of 11 ``clk`` cycles, which is 8.8 ns at 800 ps (9.8 ns at 888.9 ps) and still within the 10 ns shift period in which they are used.
 
