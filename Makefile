@@ -18,7 +18,7 @@ ifeq ($(RELEASE),1.3)
 GRADE := 1125
 CHECKED_SOURCES := build/eco1/src
 SOURCE_COPY := eco-sources
-RELEASE_CHECKS := check-bump-map counter-reset-bad counter-reset
+RELEASE_CHECKS := check-bump-map counter-reset-bad counter-reset grade-reset-bad grade-reset grade-reset-netlist
 SLICE_CONFIG := stu_slice
 BENCH_DESIGN := design.json
 TOP_CONFIG := fagaras_stu
