@@ -84,10 +84,10 @@ reset-check-bad:
 simulate_bench = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(THREADS) \
   --build-threads $(THREADS) $(3) > $(4) 2>&1 < /dev/null
 
-# reset test of the 1.25 GHz grade, from an unknown start and from random starts of the design
+# reset test of both grades at the grade's period, from an unknown start and from random starts of the design
 GRADE_RESET := build/grade-reset
 GRADE_RESET_BENCH := tests/fagaras_stu_grade_reset_tb.sv
-GRADE_RESET_RUN := +period_ns=0.8 +reg_period_ns=5
+GRADE_RESET_RUN = +period_ns=$(if $(filter 1250,$(GRADE)),0.8,0.8889) +reg_period_ns=5
 GRADE_RESET_STARTS := 1 2 3 4 5 6 7 8
 GRADE_RESET_SECONDS := 600
 
