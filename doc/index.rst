@@ -11,7 +11,7 @@ FAGARAS-STU is the 802.1CB stream split and merge translation unit between the p
    * - `Interface <interface.rst>`_
      - ports, link word, tables, translation, merge entries by release, register map, order and rate, resets, slice ports
    * - `Plan <plan.rst>`_
-     - levels and macros, units, pipeline, flow control, counter pipeline, table access ordering, register port crossing, resets, clocking and test, floorplan, budgets, verification, the releases after 1.0, the 1.25 GHz grade, its spare cells and its metal-only ECO
+     - levels and macros, units, pipeline, flow control, counter pipeline, table access ordering, register port crossing, resets, clocking and test, floorplan, budgets, verification, the releases after 1.0, the 1.25 GHz grade, its spare cells, its metal-only ECO, and the builds of releases 1.3 and 2.3
    * - `Design review <design_review.rst>`_
      - faults found in the plan, their fixes and the runs that cover them
    * - `Bus plan <bus_plan.rst>`_

@@ -1560,3 +1560,31 @@ Equivalence
 ~~~~~~~~~~~
 
 The final ECO netlist is proved equal to the patched RTL by the sign-off command's ``equiv`` (against the patched RTL's synthesis) and ``rtl`` checks. ``make eco3-equiv-slice`` proves it again with the equivalence tool, with the core reset named so that the status register is paired with its RTL register by behaviour, and shows that the 2.1 netlist differs from the patched RTL.
+
+Releases 1.3 and 2.3
+--------------------
+
+Both grades that ship are built again from synthesis on the RTL of section Resets, in which a register access that meets a core reset is performed exactly once. The RTL of each grade is the tree with patches applied by make: ``eco/`` (VLAN action 3) for both, and ``eco3/`` (merge entries without an R-TAG, ``INFO`` bit 8) for the 1.25 GHz grade as well. Release 1.3 is laid out at 888.9 ps with the scripts of release 2.0, and release 2.3 at 800 ps with those of release 2.1 and its spare cells. The top's upper grid is drawn for the bump map at the grid stage in both, so the supply pins, like the outline, pins and pin order, are the same in both grades. Each grade's own settings are in ``flow/stu_slice/grade_1125.tcl``, ``grade_1250.tcl`` and their counterparts for the top, and the constraints take the period from the grade.
+
+.. list-table:: Builds of the two grades
+   :header-rows: 1
+
+   * - Release
+     - ``make`` variable
+     - Sources
+     - Layouts
+     - Sign-off configurations
+   * - 1.3, 1.125 GHz
+     - ``RELEASE=1.3`` (the default)
+     - ``build/eco1/src``
+     - ``build/g1125``
+     - ``stu_slice``, ``fagaras_stu``
+   * - 2.3, 1.25 GHz
+     - ``RELEASE=2.3``
+     - ``build/eco3/src``
+     - ``build/g1250_spares``
+     - ``stu_slice_1250``, ``fagaras_stu_1250``
+
+The configurations of release 1.3 hold the ports, pins, pin order and outline of each level to the final layouts of release 2.3 with a frozen table, so that a chip can take either grade in the same place. Neither grade has an ECO or ECO goals. The sections above on releases 1.1 to 2.2 give how those releases were made. Their ECO stages, configurations and make targets stay in the tree outside the build, and run at the commits that the README names.
+
+Both releases take the same own checks: those of release 2.1, the counter write test of section Resets (``make counter-reset`` and its bad copy) and the reset test of section 1.25 GHz grade, which runs at the grade's period. Release 2.3 adds ``check-spares``. CI runs the lock and design checks on the four configurations, the bench on each grade's RTL and testbench, and coverage and mutants on release 2.3, whose slice goes through global placement with its spares.
