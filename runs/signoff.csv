@@ -5,40 +5,40 @@ fagaras_stu,bench_first_copy_latency_slice1,11
 fagaras_stu,bench_first_copy_latency_slice2,13
 fagaras_stu,bench_first_copy_latency_slice3,13
 fagaras_stu,bench_headers_per_kcycle,1000
-fagaras_stu,cell_area_um2,4677.53
+fagaras_stu,cell_area_um2,4687.24
 fagaras_stu,core_area_um2,56135.9
 fagaras_stu,die_area_um2,56250.6
 fagaras_stu,excepted_endpoints,255
 fagaras_stu,exceptions,14
-fagaras_stu,hold_slack_ns,0.013617
+fagaras_stu,hold_slack_ns,0.010667
 fagaras_stu,max_delays_ns,10.8889
 fagaras_stu,multicycles,21
 fagaras_stu,period_ns,0.8889
-fagaras_stu,power_mw,142.388
-fagaras_stu,setup_slack_ns,0.130557
-fagaras_stu,synth_cells,15934
+fagaras_stu,power_mw,142.541
+fagaras_stu,setup_slack_ns,0.128786
+fagaras_stu,synth_cells,15982
 fagaras_stu,timed_endpoints,36370
-fagaras_stu,wire_length_um,313399
+fagaras_stu,wire_length_um,321790
 fagaras_stu_1250,bench_copies_per_kcycle,1500
 fagaras_stu_1250,bench_first_copy_latency_slice0,11
 fagaras_stu_1250,bench_first_copy_latency_slice1,11
 fagaras_stu_1250,bench_first_copy_latency_slice2,13
 fagaras_stu_1250,bench_first_copy_latency_slice3,13
 fagaras_stu_1250,bench_headers_per_kcycle,1000
-fagaras_stu_1250,cell_area_um2,4623.13
+fagaras_stu_1250,cell_area_um2,4713.73
 fagaras_stu_1250,core_area_um2,56135.9
 fagaras_stu_1250,die_area_um2,56250.6
 fagaras_stu_1250,excepted_endpoints,255
 fagaras_stu_1250,exceptions,14
-fagaras_stu_1250,hold_slack_ns,0.010004
+fagaras_stu_1250,hold_slack_ns,0.013083
 fagaras_stu_1250,max_delays_ns,10.8
 fagaras_stu_1250,multicycles,21
 fagaras_stu_1250,period_ns,0.8
-fagaras_stu_1250,power_mw,157.677
-fagaras_stu_1250,setup_slack_ns,0.055529
-fagaras_stu_1250,synth_cells,16076
-fagaras_stu_1250,timed_endpoints,36370
-fagaras_stu_1250,wire_length_um,323536
+fagaras_stu_1250,power_mw,159.163
+fagaras_stu_1250,setup_slack_ns,0.034349
+fagaras_stu_1250,synth_cells,16263
+fagaras_stu_1250,timed_endpoints,36538
+fagaras_stu_1250,wire_length_um,324391
 fagaras_stu_1250_spares,bench_copies_per_kcycle,1500
 fagaras_stu_1250_spares,bench_first_copy_latency_slice0,11
 fagaras_stu_1250_spares,bench_first_copy_latency_slice1,11
@@ -105,38 +105,38 @@ stu_slice,bench_first_copy_latency_slice1,11
 stu_slice,bench_first_copy_latency_slice2,13
 stu_slice,bench_first_copy_latency_slice3,13
 stu_slice,bench_headers_per_kcycle,1000
-stu_slice,cell_area_um2,2646.94
+stu_slice,cell_area_um2,2734.26
 stu_slice,core_area_um2,7686.5
 stu_slice,die_area_um2,10238.9
 stu_slice,excepted_endpoints,32
 stu_slice,exceptions,6
-stu_slice,hold_slack_ns,0.009691
+stu_slice,hold_slack_ns,0.008517
 stu_slice,multicycles,21
 stu_slice,period_ns,0.8889
-stu_slice,power_mw,31.3324
-stu_slice,setup_slack_ns,0.03463
-stu_slice,synth_cells,10373
+stu_slice,power_mw,31.3906
+stu_slice,setup_slack_ns,0.012926
+stu_slice,synth_cells,10314
 stu_slice,timed_endpoints,23032
-stu_slice,wire_length_um,204439
+stu_slice,wire_length_um,204880
 stu_slice_1250,bench_copies_per_kcycle,1500
 stu_slice_1250,bench_first_copy_latency_slice0,11
 stu_slice_1250,bench_first_copy_latency_slice1,11
 stu_slice_1250,bench_first_copy_latency_slice2,13
 stu_slice_1250,bench_first_copy_latency_slice3,13
 stu_slice_1250,bench_headers_per_kcycle,1000
-stu_slice_1250,cell_area_um2,2595.97
+stu_slice_1250,cell_area_um2,2708.88
 stu_slice_1250,core_area_um2,7686.5
 stu_slice_1250,die_area_um2,10238.9
 stu_slice_1250,excepted_endpoints,32
 stu_slice_1250,exceptions,6
-stu_slice_1250,hold_slack_ns,0.006416
+stu_slice_1250,hold_slack_ns,0.007185
 stu_slice_1250,multicycles,21
 stu_slice_1250,period_ns,0.8
-stu_slice_1250,power_mw,34.6969
-stu_slice_1250,setup_slack_ns,0.030098
-stu_slice_1250,synth_cells,10497
-stu_slice_1250,timed_endpoints,23032
-stu_slice_1250,wire_length_um,202853
+stu_slice_1250,power_mw,35.0234
+stu_slice_1250,setup_slack_ns,0.02831
+stu_slice_1250,synth_cells,10361
+stu_slice_1250,timed_endpoints,23108
+stu_slice_1250,wire_length_um,205782
 stu_slice_1250_spares,bench_copies_per_kcycle,1500
 stu_slice_1250_spares,bench_first_copy_latency_slice0,11
 stu_slice_1250_spares,bench_first_copy_latency_slice1,11
