@@ -15,10 +15,8 @@ FAGARAS-STU is the 802.1CB stream split and merge translation unit between the p
    * - `Design review <design_review.rst>`_
      - faults found in the plan, their fixes and the runs that cover them
    * - `Bus plan <bus_plan.rst>`_
-     - each slice bus with its stations, feedthroughs, routed wire length per layer at both levels, and its worst flat slack and margin
+     - each slice bus of release 1.3 with its stations, feedthroughs, routed wire length per layer at both levels, and its worst flat slack and margin
    * - `Bus plan of the 1.25 GHz grade <bus_plan_1250.rst>`_
-     - the same for release 2.0, timed at 800 ps
-   * - `Bus plan of the grade with spare cells <bus_plan_1250_spares.rst>`_, `with the metal-only ECO <bus_plan_1250_eco3.rst>`_
-     - the same for releases 2.1 and 2.2
+     - the same for release 2.3, timed at 800 ps
    * - `Integration <integration.rst>`_
      - outline, pins, supply, clocks, resets, scan, port budgets and hand-off views for the chip
