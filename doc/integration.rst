@@ -1,21 +1,21 @@
 Integration
 ===========
 
-FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS, in two speed grades: release 1.2 at 1.125 GHz and release 2.2 at 1.25 GHz. Release 2.2 is release 2.1, the grade with spare cells for metal-only ECOs, with one such ECO made in the slice, and the two grades now differ in one rule of their function (section Release 2.2 and its metal-only ECO). The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.2`` from the final layouts of ``make signoff``, and ``make handoff RELEASE=2.2`` those of the 1.25 GHz grade into ``build/handoff-2.2`` (``RELEASE=1.0``, ``1.1``, ``2.0`` or ``2.1`` writes those of an earlier release). Figures of release 1.2 come from the clean sign-off run of commit 1b88fda (runs/clean_signoff_2.rst), whose layouts release 1.0 carries unchanged. Release 1.1 leaves every figure here as it is, to within 0.3 ps and 0.1 mW (runs/eco1_2.rst), and release 1.2 moves the timing figures by the amounts given below. Where the 1.25 GHz grade differs, section The 1.25 GHz grade gives its figure, and the next section gives what release 2.1 adds to release 2.0.
+FAGARAS-STU is delivered as one hard macro, ``fagaras_stu``, with its four ``stu_slice`` partitions merged into its GDS, in two speed grades: release 1.3 at 1.125 GHz and release 2.3 at 1.25 GHz. The chip places it with its short south edge against the switch core, where the parser and the queue manager abut, and connects its clocks, resets, register port, scan ports and supplies as given here. ``make handoff`` writes the views named below into ``build/handoff-1.3`` from the final layouts of ``make signoff``, and ``make handoff RELEASE=2.3`` those of the 1.25 GHz grade into ``build/handoff-2.3``. The figures come from the clean sign-off run of runs/mend_2.rst. Where the grades differ, section The two grades gives each grade's figure.
 
-Release 2.2 and its metal-only ECO
-----------------------------------
+The two grades
+--------------
 
-Release 2.2 replaces release 2.1 as the 1.25 GHz grade. Its top is release 2.1's layout, with the same DEF, netlist and parasitics, and its GDS merges the 2.2 slice. The slice is the 2.1 slice with a fix made in the metal layers alone, on 17 of its spare cells: no cell was added, removed, moved or resized, and every layer below V1 is as in release 2.1. A chip that has taken release 2.1 takes release 2.2 with new masks for the slice's V1 to V5 and M2 to M6 only, in each of the four slices, and with the same clocks, reset lengths, port budgets, outline, pins, pin file, supply pins and bump map.
+Both grades were synthesized and laid out again from the RTL in which a register access that meets a core reset is performed exactly once (Interface, section Resets). Releases 1.2 and 2.2 could perform such an access twice, and a counter write performed twice made a split stream repeat its sequence numbers. Every view and every mask of both levels is therefore new. A chip that took release 1.2 or 2.2 takes 1.3 or 2.3 in the same place, with the same outline, pins, pin file, pin order, supply pins and bump map, the same clocks, reset lengths and port budgets, and new GDS, LEF obstructions, netlists, Liberty, SPEF and SDC. The 1.125 GHz configurations of sign-off hold ports, pins, pin order and outline to the 1.25 GHz layouts.
 
-The function changes in one rule, so software must know which grade it drives:
+The function of the two grades differs in one rule, so software must know which grade it drives:
 
-.. list-table:: The two grades that ship
+.. list-table:: Function of the two grades
    :header-rows: 1
 
    * - Item
-     - Release 1.2 (1.125 GHz)
-     - Release 2.2 (1.25 GHz)
+     - Release 1.3 (1.125 GHz)
+     - Release 2.3 (1.25 GHz)
    * - a header without a recognised R-TAG that meets a valid merge entry
      - rebuilt as a merge copy under the compound handle, role 2, with the entry's VLAN action and DA template
      - passed as for a not-valid entry: window, handle and port unchanged, role 3, sequence number valid clear, no DA template
@@ -25,74 +25,21 @@ The function changes in one rule, so software must know which grade it drives:
    * - top ``INFO`` (target 4)
      - bits [7:0] only
      - the same
+   * - a register access that meets a core reset
+     - performed exactly once
+     - the same
    * - every other header, role and register
      - the same in both
      - the same in both
 
-A merge entry joins the copies of a member stream, which carry an R-TAG, so a stream that reaches a merge entry without one is misconfigured. On release 2.2 software can poll ``INFO`` bit 8 of each slice to find it, and write the bit with one to clear it.
+A merge entry joins the copies of a member stream, which carry an R-TAG, so a stream that reaches a merge entry without one is misconfigured. On release 2.3 software can poll ``INFO`` bit 8 of each slice to find it, and write the bit with one to clear it.
 
-.. list-table:: Layers of the slice that release 2.2 changes (make compare-masks RELEASE=2.2)
-   :header-rows: 1
-
-   * - Layers
-     - Release 2.2 against 2.1
-   * - wells, fins, gate, active, implants, ``LIG``, ``LISD``, ``V0``, ``M1``, threshold layers, boundary
-     - equal
-   * - ``V1``, ``M2``, ``V2``, ``M3``, ``V3``, ``M4``, ``V4``, ``M5``, ``V5``, ``M6``
-     - changed, on 33 nets
-   * - pin shapes on M3, M4 and M6
-     - equal
-
-The hand-off set of release 2.2 is that of release 2.1 for the new layouts. Its pin files and LEF pins equal those of 2.1, and its bus plan and latency report are those of 2.2. Each level's spare list (``stu_slice_spares.tsv``, ``fagaras_stu_spares.tsv``) marks each spare as free or used, with the new nets of each used one, and a generated file per level (``stu_slice_dont_touch.tcl``, ``fagaras_stu_dont_touch.tcl``) sets dont_touch on every free spare gate and tie, so that a chip's own repair steps leave them as they are. The used spares and the spare flip-flops carry none.
-
-Release 2.1 and its spare cells
--------------------------------
-
-Release 2.1 is release 2.0 with spare cells at both levels, and replaces it as the 1.25 GHz grade. A chip takes it exactly as it takes release 2.0: the same function, clocks, reset lengths, port budgets, outline, pins, pin file, supply pins and bump map, with every view but the pin file written again from the new layouts. The hand-off set adds a spare list for each level (``stu_slice_spares.tsv``, ``fagaras_stu_spares.tsv``), generated from the final DEF, with each spare's instance, cell, position in um and tie net.
-
-.. list-table:: Spare cells of release 2.1
-   :header-rows: 1
-
-   * - Level
-     - Clusters
-     - Cells
-     - Area
-   * - ``stu_slice``, each of the four
-     - 18
-     - 324
-     - 42.5 um²
-   * - ``fagaras_stu``, its own logic
-     - 42
-     - 756
-     - 99.2 um²
-
-A cluster holds two ``INVx1``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, three ``AO22x1``, an ``XOR2x1``, an ``XNOR2x1``, two ``SDFHx1`` scan flip-flops, a ``TIEHIx1`` and a ``TIELOx1``. Every standard cell of either level lies within 25 um of each of these cells. Clusters beside the port registers, the feedthrough stations and the slice's counter stage have SLVT gates (Plan, section Spare cells (release 2.1)).
-
-Metal-only ECOs
-~~~~~~~~~~~~~~~
-
-A logic fix on a release with spare cells is made on the routed database of the level it touches, keeping every base layer, and is judged by a sign-off configuration of its own with the same limits and a frozen table that keeps ``base_layers``, ``placement``, ``clock_tree``, ports, pins, pin order and outline. Release 2.2 was made so, on the slice of release 2.1 (Plan, section Metal-only ECO (release 2.2)), in these steps:
-
-#. The new RTL, a patch of the release's sources, is synthesized as the release was, only to find the changed cones: the registers whose next state changes, and any new register.
-#. The ECO stage (``flow/stu_slice/eco3.tcl``) writes the change in terms of the routed netlist's register pins and of the few decode nets of that netlist that it names. The flip-flops give only ``QN``, so the change works on inverted outputs. Each gate takes the free spare of its kind nearest the middle of the cells it joins. A new register takes a spare flip-flop, whose clock is already on a leaf of ``clk``, whose ``SE`` is on ``scan_en`` and whose ``QN`` already feeds the next scan input, so only its ``D`` moves, and its reset is a gate on ``D``. The stage clears dont_touch on each spare it takes, and on its cluster's tie net while it disconnects an input from it.
-#. Every net whose pins changed loses its wires. These nets alone are routed, in a scratch design read from the connected DEF in which every other net is special with its wires as fixed shapes, and their new wiring is spliced into that DEF, which is read back as the routed database. dont_touch is set again on every free spare, since DEF does not carry it. The router run on the routed database itself moves neighbouring wires and clock trunks.
-#. The paths through every spare taken are read on extracted wires at that stage, and the change is rewritten until they close. The latest inputs should pass through one gate alone.
-#. The release's finishing and view steps run unchanged. The fill stays as it was, since no cell moved.
-#. ``make check-eco-wires`` compares the old and new final DEFs net by net, ``make compare-masks`` the GDS layer by layer, and ``make check-spares`` each used spare against the stage's record. The netlist is proved equal to the new RTL by the sign-off command and by ``make eco3-equiv-slice``, in which the used flip-flop takes its RTL register's name. Scan shift, flat timing in all four placements, the grade's reset test and the own checks run again, and the level's sign-off runs with the ECO configuration. The top, whose layout does not change, is held to its old DEF, netlist and parasitics by ``make check-top-unchanged``.
-
-A spare gate driven from a cluster's ``TIEHI`` needs its output connected first. The spare list names the tie net and the use of each spare, so a script can find the free spares of one cluster by query.
-
-The 1.25 GHz grade
-------------------
-
-Release 2.0 has release 1.1's function, cycle for cycle at every port, and the outline, pins, supply pins and bump map of release 1.2, so a chip can take either grade in the same place with no change but its clock and its core reset length. Both levels were synthesized and laid out again at 800 ps, so every view except the pin file is new. The figures below come from the sign-off runs of the clean run of release 2.0 (runs/g1250_2.rst), whose layouts equal those of runs/g1250_1.rst.
-
-.. list-table:: Release 2.0 against release 1.2
+.. list-table:: Figures of the two grades (runs/mend_2.rst)
    :header-rows: 1
 
    * - Item
-     - Release 1.2
-     - Release 2.0
+     - Release 1.3
+     - Release 2.3
    * - ``clk``
      - 1.125 GHz (888.9 ps)
      - 1.25 GHz (800 ps)
@@ -102,89 +49,72 @@ Release 2.0 has release 1.1's function, cycle for cycle at every port, and the o
    * - ``rst_n`` minimum
      - 12 ``clk`` cycles, and at least two ``reg_clk`` cycles
      - 13 ``clk`` cycles, and at least two ``reg_clk`` cycles
-   * - ``clk`` insertion delay, SS and FF
-     - 322 ps and 194 ps
-     - 335 ps and 202 ps
-   * - ``reg_clk`` insertion delay, SS and FF
-     - 99 ps and 60 ps
-     - 88 ps and 54 ps
    * - port budgets outside the block
      - 355 ps ingress, 400 ps egress, 2.5 ns register port
-     - the same, in ps; inside the block 420 ps and 375 ps remain
-   * - outline, pins, pin file, pin order
-     - 167.706 by 335.412 um, the pin file of section Pins
-     - equal; the LEF's 881 pins and the pin file are the same as release 1.2's, and sign-off's frozen check found no change in ports, pins, pin order or outline
-   * - supply pins and bump map
-     - M9 straps 2.0 um wide, a pair every 8 um, the map of section Supply
-     - equal; the grid below M9 is drawn again (Plan, section 1.25 GHz grade)
+     - the same; inside the block 420 ps and 375 ps remain
+   * - outline, pins, pin file, pin order, supply pins, bump map
+     - 167.706 by 335.412 um, the pin file of section Pins, the map of section Supply
+     - equal to release 1.3's
+   * - setup at SS and hold at FF at sign-off
+     - slice +12.9 ps and +8.5 ps, top +128.8 ps and +10.7 ps
+     - slice +28.3 ps and +7.2 ps, top +34.3 ps and +13.1 ps
    * - power on the workload (estimate)
-     - 142.4 mW
-     - 157.7 mW
+     - 142.5 mW
+     - 159.2 mW
    * - static IR drop fed at the bump map, top and with a slice's drop added (estimates)
-     - 1.77% and 2.54% on VDD, 1.66% and 2.18% on VSS
-     - 1.66% and 2.51% on VDD, 1.52% and 2.11% on VSS
+     - 1.50% and 2.27% on VDD, 1.38% and 1.90% on VSS
+     - 1.68% and 2.53% on VDD, 1.54% and 2.12% on VSS
    * - scan chains
-     - 8 chains of 3,519 to 3,525 flops
-     - the same lengths and order of levels
-   * - GDS, LEF obstructions, netlists, Liberty, SPEF, SDC
-     - as released
-     - new for both levels; the slice's SDC carries the budgets of Plan, section 1.25 GHz grade
+     - 8 chains of 3,520 to 3,525 flops
+     - 8 chains of 3,550 to 3,555 flops, the spare flip-flops among them
+   * - spare cells
+     - none
+     - 18 clusters in each slice and 42 in the top (section Spare cells (1.25 GHz grade))
 
-Changes in release 1.2
-----------------------
+Spare cells (1.25 GHz grade)
+----------------------------
 
-Release 1.2 draws the top's M8 and M9 power straps again so that the static IR drop is met with the supplies fed only at the bump map of section Supply. The change is an ECO on the routed top of release 1.1. No cell, signal wire, signal pin or slice changed.
+Release 2.3 has spare cells at both levels, for logic fixes made in the metal layers alone. The hand-off set adds a spare list for each level (``stu_slice_spares.tsv``, ``fagaras_stu_spares.tsv``), generated from the final DEF, with each spare's instance, cell, position in um and tie net, and a generated file per level (``stu_slice_dont_touch.tcl``, ``fagaras_stu_dont_touch.tcl``) that sets dont_touch on every spare gate and tie, so that a chip's own repair steps leave them as they are. The spare flip-flops carry none, since they sit in the scan chains.
 
-.. list-table:: Views of release 1.2 against release 1.1
+.. list-table:: Spare cells of release 2.3
    :header-rows: 1
 
-   * - View
-     - Release 1.2
-   * - top GDS
-     - changed on M8, V8 and M9 only
-   * - top LEF
-     - the supply pins change on M8 and M9: VDD and VSS are M9 straps 2.0 um wide, a pair every 8 um, where 1.1 had 1.6 um straps every 10.8 um and also listed its M8 straps; the supply pin shapes on M1, M2 and M6, the signal pins, the outline and the obstructions are unchanged
-   * - bump map
-     - new, section Supply
-   * - pin file, outline, netlist
-     - unchanged
-   * - top SDC
-     - the same constraints; the port budgets refer to the register nearest the mean clock arrival, which in 1.2 is another register
-   * - top SPEF
-     - extracted again; the signal wires on M7 now lie under more M8 metal, and their total capacitance rose by 0.55%
-   * - top Liberty
-     - written again from the new parasitics
-   * - timing figures
-     - top setup +130.0 ps at SS (+130.6 in 1.1), hold +13.6 ps at FF (unchanged), least flat margin at a slice pin 2.1 ps (2.7 in 1.1), worst clock slew 64.9 ps (64.6)
-   * - slice views and GDS
-     - release 1.1's, unchanged
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+     - Largest distance from a cell to a spare of each kind
+   * - ``stu_slice``, each of the four
+     - 18
+     - 324
+     - 42.5 um²
+     - 21.68 um
+   * - ``fagaras_stu``, its own logic
+     - 42
+     - 756
+     - 99.2 um²
+     - 21.82 um
 
-Changes in release 1.1
-----------------------
+A cluster holds two ``INVx1``, a ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, three ``AO22x1``, an ``XOR2x1``, an ``XNOR2x1``, two ``SDFHx1`` scan flip-flops, a ``TIEHIx1`` and a ``TIELOx1``. Every standard cell of either level lies within 25 um of each of these cells. Clusters beside the port registers, the feedthrough stations and the slice's counter stage have SLVT gates (Plan, section Spare cells (release 2.1)).
 
-Release 1.1 changes the function of VLAN action 3 from keep to translate (Interface, section Translation). The change is an ECO inside the slice, made on the routed 1.0 layouts. Seven cells were added to each slice, and nothing else of either level moved. The top has no ECO in release 1.1, so its sign-off configuration has no frozen table. The own check ``make check-top-unchanged`` shows that its layout is release 1.0's.
+Metal-only ECOs
+~~~~~~~~~~~~~~~
 
-.. list-table:: Views of release 1.1 against release 1.0
-   :header-rows: 1
+A logic fix on a release with spare cells is made on the routed database of the level it touches, keeping every base layer, and is judged by a sign-off configuration of its own with the same limits and a frozen table that keeps ``base_layers``, ``placement``, ``clock_tree``, ports, pins, pin order and outline. Release 2.2 was made so, on the slice of release 2.1 (Plan, section Metal-only ECO (release 2.2)), by scripts that run at commit df0f440, in these steps:
 
-   * - View
-     - Release 1.1
-   * - top GDS
-     - changed, merged again with the ECO slice
-   * - top LEF, pin file, outline, netlist, SPEF, SDC
-     - unchanged
-   * - top Liberty
-     - written again with the ECO slices; its area grows by 2.9 um² (the ECO cells of four slices) and its arcs move by 0.15 ps at most
-   * - slice netlist, SPEF and GDS
-     - changed, seven cells and their nets
-   * - slice Liberty
-     - written again from the ECO slice; the top times the same with it (setup +130.6 ps, hold +13.6 ps), and the least flat margins at the slice pins moved by 0.3 ps at most
-   * - slice LEF, pins, outline and scan chains
-     - unchanged
-   * - slice SDC
-     - the same constraints; the port budgets refer to the register nearest the mean clock arrival, which in the ECO slice is another register
+#. The new RTL, a patch of the release's sources, is synthesized as the release was, only to find the changed cones: the registers whose next state changes, and any new register.
+#. The ECO stage writes the change in terms of the routed netlist's register pins and of the few decode nets of that netlist that it names. The flip-flops give only ``QN``, so the change works on inverted outputs. Each gate takes the free spare of its kind nearest the middle of the cells it joins. A new register takes a spare flip-flop, whose clock is already on a leaf of ``clk``, whose ``SE`` is on ``scan_en`` and whose ``QN`` already feeds the next scan input, so only its ``D`` moves, and its reset is a gate on ``D``. The stage clears dont_touch on each spare it takes, and on its cluster's tie net while it disconnects an input from it.
+#. Every net whose pins changed loses its wires. These nets alone are routed, in a scratch design read from the connected DEF in which every other net is special with its wires as fixed shapes, and their new wiring is spliced into that DEF, which is read back as the routed database. dont_touch is set again on every free spare, since DEF does not carry it. The router run on the routed database itself moves neighbouring wires and clock trunks.
+#. The paths through every spare taken are read on extracted wires at that stage, and the change is rewritten until they close. The latest inputs should pass through one gate alone.
+#. The release's finishing and view steps run unchanged. The fill stays as it was, since no cell moved.
+#. The old and new final DEFs are compared net by net, the GDS layer by layer, and each used spare against the stage's record. The netlist is proved equal to the new RTL, with the used flip-flop under its RTL register's name. Scan shift, flat timing in all four placements, the grade's reset test and the own checks run again, and the level's sign-off runs with the ECO configuration. The top, whose layout does not change, is held to its old DEF, netlist and parasitics.
 
-Software that writes the stream entries and paths must note that action 3 no longer keeps an input VLAN tag as it is: it now keeps the input tag's PCP and DEI and sets the VID, and adds a tag to a header without one.
+A spare gate driven from a cluster's ``TIEHI`` needs its output connected first. The spare list names the tie net of each spare, so a script can find the free spares of one cluster by query.
+
+Earlier releases
+----------------
+
+Release 1.1 changed VLAN action 3 from keep to translate (Interface, section Translation), by an ECO of the 1.0 slice. Software that writes the stream entries and paths must note that action 3 keeps the input tag's PCP and DEI and sets the VID, and adds a tag to a header without one. Release 1.2 drew the top's M8 and M9 straps again for the bump map of section Supply, by an ECO of the 1.1 top, and release 2.0 was the 1.25 GHz grade laid out from synthesis. Release 2.1 added the spare cells, and release 2.2 the merge rule of the 1.25 GHz grade, by a metal-only ECO. Both grades of release 1.3 and 2.3 keep every one of these changes. The README gives the commit of each release.
 
 Outline and abutment
 --------------------
@@ -219,7 +149,7 @@ The pin file (``fagaras_stu_pins.csv`` in the hand-off) gives each pin's name, d
 Supply
 ------
 
-``VDD`` and ``VSS`` are the only supplies. The block's supply pins are the M9 straps of its mesh, 2.0 um wide, a pair every 8 um, which run north to south over the whole outline. The mesh reaches down through M8 and M7 to the slices' M6 pins and to the top's own rails. The chip must feed the straps from bumps in the array below. Every bump lies on the centre line of an M9 strap of its own net. The block draws about 143 mW on 0.056 mm² (about 2.5 W/mm², an estimate).
+``VDD`` and ``VSS`` are the only supplies. The block's supply pins are the M9 straps of its mesh, 2.0 um wide, a pair every 8 um, which run north to south over the whole outline. The mesh reaches down through M8 and M7 to the slices' M6 pins and to the top's own rails. The chip must feed the straps from bumps in the array below. Every bump lies on the centre line of an M9 strap of its own net. The block draws about 143 mW in release 1.3 and 159 mW in release 2.3 on 0.056 mm² (about 2.5 and 2.8 W/mm², estimates).
 
 .. list-table:: Supply bump map, in um from the block's lower left corner
    :header-rows: 1
@@ -240,7 +170,7 @@ Supply
      - x = 3.5, 43.5, 83.5, 123.5, 163.5
      - the same rows as ``VDD``
 
-The array continues past the block's edges with the same pitch, so a chip bump grid of 20 um in x and 40 um in y, with the nets alternating along each row, serves the block when the block's origin sits on it as the table gives. The static IR drop of the top is signed off with the supplies fed at exactly these 81 points, one source a bump on its M9 strap (``signoff/fagaras_stu_bumps.toml``, written by ``make bump-sources`` from the map). Bumps outside the outline are not counted, and the chip's own grid above M9 adds nothing to that figure. Fed so, the top drops 1.77% on VDD and 1.66% on VSS, and 2.54% and 2.18% with a slice's own drop added (runs/eco2_2.rst, estimates).
+The array continues past the block's edges with the same pitch, so a chip bump grid of 20 um in x and 40 um in y, with the nets alternating along each row, serves the block when the block's origin sits on it as the table gives. The static IR drop of the top is signed off with the supplies fed at exactly these 81 points, one source a bump on its M9 strap (``signoff/fagaras_stu_bumps.toml``, written by ``make bump-sources`` from the map). Bumps outside the outline are not counted, and the chip's own grid above M9 adds nothing to that figure. Fed so, the top of release 1.3 drops 1.50% on VDD and 1.38% on VSS, and that of release 2.3 1.68% and 1.54%, and 2.27% and 1.90%, and 2.53% and 2.12%, with a slice's own drop added (runs/mend_2.rst, estimates).
 
 Clocks
 ------
@@ -254,12 +184,12 @@ Clocks
      - Insertion delay to the registers, SS and FF
    * - ``clk``
      - south edge, middle
-     - 1.125 GHz, and 100 MHz in scan shift
-     - 322 ps and 194 ps, the mean over the top's registers, with the slices' registers within 6 ps of it
+     - 1.125 GHz in release 1.3 and 1.25 GHz in release 2.3, and 100 MHz in scan shift
+     - 349 ps and 208 ps in release 1.3, 324 ps and 194 ps in release 2.3, the mean over the top's registers, with the slices' registers within 8 ps and 13 ps of it
    * - ``reg_clk``
      - west edge
      - 200 MHz, asynchronous to ``clk``, and 100 MHz in scan shift
-     - 99 ps and 60 ps
+     - 103 ps and 63 ps in release 1.3, 108 ps and 66 ps in release 2.3
 
 Every port budget counts from the mean clock arrival at the block's registers, so the chip's clock tree must treat the ``clk`` pin as a sink with the insertion delay above and balance the parser's and the queue manager's link registers to it. ``reg_clk`` reaches only the register port at the west edge, and its master must be balanced to the ``reg_clk`` insertion delay in the same way. ``clk`` must run at least twice as fast as ``reg_clk``. The block limits clock slew to 80 ps inside, and its clock pins need an input transition of at most 80 ps.
 
@@ -275,7 +205,7 @@ Resets
      - Clock that must run during it
    * - ``rst_n``
      - low, asserted asynchronously
-     - 12 cycles of ``clk`` (13 in release 2.0) and at least two cycles of ``reg_clk``
+     - 12 cycles of ``clk`` (13 in the 1.25 GHz grade) and at least two cycles of ``reg_clk``
      - ``clk``
    * - ``reg_rst_n``
      - low, asserted asynchronously
@@ -319,7 +249,7 @@ Scan
    * - chains
      - 8, ``scan_in[i]`` to ``scan_out[i]``
    * - length
-     - 3,519 to 3,525 flops, the top's own 976 or 977, then 636 or 637 in each slice from ``u_slice0`` to ``u_slice3``
+     - in release 1.3, 3,520 to 3,525 flops, the top's own 976 or 977, then 636 or 637 in each slice from ``u_slice0`` to ``u_slice3``; in release 2.3, with the spare flip-flops, 3,550 to 3,555, the top's 986 or 987 and 641 or 642 in each slice
    * - shift
      - 100 MHz on both ``clk`` and ``reg_clk``, with ``scan_en`` and ``test_mode`` high
    * - clock domains
@@ -332,17 +262,19 @@ The clock gates are open while ``test_mode`` is high. The asynchronously asserte
 Hand-off views
 --------------
 
-.. list-table:: Views in ``build/handoff-1.2``
+.. list-table:: Views in ``build/handoff-1.3`` and ``build/handoff-2.3``
    :header-rows: 1
 
    * - Level
      - Views
    * - ``fagaras_stu``
-     - GDS with the slices merged, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF for each corner, SDC of the ``func`` and ``shift`` modes, pin file, scan chain report
+     - GDS with the slices merged, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF for each corner, SDC of the ``func`` and ``shift`` modes, pin file, scan chain report; in release 2.3 the spare list and the dont_touch settings of the spares
    * - ``stu_slice``
-     - LEF abstract, Liberty at each corner, netlist, SPEF for each corner, SDC of each mode with the slice port budgets, pin file, scan chain report
+     - LEF abstract, Liberty at each corner, netlist, SPEF for each corner, SDC of each mode with the slice port budgets, pin file, scan chain report; in release 2.3 the spare list and the dont_touch settings of the spares
    * - both
-     - the bus plan, and a manifest with each file's checksum and the commit
+     - the bus plan, the first-copy latency report, and a manifest with each file's checksum and the commit
+
+``make handoff`` and ``make check-handoff``, with ``RELEASE=1.3`` and ``RELEASE=2.3``, ran on the layouts of the clean sign-off run and read every view back: 75 checks for release 1.3 and 81 for release 2.3, the spare lists and dont_touch settings among them. The pin files of the two grades are equal at both levels.
 
 Each Liberty view was written in a session with only its own corner loaded and from constraints without driving cells, so its clock-to-output arcs hold no delay of an assumed driver.
 
