@@ -109,6 +109,6 @@ Three figures lost more than 5 ps. Both slices were synthesized and placed again
 Release bars
 ------------
 
-RELEASE_RUN
+``make signoff SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--release`` started at 01:45 in a fresh clone of commit b947ab6, which adds the record to 9365154 and changes no input of a layout or a sign-off run.
 
 Not run here: CI, which runs on the landing. A rehearsal of ``.ci/run`` at commit 9365154 in a fresh clone with an empty ``HOME``, beside this run, passed in 1,773 s; its longest part was the coverage build of the 2.3 testbench (1,723 s), and the mutants of both 2.3 levels took 1,597 and 1,609 s.
