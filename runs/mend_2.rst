@@ -109,6 +109,18 @@ Three figures lost more than 5 ps. Both slices were synthesized and placed again
 Release bars
 ------------
 
-``make signoff SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--release`` started at 01:45 in a fresh clone of commit b947ab6, which adds the record to 9365154 and changes no input of a layout or a sign-off run.
+``make signoff SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit b947ab6, which adds the record to 9365154 and changes no input of a layout or a sign-off run, from 01:45 to 03:13, alone on the machine but for the hand-off runs of the first clone, and exited with status 0 after 5,289 s. It built every final DEF and GDS equal to those of the first run, gave SIGNOFF PASS on all four configurations with the release bars, every figure within 2% of the record, and passed every own check again, 17 of 17 and 18 of 18::
+
+    stu_slice_1250       SIGNOFF PASS stu_slice_1250: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    fagaras_stu_1250     SIGNOFF PASS fagaras_stu_1250: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    stu_slice            SIGNOFF PASS stu_slice: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    fagaras_stu          SIGNOFF PASS fagaras_stu: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The bus plans were written again from this run and differ from those of the first only in the commit that they name.
+
+Hand-off
+--------
+
+``make handoff`` and ``make check-handoff``, with ``RELEASE=1.3`` and ``RELEASE=2.3``, ran in the clone of the first run on its layouts, and passed 75 and 81 checks. The 2.3 set has the spare list and the dont_touch settings of each level, whose bad case (a line left out) failed as it must. The pin files of the two grades are equal at both levels.
 
 Not run here: CI, which runs on the landing. A rehearsal of ``.ci/run`` at commit 9365154 in a fresh clone with an empty ``HOME``, beside this run, passed in 1,773 s; its longest part was the coverage build of the 2.3 testbench (1,723 s), and the mutants of both 2.3 levels took 1,597 and 1,609 s.

@@ -89,3 +89,7 @@ mend_top_1125_final_1,fagaras_stu,final,131.4,0.0,16.2,not read,0,4706.8,59.0,me
 mend_top_1250_final_1,fagaras_stu,final,34.5,0.0,10.5,not read,0,4861.5,60.5,mend_1.rst
 mend_top_1125_final_2,fagaras_stu,final,126.0,0.0,11.5,3,0,4778.3,59.7,mend_1.rst
 mend_top_1250_final_2,fagaras_stu,final,31.2,0.0,13.1,12,0,4804.8,60.0,mend_1.rst
+mend_slice_1125_release_1,stu_slice,sign-off (PASS),12.9,0.0,8.5,not run,0,2734.3,76.4,mend_2.rst
+mend_top_1125_release_1,fagaras_stu,sign-off (PASS),128.8,0.0,10.7,not run,0,4687.2,84.0,mend_2.rst
+mend_slice_1250_release_1,stu_slice,sign-off (PASS),28.3,0.0,7.2,not run,0,2708.9,76.0,mend_2.rst
+mend_top_1250_release_1,fagaras_stu,sign-off (PASS),34.3,0.0,13.1,not run,0,4713.7,84.0,mend_2.rst
