@@ -16,7 +16,7 @@ The plan was reviewed before any design work by readers who had the requirements
      - Split handles 0x010 and 0x014 of slice 0 share counter word 1. Forwarding that compares handles lets the second header read a word that is written at the same edge, and a whole-word write restores the first lane, so a sequence number repeats.
      - high
      - Forwarding compares the word address (handle bits [10:4]) against the writes of the two previous edges and takes the whole word. Every write changes only its own lane through the write mask.
-     - ``counters``, and the counter model of Plan, section Model check
+     - ``counters``, and the counter model of Plan, section Counter pipeline
    * - R2
      - A register port reset during an access held in the core lets the next access take the old acknowledge.
      - high

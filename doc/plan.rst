@@ -319,6 +319,101 @@ A counter write from the register port is performed with S4 and S5 empty (sectio
 Model check
 ~~~~~~~~~~~
 
+The Murphi model ``model/counter.m`` follows the counter file of one slice edge by edge, with the forwarding, the lane write mask and register port accesses as described above. Handles 0x010 and 0x014 share counter word 1 in lanes 0 and 1, and 0x020 owns lane 0 of word 2. The model checks that every split header takes the number that follows the previous header of its handle, or the value of the last configuration write of its word, that after every edge the file holds the next number of every lane, that a configuration read returns the word of a sequential model, and that every register port access completes. A read of a word written at the same edge is carried as an unknown value that fails any check it reaches. A header may be issued at the edge of a configuration write, which uses only the write port, but not at the edge of a configuration read, which uses the only read port. ``make model`` also runs each broken variant and expects it to fail.
+
+.. list-table:: Counter model results
+   :header-rows: 1
+
+   * - Variant
+     - Result
+     - First failing sequence
+   * - as built: word address compare, fwd1 before fwd2, lane mask
+     - passes
+     -
+   * - handles compared in place of word addresses
+     - fails
+     - 0x010, one bubble, 0x014
+   * - handles compared and the whole word written
+     - fails
+     - 0x010 and 0x014 back to back
+   * - fwd1 only
+     - fails
+     - 0x010, one bubble, 0x010
+   * - configuration write kept out of the forwarding history
+     - fails
+     - a write of word 1 with 0x010 issued at the same edge
+   * - the same, with issue resuming one edge after the write
+     - passes
+     -
+   * - whole word written, word address compare
+     - passes
+     -
+
+With the lane mask, a handle compare fails only when a header is one bubble behind another of its word, because its read then collides with the earlier write. The lane mask is not needed for correct numbers while forwarding compares word addresses, since the forwarded word is exact in every lane. It is kept so that no write depends on a forwarded lane of another handle. Each failing sequence is a case of the bench's ``counters`` run.
+
+The model has 794,880 states and runs in 9 s on four threads. It leaves out the stream entry and path tables, the walker (taken as empty) and the other slices, and its counters are two bits wide. With three-bit counters it has 44.1 million states, and its liveness check did not finish in ten minutes.
+
+Table access ordering
+---------------------
+
+A header reads its entry and counter words at issue and each path word at its launch, and each copy reads its template word at its grant. Two rules give the outcomes of Interface, section Requests that meet, one for the slice tables and one for the template tables.
+
+Slice tables
+~~~~~~~~~~~~
+
+A ``COMMAND`` write to a slice sets ``hold``, which stops issue in that slice. The access is performed at one edge once S4, S5, the walk queue and the walker hold no header. A read word is loaded into the ``RESULT`` registers at the next edge, where ``cfg_ack`` is sent and ``hold`` is released. Each header issued before the access has made all its table reads by then, and a header issued after it has made none, so each header sees the three tables entirely before or entirely after the access. Copies in S6 to S8 have already read their paths and go on unchanged.
+
+The wait is bounded by the headers already issued. With issue stopped, S4 and S5 are empty within two cycles, and the issue rule leaves at most three headers in the walker, so at most three full split lists remain to launch. Each launch needs a copy credit, so the access is performed once the links have taken those copies. The wait depends on egress traffic alone, not on new headers, and lasts as long as the links hold those copies back.
+
+Template tables
+~~~~~~~~~~~~~~~
+
+A ``COMMAND`` write to a template table sets a pending access on its link, which stops new grants there. The access is performed at the first edge where G is empty, at most one cycle later, because G never stalls. A read word is loaded into ``RESULT`` at the next edge and the acknowledge follows. The wait does not depend on ``egress_x_ready``, because the grant rule has already reserved an output buffer entry for the copy in G, so the access completes under any load.
+
+Each copy reads its template word once, at its grant, and the overlaid window travels in registers from G on, so a copy that waits in the output buffer keeps the version it read. The order is therefore kept per copy. An order per header would have to hold the access until no copy of an earlier header could still be granted, which has no bound under backpressure.
+
+Register port and clock crossing
+--------------------------------
+
+The register port is the only crossing between ``reg_clk`` and ``clk``. The register side (``u_register_port``) and the core side (``u_config_master``) exchange three levels, each through a two-flop synchronizer (``stu_sync``) in the receiving domain.
+
+.. list-table:: Handshake levels
+   :header-rows: 1
+
+   * - Level
+     - From
+     - Rises
+     - Falls
+   * - ``request``
+     - register side
+     - when the register side starts an access
+     - when the master drops ``reg_req`` after ``reg_ack``
+   * - ``busy``
+     - core side
+     - when the core accepts the request
+     - with ``ack``, and a core reset loads it with ``ack & request`` (section Resets)
+   * - ``ack``
+     - core side
+     - when the target has answered and ``rdata`` is loaded
+     - when the core sees ``request`` low
+
+An access takes these steps.
+
+#. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``. When the register side may start (below), it loads the write bit, the target and register fields of the address, and the write data into its own registers, and raises ``request``.
+#. When the core sees ``request`` high and ``busy`` low, it captures the request into ``clk`` registers, raises ``busy`` and passes the access to its target. A slice gets a one-cycle ``cfg_valid`` on its column's configuration bus, the top's target gets ``top_request``, and any other target is answered at once with zero.
+#. When the target answers, the core loads ``rdata``, which has no reset, and raises ``ack``. ``rdata`` stays unchanged while ``ack`` is high.
+#. The register side sees ``ack``, loads ``reg_rdata`` and raises ``reg_ack``.
+#. The master drops ``reg_req``, and the register side drops ``request`` and ``reg_ack``. The core sees ``request`` low and drops ``ack`` and ``busy`` together.
+
+The address, write and data registers of the register side change only when a request starts and stay unchanged while ``request`` is high. The core captures them two ``clk`` edges after the first stage of its synchronizer has taken ``request`` high, so these wires need a bounded delay and no synchronizer, and the constraints hold them below one ``clk`` period. ``rdata`` crosses back under the same rule, held while ``ack`` is high.
+
+The register side starts a request only when its synchronized ``busy`` and ``ack`` are both low and a settle count of three ``reg_clk`` cycles has run out. The count is reloaded by the reset of the register side and while ``request`` is high, so it runs after each access and after each reset of the register side. Its length follows from the case where the core accepts a request again just after it fell. After ``request`` falls, the synchronizer in the core can show it high for two more ``clk`` cycles, and a core that has just left reset accepts it and raises ``busy`` within three ``clk`` cycles, less than one ``reg_clk`` cycle. The register side samples that ``busy`` at its next edge, or at the one after if the first sample resolves low, and the second stage passes it one edge later. Three cycles after ``request`` falls, any such ``busy`` is therefore visible.
+
+The ``busy`` level is what lets the register side be reset alone. An access held in the core, such as a slice access behind egress backpressure, can outlast any reset length. Without ``busy``, a register side that left reset could start a new request while the core was still finishing the old one, and take the old acknowledge for the new access (Design review, finding R2). The synchronizers have no reset and keep sampling through a reset, so they show the current levels of the core when the register side leaves reset.
+
+Model check
+~~~~~~~~~~~
+
 The Murphi model ``model/register_port.m`` holds the master, the register side, the core side with the command and answer paths of its targets, and both resets. Every clock edge and every reset assertion or release is a step of its own, so the two clocks take any phase. At least two ``clk`` edges fall between two ``reg_clk`` edges, the minimum of Interface, section Resets, and a longer gap is allowed, which covers a ``reg_clk`` that stops outside a register port reset.
 
 The core reset is synchronous and takes effect at the next ``clk`` edge. It is asserted at ten ``clk`` edges or more, the fewest that ``rst_n`` of 12 cycles gives through its synchronizer, and over at least two ``reg_clk`` edges. While it is asserted, ``busy`` is loaded with ``ack & request``, and ``ack`` keeps or takes an answer only while ``request`` is high. A target performs a command any number of edges after the core accepts it. It can also perform it at the first edge of a core reset, because the reset clears the command only from that edge on. The answer then passes through at most four registers, the first of them loaded at the edge that performs the access, so it reaches ``ack`` one to three edges later whether a reset is asserted or not. ``rdata`` is loaded with every answer, also one that ``ack`` drops. The master holds ``reg_req`` until ``reg_ack`` rises and drops it during a ``reg_rst_n``.
@@ -361,13 +456,13 @@ Rules
 
 The model gave these rules. The design keeps them at the clocks of both grades.
 
-* The core reset must drop an answer that arrives after its request has fallen. Take an access that ``reg_rst_n`` abandoned while the core held it. If a core reset takes effect at the edge where its target performs it, the reset loads ``busy`` low, since ``request`` has fallen, and the answer reaches ``ack`` one to three cycles later. The register side starts its next request on the ``busy`` and ``ack`` that it sampled two edges earlier. When the first of those edges sees ``busy`` low and the second catches the late ``ack``, the register side takes that ``ack`` for the new request, before the new access is performed and with the old ``rdata``. The master of 0ac1334, which loaded ``ack`` with ``response | (ack & request)`` in the reset, fails in this way at two and three ``clk`` edges a period and passes at four. In ``func`` the ratio is 5.6, and in the 1.25 GHz grade it is 6.25. Since 2ac178f the reset loads ``ack`` with ``(response | ack) & request``, and the model passes at the Interface's factor of two.
+* The core reset must drop an answer that arrives after its request has fallen. Take an access that ``reg_rst_n`` abandoned while the core held it. If a core reset takes effect at the edge where its target performs it, the reset loads ``busy`` low, since ``request`` has fallen, and the answer reaches ``ack`` one to three cycles later. The register side starts its next request on the ``busy`` and ``ack`` that it sampled two edges earlier. When the first of those edges sees ``busy`` low and the second catches the late ``ack``, the register side takes that ``ack`` for the new request, before the new access is performed and with the old ``rdata``. A master that loads ``ack`` with ``response | (ack & request)`` in the reset, as outside it, fails in this way at two and three ``clk`` edges a period and passes at four. In ``func`` the ratio is 5.6, and in the 1.25 GHz grade it is 6.25. The design's reset loads ``ack`` with ``(response | ack) & request``, and the model passes at the Interface's factor of two.
 * A ``busy`` formed from the request synchronizer's stages does not replace that fix. It fails at three edges a period, because ``busy`` has already fallen when the late answer arrives.
 * ``clk`` must run at least as fast as ``reg_clk``. With the fix, the model passes with one ``clk`` edge in each ``reg_clk`` period, and fails when two ``reg_clk`` edges can fall without a ``clk`` edge between them, because the core then captures the request while the register side changes it. Interface, section Resets, keeps the factor of two.
 * The settle count must be at least two ``reg_clk`` edges. One fails, and two and three, as built, pass. With one ``clk`` edge a period, two fail and three pass.
 * The core reset must be asserted at five ``clk`` edges or more. An access performed at the first edge of the reset raises ``ack`` at the fourth at the latest, and ``busy`` is loaded from it at the fifth. With four, the core leaves reset with the answer still on its way, takes the request again and performs it twice. ``rst_n`` of 12 cycles gives ten.
-* The model needs no length of the core reset in ``reg_clk`` periods, and passes with five ``clk`` edges and no ``reg_clk`` edge at all. The two ``reg_clk`` periods that Interface, section Resets, asks of ``rst_n`` came from a read that the core performed again after a short reset, which the design no longer does. The specification keeps that minimum.
-* The core reset must keep ``ack`` and every register of the answer path, and load ``busy`` with ``ack & request``. If it clears ``busy`` and ``ack``, as the design did before 0ac1334, or loses an answer on its way, the core takes the request again after the reset and performs it twice.
+* The model needs no length of the core reset in ``reg_clk`` periods, and passes with five ``clk`` edges and no ``reg_clk`` edge at all. Section Minimum length gives the length that the specification asks.
+* The core reset must keep ``ack`` and every register of the answer path, and load ``busy`` with ``ack & request``. If it clears ``busy`` and ``ack``, or loses an answer on its way, the core takes the request again after the reset and performs it twice.
 * The master must drop ``reg_req`` by the time ``reg_rst_n`` rises. A request held through the reset is started again after it, and its access is performed a second time.
 * ``reg_rst_n`` must not clear the register side's copy of the request, or the core can capture it while it changes.
 * Without ``busy``, a request started after ``reg_rst_n`` takes the acknowledge of the abandoned access (Design review, finding R2).
@@ -375,7 +470,7 @@ The model gave these rules. The design keeps them at the clocks of both grades.
 Variants
 ^^^^^^^^
 
-``make -C model`` checks the model and each variant below. A variant changes the constants given and must end as listed. A variant that must fail passes the check only when the run prints a counterexample, so a cover that is never reached does not count as a failure. In the variants whose core reset clears ``ack`` (``register_port_master_cleared`` and ``register_port_before_mend``), the register side keeps ``reg_ack`` when ``ack`` falls, as that design did.
+``make -C model`` checks the model and each variant below. A variant changes the constants given and must end as listed. A variant that must fail passes the check only when the run prints a counterexample, so a cover that is never reached does not count as a failure. In the variants whose core reset clears ``ack`` (``register_port_master_cleared`` and ``register_port_before_mend``), the register side keeps ``reg_ack`` when ``ack`` falls, as the design's register side does, since it drops ``reg_ack`` only when ``reg_req`` falls.
 
 .. list-table:: Variants of the register port model
    :header-rows: 1
@@ -436,7 +531,7 @@ Variants
      - access performed twice
      - 44,528
    * - ``register_port_late_answer_kept``
-     - core reset keeps a late answer (0ac1334)
+     - core reset keeps a late answer
      - fail
      - acknowledge for an access not yet performed
      - 66,725
@@ -512,7 +607,7 @@ The distribution stage is one register for the top and one for each slice, all l
 Minimum length
 ~~~~~~~~~~~~~~
 
-A reset held low for the minimum length of Interface, section Resets, contains four rising edges of its clock, or five when it starts on one. Only an edge that falls on one of its two transitions can resolve either way, and two such edges occur only among five, so the first synchronizer stage samples the reset low at three edges in a row or more, whatever its phase. The synchronous reset is then asserted at as many consecutive edges, also from an unknown start, since the two stages and the distribution register are loaded from those samples alone. One edge clears all synchronous registers, because each reset clears its register directly and the top and the slices take their reset at the same edges. The gates need no length, because they assert with the reset itself. The register side needs to clear only its own registers, since the ``busy`` level and the settle count guard the core side of an access, so the same length holds on ``reg_clk``. The core reset must also last two ``reg_clk`` periods. The register port of releases before 1.3 needed that, since a shorter reset let a repeated read rewrite ``rdata`` while the register side took it. The present design performs no access twice and needs only five ``clk`` edges of reset (section Model check), and the specification keeps the two periods. At the specified clocks that is 10 ns, more than 11 ``clk`` cycles, so Interface, section Resets, sets the minimum of ``rst_n`` at 12 ``clk`` cycles.
+A reset held low for the minimum length of Interface, section Resets, contains four rising edges of its clock, or five when it starts on one. Only an edge that falls on one of its two transitions can resolve either way, and two such edges occur only among five, so the first synchronizer stage samples the reset low at three edges in a row or more, whatever its phase. The synchronous reset is then asserted at as many consecutive edges, also from an unknown start, since the two stages and the distribution register are loaded from those samples alone. One edge clears all synchronous registers, because each reset clears its register directly and the top and the slices take their reset at the same edges. The gates need no length, because they assert with the reset itself. The register side needs to clear only its own registers, since the ``busy`` level and the settle count guard the core side of an access, so the same length holds on ``reg_clk``. Interface, section Resets, also asks that the core reset last two ``reg_clk`` periods, more than the register port needs (section Register port and clock crossing), and the specification keeps them. At the specified clocks that is 10 ns, more than 11 ``clk`` cycles, so Interface, section Resets, sets the minimum of ``rst_n`` at 12 ``clk`` cycles.
 
 What each reset clears
 ~~~~~~~~~~~~~~~~~~~~~~
